@@ -1,0 +1,1 @@
+"""Op-level reference model of the instruction fetch and dispatch unit."""
