@@ -188,6 +188,8 @@ module ifu_bank
   logic                 picked_error;
   logic                 picked_any;
   logic                 line_hit;
+  logic                 next_hit;
+  logic                 fault_group;
   logic                 delivered;
 
   always_comb begin
@@ -200,7 +202,9 @@ module ifu_bank
 
   assign picked_error = |((hit_way_l & error_l) | (hit_way_n & error_n));
   assign line_hit = |hit_way_l;
-  assign picked_any = select_use_l ? line_hit : (|hit_way_n);
+  assign next_hit = |hit_way_n;
+  assign picked_any = select_use_l ? line_hit : next_hit;
+  assign fault_group = !line_hit & !next_hit;
   assign delivered = select_valid & hit_valid & !grp_drop & !flush;
 
   // slot register
@@ -210,15 +214,16 @@ module ifu_bank
       slot_error <= 1'b0;
     end else begin
       slot_valid <= delivered;
-      slot_error <= delivered & line_hit & picked_error;
+      slot_error <= delivered & picked_error;
     end
   end
 
-  // A group whose line L did not hit is an access fault: only the slot at the offset carries it.
+  // A slot whose line is not delivered is empty. A delivered group with neither line is an access
+  // fault, and only the slot at the offset carries it. L alone missing is the replay of a partial group.
   always_ff @(posedge clk) begin
     slot_word  <= picked_word;
-    slot_fault <= !line_hit & select_at_offset;
-    slot_empty <= line_hit ? !picked_any : !select_at_offset;
+    slot_fault <= fault_group & select_at_offset;
+    slot_empty <= !picked_any & !(fault_group & select_at_offset);
   end
 
 endmodule

@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, from three sides: ordinary traffic across the
+units, limits, errors and mode changes, and the area, pin, timing and power budgets. Each finding
+came with a concrete failing case, and the specification carries every fix below. A second review
+of the changed miss and refill rules found S1 to S3.
+
+The review also worked these cases through and found them sound: group formation at every offset
+with the wrap from set 255 to set 0, the even and odd tag rows, the two-entry window with
+``col_pop`` counted in the next send, queue credits returned while exhausted, the 28 macros and
+their 46.4 mW, the 0.7% and 1.2% IR split, pin counts on every partition edge, every cross-boundary
+path at the slow corner, the port budgets, scan shift with the clock gates' test enables, and the
+read-modify-write beside reads in flight.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A redirect to offset 5 writes its group into columns 5 to 7 and 0 to 4. Dispatch, with its
+       oldest-column pointer at 0, sends 0x1020 before 0x1014. Seven of the eight offsets fail.
+     - serious
+     - ``flush_offset[2:0]`` goes to dispatch with ``flush``, and dispatch loads the pointer from
+       it.
+     - ``+test=redirect`` (a redirect at every offset)
+   * - R2
+     - On a steady stream the buffer-room rule holds fetch one cycle in four. A redirect sampled in
+       a held cycle sees the full buffer that the flush is about to empty, so its first op is
+       sampled at edge 9.
+     - serious
+     - A redirect makes the top take the buffer as empty while ``buf_free`` still shows the state
+       before the flush.
+     - ``+test=redirect`` (redirects into a full buffer at every phase of the hold pattern and
+       every offset, ``redirect_cycles`` at most 8)
+   * - R3
+     - A group's write lags its issue, so counting writes in the cycles in which fetch was not held
+       gives 8, 8 and 0 over three issuing cycles of four, 5333 per 1,000 on a correct design.
+     - moderate
+     - The figure counts each group's eight writes against its issue cycle, and a second run fills
+       the empty buffer with dispatch held.
+     - ``+test=workload`` (``fetch_per_kcycle``) and ``+test=fill``
+   * - R4
+     - Parity was checked in the decode cycle, when the column writes happen. The other slices
+       write their ops while one sees the error, so either the bad op is dispatched or a column
+       falls a row behind. The refill also went to an invalid way and left the line in two ways.
+     - serious
+     - Parity of the chosen way is registered with the slot at edge 3, ``perr`` and ``grp_drop``
+       stop the whole group's writes at edge 4, and the refill goes to the failing way.
+     - ``+test=parity`` (injection on an instruction of L and of L+1 and on a tag, with older
+       groups in flight)
+   * - R5
+     - After the walk, a miss to X in set 0 takes way 0, and a redirect to Y in set 0 misses while
+       X is outstanding and also takes way 0. If Y returns first, X's tag ends up over Y's data.
+     - serious
+     - A way promised to an outstanding miss is never chosen in that set, a miss without a way
+       waits, and refills may return in either order.
+     - ``+test=miss`` (two misses in one set after a walk, refills in both orders)
+   * - R6
+     - A core reset clears the miss table while the L2 still holds a refill. After the walk a miss
+       to the same set takes the same way, the stale refill matches it, and the new tag gets the
+       old line's code.
+     - serious
+     - The L2 end of the interface is reset with the core (an integration rule), and a refill that
+       matches no request is taken and dropped.
+     - ``+test=reset`` (core reset with misses outstanding, a stray refill after it) and
+       ``+test=miss`` (unmatched refills)
+   * - R7
+     - Writing 1111 to ``way_disable`` masks every way, so every fetch misses, no victim exists and
+       the replay misses for ever.
+     - serious
+     - The write is answered SLVERR and the field is unchanged.
+     - ``+test=axi``
+   * - R8
+     - ``axi_clk`` stops during a core reset. If ``s_axi_aresetn`` is released first at power-on,
+       the AXI reset is never sampled and the registers start unknown.
+     - moderate
+     - The interface specification states that the AXI port accepts nothing while ``rst_n`` is
+       low, and that ``s_axi_aresetn`` stays low until two ``axi_clk`` edges after ``rst_n`` rises.
+     - the power-on sequence of every run, ``+test=reset`` (an AXI read in the first cycle
+       after a core reset), and the four-state reset simulation (planned)
+   * - R9
+     - A 75 um short edge cannot hold a row of six 42 um tall macros (252 um), nor three stacked
+       facing pairs (126 um).
+     - serious
+     - The row runs along the long edge, 83.6 um of macros in about 105 um, in facing pairs with
+       pin channels of at least 7 um, and the pins sit beside the logic.
+     - the first placed slice and the floorplan check in CI (both planned)
+   * - R10
+     - With W = 310 um the spine is 90 um wide, and a 110 um dispatch partition overlaps both
+       south slices.
+     - serious
+     - W is derived from three bounds at once (sensor, dispatch, height), which gives 320 x 160 um
+       with the estimates.
+     - the top floorplan run and the floorplan check in CI (both planned)
+   * - R11
+     - Placement adds about 13% to the synthesized count, while one step of ``BUFFER_ROWS`` moves
+       only about 2,000 cells. A synthesized total tuned to 110,000 places near 124,600.
+     - moderate
+     - ``BUFFER_ROWS`` is chosen from the placed total, with synthesis aimed near 95,000 cells.
+     - the first placement of all three levels (planned)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Software writes ``INVALIDATE`` while a miss for X is outstanding. The L2 returns X as it was
+       when requested, after the walk, and it is written valid, so a stale line is back in the
+       cache.
+     - serious
+     - The walk marks every outstanding miss, and any refill taken but not yet written, as stale.
+       Their refills are taken and dropped, each entry is freed when its refill arrives, and a
+       fetch that waited on one replays after the walk.
+     - ``+test=miss`` (a refill outstanding across a walk)
+   * - S2
+     - A group misses X, which takes way 0. A redirect to a group that also needs X misses while X
+       is outstanding and requests it again into way 1, so X is installed in two ways. The same
+       happens to a group whose tags were read just before X's tag write.
+     - serious
+     - A miss is compared with the outstanding requests and with the lines written since its tag
+       read. On a match no request is sent, and the group waits and is replayed.
+     - ``+test=miss`` (a second miss on a line already requested)
+   * - S3
+     - A redirect to 0x1014 finds line 0x1000 present and line 0x1020 absent. The group was
+       dropped until 0x1020 came back, so the first op, which hits, waited for the L2.
+     - serious
+     - A group whose L hits and whose L+1 misses is delivered with the L+1 slots empty
+       (``hit_way_n`` all zero), and fetch resumes at L+1 after its refill. The first op meets the
+       8-cycle bound.
+     - ``+test=redirect`` (a redirect to slot 7 of a line whose next line is held in the L2)
