@@ -1,7 +1,7 @@
 package ifu_pkg;
 
   // sizing
-  parameter int BUFFER_ROWS = 8;
+  parameter int BUFFER_ROWS = 12;
   parameter int COLUMNS = 8;
   parameter int SLICES = 4;
   parameter int WAYS = 4;

@@ -1,0 +1,47 @@
+// axi_clk: every second core clock pulse, with the phase register behind axi_phase
+module ifu_axi_clock
+  import ifu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic axi_clk,
+  output logic axi_phase,
+  output logic axi_open
+);
+
+  logic phase_q;
+  logic open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  ifu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (phase_q),
+    .test_enable (test_mode),
+    .gated_clk   (axi_clk)
+  );
+
+  assign axi_phase = phase_q;
+
+  // AXI port open
+  // This register closes the AXI ready outputs in a core reset. It falls at the edge that
+  // samples rst_n low, which also stops axi_clk, and rises only at the first axi_clk edge
+  // after the reset, so it never changes within an axi_clk period that ends in an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else begin
+      open_q <= open_q | phase_q;
+    end
+  end
+
+  assign axi_open = open_q;
+
+endmodule
