@@ -1,0 +1,86 @@
+# Global placement, scan stitching by location, timing-driven placement
+
+source $::env(FLOW_DIR)/common.tcl
+read_stage_inputs
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# First placement, only to learn where the scan flops sit
+global_placement -density $plan(density)
+
+# Chains
+# The flops are split into equal chains across the longer side of the core, and
+# each chain runs through bands of about 10 um in alternate directions. The
+# scan flops have only QN, so every stage inverts the shifted value.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set core [$block getCoreArea]
+set wide [expr {[$core dx] >= [$core dy]}]
+set flops [lsort -integer -index [expr {$wide ? 1 : 2}] $flops]
+set chains $plan(chains)
+set count [llength $flops]
+set band [expr {10.0 * $dbu}]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set members {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set position [expr {$wide ? $x : $y}]
+    set offset [expr {$wide ? $y : $x}]
+    set lane [expr {int($offset / $band)}]
+    set key [expr {$lane % 2 ? -$position : $position}]
+    lappend members [list $inst $lane $key]
+  }
+  set members [lsort -real -index 2 $members]
+  set members [lsort -integer -index 1 $members]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no ports for scan chain $chain"
+  }
+  set previous [$scan_in getNet]
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+
+  # The output port was tied low until now.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  foreach iterm [$tied getITerms] {
+    set tie [$iterm getInst]
+    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+    odb::dbNet_destroy $tied
+  }
+  $scan_out connect $previous
+  puts "scan chain $chain: [llength $members] flops from [$scan_in getName] to [$scan_out getName]"
+}
+
+# Placement for timing, from the first one
+global_connect
+global_placement -timing_driven -incremental -density $plan(density)
+
+check_macros
+check_supplies
+check_constraints
+write_stage 6_global
+estimate_parasitics -placement
+report_stage_timing 6_global
