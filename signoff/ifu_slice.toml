@@ -1,2 +1,114 @@
 include = "signoff/ifu_slice.limits.toml"
 design = "designs/ifu_slice.json"
+
+[files]
+synth = "build/ifu_slice/synth.v"
+def = "build/ifu_slice/final.def"
+gds = "build/ifu_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifu_slice.shift.sdc"]
+
+# Instruction and predecode SRAMs, typical views only
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take scan_en; test_mode comes in so that every level has the same test ports, and only the top's AXI clock gate reads it"
+
+# Port budgets: each cross-boundary path's period split between the slice and its neighbours
+[[timing.port]]
+name = "fa_*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "hit_*"
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "rf_*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "col_valid"
+output_ns = [0.0, 0.756]
+
+[[timing.port]]
+name = "col_op"
+output_ns = [0.0, 0.756]
+
+[[timing.port]]
+name = "col_pop"
+input_ns = [0.0, 1.026]
+
+[[timing.port]]
+name = "perr"
+output_ns = [0.0, 0.996]
+
+[[timing.port]]
+name = "grp_drop"
+input_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "buf_free"
+output_ns = [0.0, 0.976]
+
+[[timing.port]]
+name = "flush"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "slice_id"
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.550]
+
+# Scan chains: the top's budgets and the wire from the top's pins
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,2 +1,122 @@
 include = "signoff/ifu_top.limits.toml"
 design = "designs/ifu_top.json"
+
+[files]
+synth = "build/ifu_top/synth.v"
+def = "build/ifu_top/final.def"
+gds = "build/ifu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifu_top.shift.sdc"]
+
+# Hardened partitions, with the views that their own runs write
+[[macro]]
+name = "ifu_slice"
+lef = "build/ifu_slice/abstract/ifu_slice.lef"
+gds = "build/ifu_slice/final.gds"
+lib = { slow = "build/ifu_slice/abstract/ifu_slice.slow.lib", typical = "build/ifu_slice/abstract/ifu_slice.typical.lib", fast = "build/ifu_slice/abstract/ifu_slice.fast.lib" }
+
+[[macro]]
+name = "ifu_dispatch"
+lef = "build/ifu_dispatch/abstract/ifu_dispatch.lef"
+gds = "build/ifu_dispatch/final.gds"
+lib = { slow = "build/ifu_dispatch/abstract/ifu_dispatch.slow.lib", typical = "build/ifu_dispatch/abstract/ifu_dispatch.typical.lib", fast = "build/ifu_dispatch/abstract/ifu_dispatch.fast.lib" }
+
+# Tag SRAMs, and the slices' SRAMs inside the hardened blocks; typical views only
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The top's own ports beyond the specification's budgets
+[[timing.port]]
+name = "axi_phase"
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.300]
+
+# Scan chains: half the period in functional mode, 3 ns in shift
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# The specification's budgets hold in shift as well
+[[timing.port]]
+name = "redir_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "refill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "miss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.180]
+output_ns = [0.0, 1.180]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,140 @@
+# Pauraque-IFU: synthesis, layout and sign-off of the three levels
+
+THREADS ?= 4
+BUILD := build
+LEVELS := ifu_slice ifu_dispatch ifu_top
+PARTITIONS := ifu_slice ifu_dispatch
+MODES := func shift
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.SUFFIXES:
+
+comma := ,
+space := $(subst x, ,x)
+
+# kit
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+VT_FLAVOURS := LVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz)
+SLOW_LIB_FILES := $(strip $(call kit_libs,SS))
+FAST_LIB_FILES := $(strip $(call kit_libs,FF))
+TYPICAL_LIB_FILES := $(strip $(call kit_libs,TT))
+TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# macros, hardened blocks and resets of each level
+MACROS_ifu_slice := fakeram_256x64 fakeram7_256x32
+MACROS_ifu_dispatch :=
+MACROS_ifu_top := fakeram7_128x64
+BLACKBOXES_ifu_top := $(PARTITIONS)
+RESETS_ifu_slice := rst_n
+RESETS_ifu_dispatch := rst_n
+RESETS_ifu_top := rst_n s_axi_aresetn
+macro_libs = $(foreach macro,$(MACROS_$1),$(ASAP7_LIB)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$1),$(ASAP7)/lef/$(macro).lef)
+
+# sources: the files under each level's top, packages first
+rtl_files = $(shell python3 scripts/rtl_files.py $1 $(addprefix --stop ,$(BLACKBOXES_$1)))
+
+# constraints
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+sdc_mode = constraints/$1.$2.sdc
+sdc_files = constraints/$1.$2.sdc constraints/$1.sdc
+
+# Each stage has a key file with one hash of its inputs and settings, which is
+# rewritten only when the hash changes. Stages depend on their key, so they
+# follow content and not file dates.
+STAMP := python3 scripts/stamp.py
+SIGNOFF := signoff
+SIGNOFF_VERSION := $(shell $(SIGNOFF) --version)
+.PHONY: FORCE
+FORCE:
+
+# Files that later stages read. flow/flow.mk points these at the flow's
+# results once a level is placed: EQUIV_NETLIST at the slice's Verilog netlist
+# after global placement with scan stitched, EARLY_INPUT_<level> at a placed
+# DEF, and SIGNOFF_INPUTS_<level> at what a whole sign-off run reads.
+EQUIV_LEVEL := ifu_slice
+EQUIV_NETLIST ?= $(BUILD)/$(EQUIV_LEVEL)/synth.v
+$(foreach level,$(LEVELS),$(eval EARLY_INPUT_$(level) ?= $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) ?= $(BUILD)/$(level)/synth.v))
+
+.PHONY: all synth equiv early signoff-quick signoff ci help
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# synthesis
+$(BUILD)/%/synth.key: FORCE
+	@$(STAMP) $@ $(addprefix --file ,$(call synth_inputs,$*)) --text '$(call synth_settings,$*)'
+
+$(BUILD)/%/cells.key: FORCE | $(BUILD)/%/synth.v
+	@$(STAMP) $@ --file $(BUILD)/$*/synth.v --file scripts/cell_counts.py
+
+$(BUILD)/%/cells.txt: $(BUILD)/%/cells.key
+	python3 scripts/cell_counts.py $(BUILD)/$*/synth.v $(addprefix --macro ,$(MACROS_$*) $(BLACKBOXES_$*)) > $@
+	@cat $@
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# equivalence of the slice's last netlist with its RTL
+$(BUILD)/$(EQUIV_LEVEL)/equiv.key: FORCE | $(EQUIV_NETLIST) $(BUILD)/$(EQUIV_LEVEL)/synth.v
+	@$(STAMP) $@ $(addprefix --file ,$(equiv_inputs)) --text '$(equiv_settings)'
+
+equiv: $(BUILD)/$(EQUIV_LEVEL)/equiv.pass
+
+# early sign-off: constraints in every mode and corner before routing
+early: $(addprefix early-,$(LEVELS))
+
+# quick sign-off: lock, design description and testbench
+signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
+
+# whole sign-off, partitions before the top
+signoff: $(addprefix signoff-,$(LEVELS))
+signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
+
+# checks of every landing; flow/flow.mk adds the flow through global placement
+ci: signoff-quick equiv early
+
+define level_rules
+.PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
+synth-$1: $(BUILD)/$1/cells.txt
+
+$(BUILD)/$1/early.key: FORCE | $(EARLY_INPUT_$1)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(EARLY_INPUT_$1) signoff/$1.toml signoff/$1.limits.toml \
+	  $$(wildcard designs/$1.json) $$(call rtl_files,$1) $$(foreach mode,$(MODES),$$(call sdc_files,$1,$$(mode))) \
+	  $(SIGNOFF_SDC)) --text '$(SIGNOFF_VERSION)'
+
+$(BUILD)/$1/early.pass: $(BUILD)/$1/early.key
+	@rm -f $$@
+	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --early $(EARLY_INPUT_$1) --out $(BUILD)/$1/early \
+	  > $(BUILD)/$1/early.log 2>&1; status=$$$$?; tail -25 $(BUILD)/$1/early.log; test $$$$status -eq 0
+	@touch $$@
+
+early-$1: $(BUILD)/$1/early.pass
+
+signoff-quick-$1:
+	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/$1/quick
+
+signoff-$1: $(SIGNOFF_INPUTS_$1)
+	$(SIGNOFF) run signoff/$1.toml -j $(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+help:
+	@echo "make synth, synth-LEVEL            synthesis; cell counts in $(BUILD)/LEVEL/cells.txt"
+	@echo "make equiv                         $(EQUIV_NETLIST) against the RTL"
+	@echo "make early, early-LEVEL            early sign-off on $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))"
+	@echo "make signoff-quick[-LEVEL]         lock, design description and testbench"
+	@echo "make signoff[-LEVEL]               whole sign-off"
+	@echo "make ci                            the checks of every landing"
+	@echo "LEVEL: $(LEVELS); THREADS=$(THREADS)"
