@@ -1,0 +1,1399 @@
+// Self-checking top-level testbench: one run per +test=NAME
+
+module ifu_tb;
+  import ifu_pkg::*;
+  import ifu_tb_pkg::*;
+
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [63:0] FAULT_ADDRESS = 64'hFEED_0000_0000_1ABC;
+  localparam int          WATCHDOG_CYCLES = 60000;
+
+  // clock, and the delay after an edge at which the bench changes inputs
+  real             period_ns;
+  real             skew_ns;
+  logic            clk;
+  longint unsigned edge_count = 0;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    skew_ns = period_ns / 10.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // design ports
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+  logic         redir_valid;
+  logic [63:0]  redir_addr;
+  logic         redir_countable;
+  logic         refill_valid;
+  logic [255:0] refill_data;
+  logic [7:0]   refill_set;
+  logic [1:0]   refill_way;
+  logic         refill_ready;
+  logic         miss_valid;
+  logic [42:5]  miss_addr;
+  logic [1:0]   miss_way;
+  logic         miss_ready;
+  logic [3:0]   disp_int_valid;
+  logic [439:0] disp_int_op;
+  logic [3:0]   disp_fp_valid;
+  logic [439:0] disp_fp_op;
+  logic [1:0]   disp_br_valid;
+  logic [219:0] disp_br_op;
+  logic [2:0]   credit_int;
+  logic [2:0]   credit_fp;
+  logic [1:0]   credit_br;
+  logic         s_axi_aresetn;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic [2:0]   s_axi_awprot;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic [2:0]   s_axi_arprot;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         axi_phase;
+
+  ifu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .redir_valid    (redir_valid),
+    .redir_addr     (redir_addr),
+    .refill_valid   (refill_valid),
+    .refill_data    (refill_data),
+    .refill_set     (refill_set),
+    .refill_way     (refill_way),
+    .refill_ready   (refill_ready),
+    .miss_valid     (miss_valid),
+    .miss_addr      (miss_addr),
+    .miss_way       (miss_way),
+    .miss_ready     (miss_ready),
+    .disp_int_valid (disp_int_valid),
+    .disp_int_op    (disp_int_op),
+    .disp_fp_valid  (disp_fp_valid),
+    .disp_fp_op     (disp_fp_op),
+    .disp_br_valid  (disp_br_valid),
+    .disp_br_op     (disp_br_op),
+    .credit_int     (credit_int),
+    .credit_fp      (credit_fp),
+    .credit_br      (credit_br),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awprot   (s_axi_awprot),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arprot   (s_axi_arprot),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .axi_phase      (axi_phase)
+  );
+
+  ifu_tb_l2 u_l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .edge_count   (edge_count),
+    .miss_valid   (miss_valid),
+    .miss_addr    (miss_addr),
+    .miss_way     (miss_way),
+    .miss_ready   (miss_ready),
+    .refill_valid (refill_valid),
+    .refill_data  (refill_data),
+    .refill_set   (refill_set),
+    .refill_way   (refill_way),
+    .refill_ready (refill_ready)
+  );
+
+  ifu_tb_credit u_credit (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .edge_count     (edge_count),
+    .disp_int_valid (disp_int_valid),
+    .disp_fp_valid  (disp_fp_valid),
+    .disp_br_valid  (disp_br_valid),
+    .credit_int     (credit_int),
+    .credit_fp      (credit_fp),
+    .credit_br      (credit_br)
+  );
+
+  ifu_tb_scoreboard u_score (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .edge_count      (edge_count),
+    .redir_valid     (redir_valid),
+    .redir_addr      (redir_addr),
+    .redir_countable (redir_countable),
+    .disp_int_valid  (disp_int_valid),
+    .disp_int_op     (disp_int_op),
+    .disp_fp_valid   (disp_fp_valid),
+    .disp_fp_op      (disp_fp_op),
+    .disp_br_valid   (disp_br_valid),
+    .disp_br_op      (disp_br_op)
+  );
+
+  ifu_tb_axi u_axi (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .aresetn    (s_axi_aresetn),
+    .axi_phase  (axi_phase),
+    .edge_count (edge_count),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awaddr     (s_axi_awaddr),
+    .awprot     (s_axi_awprot),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bresp      (s_axi_bresp),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .araddr     (s_axi_araddr),
+    .arprot     (s_axi_arprot),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp)
+  );
+
+  // edge after which no invalidation walk can be running
+  longint unsigned walk_quiet_until;
+
+  // phase output and reset order at the AXI port
+  logic            phase_prev;
+  bit              rst_n_prev;
+  bit              aresetn_prev;
+  int              axi_edges_since_core_reset;
+  bit              checks_on;
+
+  initial begin
+    walk_quiet_until = '1;
+    phase_prev = 1'b0;
+    rst_n_prev = 0;
+    aresetn_prev = 0;
+    axi_edges_since_core_reset = 0;
+    checks_on = 0;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (!rst_n_prev && axi_phase !== 1'b0)
+        fail($sformatf("edge %0d: axi_phase is %b in the cycle after a core reset edge; the phase register resets to 0",
+                       edge_count, axi_phase));
+      else if (rst_n_prev && axi_phase !== ~phase_prev)
+        fail($sformatf("edge %0d: axi_phase %b did not toggle (was %b)", edge_count, axi_phase, phase_prev));
+    end
+
+    // the AXI reset may end only two axi_clk edges after the core reset ends
+    if (s_axi_aresetn === 1'b1 && !aresetn_prev && checks_on && axi_edges_since_core_reset < 2)
+      fail($sformatf("edge %0d: s_axi_aresetn released %0d axi_clk edges after rst_n rose; it must stay low for two",
+                     edge_count, axi_edges_since_core_reset));
+    if (rst_n !== 1'b1)
+      axi_edges_since_core_reset = 0;
+    else if (axi_phase === 1'b1)
+      axi_edges_since_core_reset++;
+
+    if (checks_on && (s_axi_aresetn === 1'b1) && $isunknown(scan_out))
+      fail($sformatf("edge %0d: scan_out unknown", edge_count));
+    phase_prev = axi_phase;
+    rst_n_prev = (rst_n === 1'b1);
+    aresetn_prev = (s_axi_aresetn === 1'b1);
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  //------------------------------------------------------------------
+  // helpers
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // a redirect counts toward the latency figure when its line is in the cache and credits flow
+  task automatic redirect(input logic [63:0] address);
+    bit countable;
+    countable = (address[63:43] == 0) && u_l2.line_resident(address[42:5]) && u_credit.all_free()
+                && edge_count > walk_quiet_until && rst_n === 1'b1;
+    #(skew_ns);
+    redir_valid = 1'b1;
+    redir_addr = address;
+    redir_countable = countable;
+    @(posedge clk);
+    #(skew_ns);
+    redir_valid = 1'b0;
+    redir_countable = 1'b0;
+  endtask
+
+  function automatic string state_text();
+    return $sformatf("stream at %016x (mode %0d), last op at edge %0d, L2 holds %0d requests (%0d live), queues int %0d fp %0d br %0d",
+                     u_score.next_address, int'(u_score.mode), u_score.last_op_edge, u_l2.requests.size(),
+                     u_l2.outstanding(), u_credit.occupancy[0], u_credit.occupancy[1], u_credit.occupancy[2]);
+  endfunction
+
+  task automatic run_to(input logic [63:0] address, input int timeout);
+    int n;
+    n = 0;
+    while (!(u_score.streaming() && u_score.next_address >= address)) begin
+      @(posedge clk);
+      n++;
+      if (n > timeout) begin
+        fail($sformatf("edge %0d: the op stream did not reach %016x within %0d cycles: %s", edge_count, address,
+                       timeout, state_text()));
+        break;
+      end
+    end
+  endtask
+
+  // send fetch to an access-fault address, after which it idles
+  task automatic park();
+    int n;
+    redirect(FAULT_ADDRESS);
+    n = 0;
+    while (!u_score.parked()) begin
+      @(posedge clk);
+      n++;
+      if (n > 200) begin
+        fail($sformatf("edge %0d: no access-fault op after the redirect to %016x: %s", edge_count, FAULT_ADDRESS,
+                       state_text()));
+        break;
+      end
+    end
+    cycles(4);
+  endtask
+
+  // wait until the L2 has nothing left to return except held requests
+  task automatic settle(input int timeout = 2000);
+    int n;
+    n = 0;
+    while (1) begin
+      bit pending;
+      pending = 0;
+      foreach (u_l2.requests[i])
+        if (!u_l2.requests[i].held)
+          pending = 1;
+      if (!pending)
+        break;
+      @(posedge clk);
+      n++;
+      if (n > timeout) begin
+        fail($sformatf("edge %0d: refills not taken within %0d cycles (refill_valid %b refill_ready %b): %s",
+                       edge_count, timeout, refill_valid, refill_ready, state_text()));
+        break;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_request(input logic [63:0] address, input int timeout = 300);
+    int n;
+    n = 0;
+    while (!u_l2.has_request(address[42:5])) begin
+      @(posedge clk);
+      n++;
+      if (n > timeout) begin
+        fail($sformatf("edge %0d: no miss request for line %011x within %0d cycles: %s", edge_count,
+                       {address[42:5], 5'b0}, timeout, state_text()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_refilled(input logic [63:0] address, input int timeout = 300);
+    int n;
+    n = 0;
+    while (u_l2.has_request(address[42:5])) begin
+      @(posedge clk);
+      n++;
+      if (n > timeout) begin
+        fail($sformatf("edge %0d: the refill of line %011x was not taken within %0d cycles", edge_count,
+                       {address[42:5], 5'b0}, timeout));
+        break;
+      end
+    end
+  endtask
+
+  // fill lines by running the stream over them, then park
+  task automatic warm(input logic [63:0] from, input logic [63:0] to, input int timeout = 60000);
+    u_credit.set_all(CREDIT_FREE);
+    redirect(from);
+    run_to(to, timeout);
+    park();
+    settle();
+  endtask
+
+  // run the stream to just before line stop, holding its request back, so that the lines before it are filled
+  task automatic fill_before(input logic [63:0] from, input logic [63:0] stop, input int timeout = 20000);
+    int n;
+    u_l2.hold_new = 1;
+    redirect(from);
+    n = 0;
+    while (!(u_l2.has_request(stop[42:5]) && u_score.streaming() && u_score.next_address >= {stop[63:5], 5'b0})) begin
+      foreach (u_l2.requests[i])
+        if (u_l2.requests[i].held && u_l2.requests[i].line != stop[42:5]) begin
+          u_l2.requests[i].held = 0;
+          u_l2.requests[i].due = edge_count;
+        end
+      @(posedge clk);
+      n++;
+      if (n > timeout) begin
+        fail($sformatf("edge %0d: the stream from %016x did not reach line %011x: %s", edge_count, from, stop,
+                       state_text()));
+        break;
+      end
+    end
+    park();
+    foreach (u_l2.requests[i])
+      if (u_l2.requests[i].line != stop[42:5]) begin
+        u_l2.requests[i].held = 0;
+        u_l2.requests[i].due = edge_count;
+      end
+    settle();
+  endtask
+
+  //------------------------------------------------------------------
+  // register access
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                           input int order = 0, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit walk;
+    walk = (address == REG_CTRL && data[3:0] != 4'hF) || (address == REG_INVALIDATE && data[0]);
+    if (walk)
+      walk_quiet_until = '1;
+    u_axi.write(address, data, strobe, order, response);
+    if (response !== expected)
+      fail($sformatf("edge %0d: write of %08x to %03x answered %b, expected %b", edge_count, data, address, response,
+                     expected));
+    if (response === OKAY) begin
+      if (walk) begin
+        u_l2.walk_started();
+        walk_quiet_until = edge_count + 128 + 48;
+      end
+      if (address == REG_CTRL)
+        u_l2.set_way_disable(data[3:0]);
+      if (address == REG_PARITY_INJECT)
+        u_l2.arm_poison(data);
+    end
+    else if (walk)
+      walk_quiet_until = edge_count;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("edge %0d: read of %03x answered %b, expected %b", edge_count, address, response, expected));
+    if ($isunknown(data))
+      fail($sformatf("edge %0d: read of %03x returned unknown bits %08x", edge_count, address, data));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what, input logic [1:0] response = OKAY);
+    logic [31:0] data;
+    reg_read(address, data, response);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("edge %0d: register %03x reads %08x, expected %08x under mask %08x (%s)", edge_count, address,
+                     data, expected, mask, what));
+  endtask
+
+  task automatic wait_walk(input int timeout = 2000);
+    logic [31:0] status;
+    int n;
+    n = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      n++;
+      if (n > timeout / 4) begin
+        fail($sformatf("edge %0d: STATUS walk busy did not clear", edge_count));
+        break;
+      end
+    end while (status[0]);
+  endtask
+
+  // dispatch stopped with credits held: the head's class must have used every credit
+  task automatic check_stalled_on_credit(input string where);
+    logic [1:0] head_class;
+    head_class = u_score.class_at(u_score.next_address);
+    if (u_credit.occupancy[head_class] != u_credit.depth[head_class])
+      fail($sformatf("edge %0d: %s: dispatch stopped at %016x (%s) with %0d of %0d %s credits used; it stops only at an op without credit",
+                     edge_count, where, u_score.next_address, class_name(head_class), u_credit.occupancy[head_class],
+                     u_credit.depth[head_class], class_name(head_class)));
+  endtask
+
+  function automatic logic [63:0] find_class(input logic [63:0] from, input logic [1:0] wanted);
+    for (int i = 0; i < 256; i++)
+      if (u_score.class_at(from + 64'(4 * i)) == wanted)
+        return from + 64'(4 * i);
+    return from;
+  endfunction
+
+  //------------------------------------------------------------------
+  // resets
+
+  task automatic power_on();
+    int axi_edges;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    redir_valid = 1'b0;
+    redir_addr = '0;
+    redir_countable = 1'b0;
+    u_axi.skew_ns = skew_ns;
+    cycles(8);
+    #(skew_ns);
+    rst_n = 1'b1;
+    checks_on = 1;
+    axi_edges = 0;
+    while (axi_edges < 2) begin
+      @(posedge clk);
+      if (axi_phase === 1'b1)
+        axi_edges++;
+    end
+    #(skew_ns);
+    s_axi_aresetn = 1'b1;
+    u_l2.walk_started();
+    walk_quiet_until = edge_count + 128 + 48;
+    u_axi.axi_edge();
+  endtask
+
+  //------------------------------------------------------------------
+  // runs
+
+  task automatic test_workload();
+    longint unsigned ops_cleared;
+    longint unsigned ops_start;
+    longint unsigned edge_start;
+    longint unsigned ops_end;
+    longint unsigned edge_end;
+    logic [31:0] groups;
+    logic [31:0] written;
+    logic [31:0] dispatched;
+    logic [31:0] groups_later;
+    int dispatch_per_kcycle;
+    int fetch_per_kcycle;
+
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    warm(64'h0000, 64'h3E00);
+
+    // a hit stream from the start of the workload, credits returned every cycle
+    reg_write(REG_GROUPS, 0);
+    reg_write(REG_WRITTEN, 0);
+    reg_write(REG_DISPATCHED, 0);
+    cycles(4);
+    ops_cleared = u_score.total_ops;
+    redirect(64'h0000);
+    cycles(24);
+    ops_start = u_score.total_ops;
+    edge_start = edge_count;
+    cycles(600);
+    ops_end = u_score.total_ops;
+    edge_end = edge_count;
+    dispatch_per_kcycle = int'((ops_end - ops_start) * 1000 / (edge_end - edge_start));
+
+    // stop by holding credits, so that every issued group is written
+    u_credit.set_all(CREDIT_HOLD);
+    cycles(80);
+    check_stalled_on_credit("workload end");
+    reg_read(REG_GROUPS, groups);
+    reg_read(REG_WRITTEN, written);
+    reg_read(REG_DISPATCHED, dispatched);
+    fetch_per_kcycle = (groups == 0) ? 0 : int'(longint'(written) * 1000 / longint'(groups));
+    if (longint'(dispatched) != longint'(u_score.total_ops - ops_cleared))
+      fail($sformatf("edge %0d: DISPATCHED reads %0d, the port showed %0d ops since it was cleared", edge_count,
+                     dispatched, u_score.total_ops - ops_cleared));
+    cycles(20);
+    reg_read(REG_GROUPS, groups_later);
+    if (groups_later != groups)
+      fail($sformatf("edge %0d: GROUPS grew from %0d to %0d with the buffer full and dispatch held", edge_count, groups,
+                     groups_later));
+
+    $display("FIGURE dispatch_per_kcycle %0d", dispatch_per_kcycle);
+    $display("FIGURE fetch_per_kcycle %0d", fetch_per_kcycle);
+    $display("workload: %0d ops over edges %0d to %0d; %0d groups wrote %0d instructions", ops_end - ops_start,
+             edge_start, edge_end, groups, written);
+    if (dispatch_per_kcycle < 6000)
+      fail($sformatf("dispatch_per_kcycle %0d over a steady hit stream with credits returned; six ops a cycle gives 6000",
+                     dispatch_per_kcycle));
+    if (fetch_per_kcycle < 8000)
+      fail($sformatf("fetch_per_kcycle %0d (%0d instructions written by %0d issued groups); every issued group of a hit stream writes eight",
+                     fetch_per_kcycle, written, groups));
+
+    u_credit.set_all(CREDIT_FREE);
+    run_to(64'h3C00, 4000);
+    park();
+    redirect(64'h0124);
+    run_to(64'h0200, 200);
+    park();
+  endtask
+
+  task automatic test_redirect();
+    logic [31:0] held;
+    warm(64'h0000, 64'h2400);
+
+    // every offset, from idle
+    for (int offset = 0; offset < 8; offset++) begin
+      redirect(64'h0400 + 64'(offset * 'h44));
+      cycles(30);
+    end
+    park();
+
+    // show that a steady stream fills the buffer and holds fetch
+    reg_write(REG_HOLD_CYCLES, 0);
+    redirect(64'h0100);
+    cycles(200);
+    park();
+    reg_read(REG_HOLD_CYCLES, held);
+    $display("redirect: fetch held by buffer room in %0d of about 200 streaming cycles", held);
+    if (held < 25)
+      fail($sformatf("HOLD_CYCLES reads %0d after 200 cycles of a hit stream at six ops a cycle; fetch at eight a cycle must be held about one cycle in four",
+                     held));
+
+    // into a full buffer at each phase of the hold pattern, each offset
+    for (int phase = 0; phase < 8; phase++)
+      for (int offset = 0; offset < 8; offset++) begin
+        int k;
+        k = phase * 8 + offset;
+        redirect(64'h0100 + 64'((k % 16) * 'h40));
+        cycles(60 + phase);
+        redirect(64'h1000 + 64'(k * 'h40) + 64'(4 * offset));
+        cycles(16);
+      end
+    park();
+
+    // into a buffer held full by credits, returned with the redirect
+    u_credit.set_all(CREDIT_HOLD);
+    redirect(64'h0200);
+    cycles(60);
+    check_stalled_on_credit("redirect into a held buffer");
+    u_credit.set_all(CREDIT_FREE);
+    cycles(1);
+    redirect(64'h1804);
+    run_to(64'h1900, 200);
+    park();
+
+    // slot 7 of a hit line whose next line is missing
+    u_l2.hold_new = 1;
+    redirect(64'h5000);
+    wait_request(64'h5000);
+    cycles(20);
+    u_l2.release_line(64'h5000 >> 5);
+    run_to(64'h5020, 300);
+    park();
+    if (!u_l2.line_resident(64'h5000 >> 5) || u_l2.line_resident(64'h5020 >> 5))
+      fail("setup: line 5000 must be filled and line 5020 missing");
+    redirect(64'h501C);
+    cycles(20);
+    if (u_score.next_address != 64'h5020)
+      fail($sformatf("edge %0d: after a redirect to slot 7 of line 5000 with line 5020 held in the L2, the stream is at %016x; only 501C can dispatch",
+                     edge_count, u_score.next_address));
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    run_to(64'h5100, 600);
+    park();
+    settle();
+
+    // slot 7 of a hit line whose next line is neither in the cache nor requested: with one way enabled,
+    // line 7820 evicts line 5820 from their shared set
+    reg_write(REG_CTRL, 32'hE);
+    wait_walk();
+    warm(64'h5800, 64'h5840);
+    warm(64'h7820, 64'h7840);
+    if (!u_l2.line_resident(64'h5800 >> 5) || u_l2.line_resident(64'h5820 >> 5) || u_l2.busy())
+      fail("setup: line 5800 must be filled, line 5820 evicted and nothing outstanding");
+    redirect(64'h581C);
+    run_to(64'h5900, 600);
+    park();
+    settle();
+    reg_write(REG_CTRL, 32'h0);
+    wait_walk();
+  endtask
+
+  task automatic test_fill();
+    logic [1:0] held_class;
+    logic [63:0] target;
+    logic [31:0] base_written;
+    logic [31:0] base_groups;
+    logic [31:0] value;
+    logic [31:0] groups;
+    logic [31:0] hold_first;
+    logic [31:0] hold_second;
+    longint unsigned ops_before;
+    longint unsigned sample_edge [$];
+    int sample_value [$];
+    int expected_total;
+    int run_best;
+
+    expected_total = 8 * (BUFFER_ROWS + 2);
+    run_best = 0;
+    warm(64'h0000, 64'h1800);
+
+    // use up the credits of the class at the head of the stream
+    u_credit.set_all(CREDIT_HOLD);
+    redirect(64'h0000);
+    cycles(60);
+    check_stalled_on_credit("fill set-up");
+    held_class = u_score.class_at(u_score.next_address);
+
+    for (int round = 0; round < 4; round++) begin
+      int errors_before;
+      errors_before = int'(error_count);
+      target = find_class(64'h0400 + 64'(round * 'h200), held_class);
+      reg_read(REG_WRITTEN, base_written);
+      reg_read(REG_GROUPS, base_groups);
+      ops_before = u_score.total_ops;
+      cycles(round);
+      redirect(target);
+      sample_edge.delete();
+      sample_value.delete();
+      for (int i = 0; i < 10; i++) begin
+        reg_read(REG_WRITTEN, value);
+        sample_edge.push_back(u_axi.last_ar_edge);
+        sample_value.push_back(int'(value - base_written));
+      end
+      reg_read(REG_GROUPS, groups);
+
+      if (u_score.total_ops != ops_before)
+        fail($sformatf("edge %0d: %0d ops dispatched after the redirect to %016x although its first op (%s) has no credit",
+                       edge_count, u_score.total_ops - ops_before, target, class_name(held_class)));
+      if (sample_value[sample_value.size() - 1] != expected_total)
+        fail($sformatf("edge %0d: the empty buffer took %0d instructions with dispatch held, expected %0d (BUFFER_ROWS %0d rows and two window entries in each of eight columns)",
+                       edge_count, sample_value[sample_value.size() - 1], expected_total, BUFFER_ROWS));
+      if (int'(groups - base_groups) != BUFFER_ROWS + 2)
+        fail($sformatf("edge %0d: %0d groups issued to fill the empty buffer, expected %0d", edge_count,
+                       groups - base_groups, BUFFER_ROWS + 2));
+
+      // between two reads that both fall inside the fill, eight instructions a cycle
+      for (int i = 1; i < sample_value.size(); i++) begin
+        int grown;
+        int span;
+        grown = sample_value[i] - sample_value[i-1];
+        span = int'(sample_edge[i] - sample_edge[i-1]);
+        if (grown > 8 * span)
+          fail($sformatf("WRITTEN grew by %0d in %0d cycles", grown, span));
+        if (sample_value[i-1] > 0 && sample_value[i] < expected_total && grown != 8 * span)
+          fail($sformatf("edge %0d: during the fill WRITTEN went from %0d (edge %0d) to %0d (edge %0d); eight instructions a cycle give %0d",
+                         edge_count, sample_value[i-1], sample_edge[i-1], sample_value[i], sample_edge[i],
+                         sample_value[i-1] + 8 * span));
+      end
+      $display("fill round %0d to %016x: WRITTEN samples %p at edges %p", round, target, sample_value, sample_edge);
+      if (int'(error_count) == errors_before && expected_total / 8 > run_best)
+        run_best = expected_total / 8;
+    end
+    $display("FIGURE fill_write_cycles %0d", run_best);
+
+    // fetch stays held while the buffer is full
+    reg_read(REG_HOLD_CYCLES, hold_first);
+    cycles(20);
+    reg_read(REG_HOLD_CYCLES, hold_second);
+    if (hold_second <= hold_first)
+      fail($sformatf("edge %0d: HOLD_CYCLES stayed at %0d with the buffer full", edge_count, hold_second));
+
+    // the held stream resumes in order once credits come back
+    u_credit.set_all(CREDIT_FREE);
+    run_to(target + 64'h200, 400);
+    park();
+    redirect(64'h0808);
+    run_to(64'h0900, 200);
+    park();
+  endtask
+
+  task automatic test_miss();
+    logic [63:0] x;
+    logic [63:0] y;
+    longint unsigned since;
+    longint unsigned strays;
+    longint unsigned dropped;
+    longint unsigned stale;
+    int way;
+
+    // cold streams with varied latency, order and backpressure
+    u_l2.latency_min = 2;
+    u_l2.latency_max = 40;
+    u_l2.random_order = 1;
+    u_l2.ready_percent = 60;
+    u_credit.set_all(CREDIT_RANDOM);
+    redirect(64'h4014);
+    run_to(64'h4C00, 30000);
+    redirect(64'h1_7F3C);
+    run_to(64'h1_8400, 30000);
+    park();
+    settle();
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    u_l2.random_order = 0;
+    u_l2.ready_percent = 100;
+    u_credit.set_all(CREDIT_FREE);
+
+    // two misses in one set after a walk, refills in both orders
+    reg_write(REG_INVALIDATE, 1);
+    wait_walk();
+    for (int order = 0; order < 2; order++) begin
+      x = (order == 0) ? 64'h9100 : 64'h9200;
+      y = x + 64'h4000;
+      warm(x + 64'h20, x + 64'h60);
+      warm(y + 64'h20, y + 64'h60);
+      u_l2.hold_new = 1;
+      redirect(x);
+      wait_request(x);
+      redirect(y);
+      wait_request(y);
+      cycles(10);
+      park();
+      if (order == 0) begin
+        u_l2.release_line(y[42:5]);
+        wait_refilled(y);
+        u_l2.release_line(x[42:5]);
+      end
+      else begin
+        u_l2.release_line(x[42:5]);
+        wait_refilled(x);
+        u_l2.release_line(y[42:5]);
+      end
+      u_l2.hold_new = 0;
+      settle();
+      redirect(x);
+      run_to(x + 64'h40, 200);
+      redirect(y);
+      run_to(y + 64'h40, 200);
+      park();
+      settle();
+    end
+
+    // a redirect during a miss goes ahead, and the miss is still filled
+    u_l2.latency_min = 60;
+    u_l2.latency_max = 60;
+    redirect(64'hA400);
+    wait_request(64'hA400);
+    cycles(8);
+    redirect(64'h9120);
+    run_to(64'h9160, 100);
+    park();
+    wait_refilled(64'hA400);
+    settle(400);
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    redirect(64'hA400);
+    run_to(64'hA420, 100);
+    park();
+    settle();
+
+    // a second miss on a line already requested, and a group needing two missing lines
+    u_l2.hold_new = 1;
+    redirect(64'hA800);
+    wait_request(64'hA800);
+    cycles(6);
+    redirect(64'hA808);
+    cycles(12);
+    redirect(64'hA81C);
+    cycles(12);
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    run_to(64'hA900, 600);
+    park();
+    settle();
+
+    // refills that match no request are taken and dropped
+    way = u_l2.find_way(64'h9100 >> 5);
+    if (way < 0)
+      fail("setup: line 9100 is not in the cache picture");
+    else begin
+      strays = u_l2.strays_accepted;
+      u_l2.inject_stray(8'h88, 2'(way), 64'hE000 >> 5);
+      settle();
+      if (u_l2.strays_accepted != strays + 1)
+        fail("an unmatched refill was not taken");
+      redirect(64'h9100);
+      run_to(64'h9140, 200);
+      park();
+    end
+    strays = u_l2.strays_accepted;
+    u_l2.inject_stray(8'h98, 2'd3, 64'hE100 >> 5);
+    settle();
+    if (u_l2.strays_accepted != strays + 1)
+      fail("an unmatched refill was not taken");
+    redirect(64'hB300);
+    run_to(64'hB340, 300);
+    park();
+    settle();
+
+    // a refill outstanding across an invalidation walk is dropped, and the fetch asks again
+    u_l2.hold_new = 1;
+    redirect(64'hC400);
+    wait_request(64'hC400);
+    stale = longint'(u_l2.requests.size());
+    dropped = u_l2.refills_dropped;
+    reg_write(REG_INVALIDATE, 1);
+    since = edge_count;
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    settle(400);
+    if (u_l2.refills_dropped != dropped + stale)
+      fail($sformatf("edge %0d: %0d refills outstanding across the walk were taken, expected %0d", edge_count,
+                     u_l2.refills_dropped - dropped, stale));
+    begin
+      int n;
+      n = 0;
+      while (u_l2.requests_for(64'hC400 >> 5, since) == 0 && n < 800) begin
+        @(posedge clk);
+        n++;
+      end
+      if (n >= 800)
+        fail($sformatf("edge %0d: no new request for line C400 after the walk; its refill from before the walk is stale and the waiting fetch must ask again",
+                       edge_count));
+    end
+    run_to(64'hC440, 800);
+    park();
+    settle();
+
+    // a countable hit at the end
+    redirect(64'h9124);
+    run_to(64'h9160, 100);
+    park();
+  endtask
+
+  task automatic check_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot,
+                                  input longint unsigned since, input int count_before, input string what);
+    logic [31:0] log;
+    logic [31:0] count;
+    int way;
+    int asks;
+    way = int'(u_l2.poisoned_way);
+    asks = u_l2.requests_for(line[42:5], since);
+    if (asks != 1)
+      fail($sformatf("edge %0d: %s: %0d requests for line %011x after the error, expected one (the parity miss)",
+                     edge_count, what, asks, line));
+    reg_read(REG_PARITY_LOG, log);
+    if (log[0] !== 1'b1 || log[1] !== tag || log[6:5] !== 2'(way) || log[14:7] !== line[12:5]
+        || (!tag && log[4:2] !== slot))
+      fail($sformatf("edge %0d: %s: PARITY_LOG reads %08x (valid %b kind %b slot %0d way %0d set %02x), expected valid 1 kind %b slot %0d way %0d set %02x",
+                     edge_count, what, log, log[0], log[1], log[4:2], log[6:5], log[14:7], tag, slot, way, line[12:5]));
+    reg_read(REG_PARITY_COUNT, count);
+    if (tag ? (int'(count) <= count_before) : (int'(count) != count_before + 1))
+      fail($sformatf("edge %0d: %s: PARITY_COUNT reads %0d, was %0d", edge_count, what, count, count_before));
+    reg_expect(REG_PARITY_INJECT, 0, 32'h11, "injection is disarmed once applied");
+  endtask
+
+  task automatic test_parity();
+    longint unsigned since;
+    logic [31:0] count;
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    reg_expect(REG_PARITY_LOG, 0, 32'hFFFF_FFFF, "no error yet");
+
+    // instruction error in line L, with older groups in flight
+    fill_before(64'h6100, 64'h6200);
+    reg_write(REG_PARITY_INJECT, 32'h7);  // slot 3, instruction
+    u_l2.release_line(64'h6200 >> 5);
+    settle();
+    u_l2.hold_new = 0;
+    if (u_l2.poisoned_line != (64'h6200 >> 5))
+      fail("setup: the injected refill was not line 6200");
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+    u_credit.set_all(CREDIT_RANDOM);
+    redirect(64'h6100);
+    run_to(64'h6280, 2000);
+    park();
+    settle();
+    u_credit.set_all(CREDIT_FREE);
+    check_parity_log(64'h6200, 0, 3'd3, since, int'(count), "instruction error in line L");
+
+    // instruction error in the L+1 part of a group
+    fill_before(64'h6900, 64'h6A00);
+    reg_write(REG_PARITY_INJECT, 32'h5);  // slot 2, instruction
+    u_l2.release_line(64'h6A00 >> 5);
+    settle();
+    u_l2.hold_new = 0;
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+    redirect(64'h6914);
+    run_to(64'h6A80, 2000);
+    park();
+    settle();
+    check_parity_log(64'h6A00, 0, 3'd2, since, int'(count), "instruction error in line L+1");
+
+    // tag error
+    fill_before(64'h7100, 64'h7200);
+    reg_write(REG_PARITY_INJECT, 32'h10);
+    u_l2.release_line(64'h7200 >> 5);
+    settle();
+    u_l2.hold_new = 0;
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+    redirect(64'h7100);
+    run_to(64'h7280, 2000);
+    park();
+    settle();
+    check_parity_log(64'h7200, 1, 3'd0, since, int'(count), "tag error");
+
+    // the count clears on a write
+    reg_write(REG_PARITY_COUNT, 0);
+    reg_expect(REG_PARITY_COUNT, 0, 32'hFFFF_FFFF, "PARITY_COUNT clears on a write");
+
+    redirect(64'h6124);
+    run_to(64'h6200, 200);
+    park();
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint unsigned ops_cleared;
+    longint unsigned misses_cleared;
+    longint unsigned redirects_cleared;
+    logic [31:0] groups;
+    logic [31:0] written;
+    logic [11:0] unmapped [5];
+    logic [11:0] counters [6];
+
+    unmapped = '{12'h01C, 12'h038, 12'h040, 12'h100, 12'hFFC};
+    counters = '{REG_GROUPS, REG_DISPATCHED, REG_MISSES, REG_REDIRECTS, REG_HOLD_CYCLES, REG_WRITTEN};
+
+    // identity and reset values
+    reg_expect(REG_ID, IFU_ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after reset");
+    reg_expect(REG_PARITY_INJECT, 0, 32'hFFFF_FFFF, "PARITY_INJECT after reset");
+    reg_expect(REG_PARITY_LOG, 0, 32'hFFFF_FFFF, "PARITY_LOG after reset");
+    reg_expect(REG_INVALIDATE, 0, 32'hFFFF_FFFF, "INVALIDATE reads 0");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      reg_expect(unmapped[i], 0, 32'hFFFF_FFFF, "unmapped address reads 0", SLVERR);
+      reg_write(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+    end
+
+    // write channel orders, strobes and backpressure
+    reg_write(REG_PARITY_INJECT, 32'h1F, OKAY, 1);
+    reg_expect(REG_PARITY_INJECT, 32'h1F, 32'h1F, "address before data");
+    reg_write(REG_PARITY_INJECT, 32'h0, OKAY, 2);
+    reg_expect(REG_PARITY_INJECT, 32'h0, 32'h1F, "data before address");
+    reg_write(REG_PARITY_INJECT, 32'h0E, OKAY, 0, 4'h0);
+    reg_expect(REG_PARITY_INJECT, 32'h0E, 32'h1F, "a write with no strobe applies the whole word");
+    u_axi.bready_delay = 3;
+    u_axi.rready_delay = 4;
+    reg_write(REG_PARITY_INJECT, 32'h0, OKAY, 0, 4'h2);
+    reg_expect(REG_PARITY_INJECT, 32'h0, 32'h1F, "bready and rready late");
+    u_axi.bready_delay = 0;
+    u_axi.rready_delay = 0;
+
+    // way disable, walk and the refused all-ways write
+    warm(64'h0000, 64'h0400);
+    reg_write(REG_CTRL, 32'h7);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "CTRL write starts a walk");
+    wait_walk();
+    reg_expect(REG_CTRL, 32'h7, 32'hF, "CTRL way_disable");
+    for (int k = 0; k < 4; k++) begin
+      warm(64'h4800 + 64'(k * 'h2000), 64'h4900 + 64'(k * 'h2000), 4000);
+      warm(64'h4800 + 64'(k * 'h2000), 64'h4840 + 64'(k * 'h2000), 4000);
+    end
+    reg_write(REG_CTRL, 32'hA);
+    wait_walk();
+    warm(64'h0000, 64'h0400);
+    warm(64'h2000, 64'h2400);
+    warm(64'h4000, 64'h4400);
+    reg_write(REG_CTRL, 32'hF, SLVERR);
+    reg_expect(REG_STATUS, 0, 32'h1, "a refused CTRL write starts no walk");
+    reg_expect(REG_CTRL, 32'hA, 32'hF, "refused write leaves way_disable");
+    redirect(64'h2010);
+    run_to(64'h2200, 300);
+    park();
+    reg_write(REG_CTRL, 32'h0, OKAY, 2);
+    wait_walk();
+    reg_expect(REG_CTRL, 32'h0, 32'hF, "CTRL cleared");
+
+    // STATUS: two outstanding misses, fetch idle
+    u_l2.hold_new = 1;
+    redirect(64'h8014);
+    wait_request(64'h8014);
+    wait_request(64'h8034);
+    cycles(10);
+    reg_expect(REG_STATUS, 32'h4, 32'h7, "two outstanding misses, no walk");
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    run_to(64'h8100, 600);
+    park();
+    settle();
+    reg_expect(REG_STATUS, 32'h8, 32'hF, "fetch idle after the access-fault group, nothing outstanding");
+
+    // counters against the port and the L2
+    park();
+    reg_write(REG_GROUPS, 0);
+    reg_write(REG_DISPATCHED, 0, OKAY, 1);
+    reg_write(REG_MISSES, 0, OKAY, 2);
+    reg_write(REG_REDIRECTS, 0);
+    reg_write(REG_WRITTEN, 0);
+    reg_write(REG_HOLD_CYCLES, 0);
+    reg_write(REG_PARITY_COUNT, 0);
+    ops_cleared = u_score.total_ops;
+    misses_cleared = u_l2.miss_count;
+    redirects_cleared = u_score.redirects_sampled;
+    redirect(64'h0040);
+    run_to(64'h0800, 1000);
+    fork
+      begin
+        redirect(64'h0100);
+        run_to(64'h0400, 400);
+      end
+      begin
+        cycles(2);
+        reg_expect(REG_STATUS, 0, 32'h8, "fetch not idle while streaming");
+      end
+    join
+    redirect(64'hD000);
+    run_to(64'hD200, 4000);
+    park();
+    settle();
+    reg_expect(REG_DISPATCHED, 32'(u_score.total_ops - ops_cleared), 32'hFFFF_FFFF, "DISPATCHED");
+    reg_expect(REG_MISSES, 32'(u_l2.miss_count - misses_cleared), 32'hFFFF_FFFF, "MISSES");
+    reg_expect(REG_REDIRECTS, 32'(u_score.redirects_sampled - redirects_cleared), 32'hFFFF_FFFF, "REDIRECTS");
+    reg_read(REG_GROUPS, groups);
+    reg_read(REG_WRITTEN, written);
+    if (longint'(written) < longint'(u_score.total_ops - ops_cleared) || longint'(written) > 8 * longint'(groups))
+      fail($sformatf("edge %0d: WRITTEN %0d must lie between the ops dispatched (%0d) and eight per group (%0d groups)",
+                     edge_count, written, u_score.total_ops - ops_cleared, groups));
+    foreach (counters[i]) begin
+      reg_write(counters[i], 32'hFFFF_FFFF);
+      reg_expect(counters[i], 0, 32'hFFFF_FFFF, "a counter clears on a write");
+    end
+
+    // a read and a write at once
+    fork
+      reg_write(REG_PARITY_INJECT, 32'h0);
+      reg_expect(REG_ID, IFU_ID_VALUE, 32'hFFFF_FFFF, "ID during a write");
+    join
+    redirect(64'h0048);
+    run_to(64'h0100, 200);
+    park();
+  endtask
+
+  task automatic test_reset();
+    longint unsigned ops_after;
+    longint unsigned strays;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [31:0] value;
+    int ops_in_reset;
+    longint unsigned ops_mark;
+
+    warm(64'h0000, 64'h1000);
+    reg_write(REG_CTRL, 32'h4);
+    wait_walk();
+
+    // core reset alone in mid-traffic, with misses outstanding
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 30;
+    u_credit.set_all(CREDIT_RANDOM);
+    redirect(64'h1F00);
+    run_to(64'h1F40, 2000);
+    wait_request(64'h2000, 400);
+    cycles(3);
+    #(skew_ns);
+    rst_n = 1'b0;
+    cycles(12);
+    u_credit.set_all(CREDIT_FREE);
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+
+    // the first cycle after it: a redirect, and an AXI read at the first axi_clk edge
+    #(skew_ns);
+    rst_n = 1'b1;
+    redir_valid = 1'b1;
+    redir_addr = 64'h0A10;
+    redir_countable = 1'b0;
+    ops_after = u_score.total_ops;
+    fork
+      begin
+        u_axi.read(REG_STATUS, status, response, 1);
+        if (response !== OKAY || status[0] !== 1'b1)
+          fail($sformatf("edge %0d: the first read after a core reset returned %08x (%b); STATUS must show the walk that follows the reset",
+                         edge_count, status, response));
+      end
+      begin
+        @(posedge clk);
+        #(skew_ns);
+        redir_valid = 1'b0;
+        u_l2.walk_started();
+        walk_quiet_until = edge_count + 128 + 48;
+        // a stray refill during the walk is taken and dropped
+        strays = u_l2.strays_accepted;
+        u_l2.inject_stray(8'h20, 2'd1, 64'h4400 >> 5);
+      end
+    join
+    settle();
+    if (u_l2.strays_accepted != strays + 1)
+      fail("a stray refill after the core reset was not taken");
+    run_to(64'h0B00, 3000);
+    park();
+    settle();
+    reg_expect(REG_CTRL, 32'h4, 32'hF, "CTRL keeps its value through a core reset");
+    reg_expect(REG_DISPATCHED, 32'(u_score.total_ops - ops_after), 32'hFFFF_FFFF,
+               "DISPATCHED counts from the core reset");
+
+    // a parity event to fill the log
+    fill_before(64'h5100, 64'h5200);
+    reg_write(REG_PARITY_INJECT, 32'h3);
+    u_l2.release_line(64'h5200 >> 5);
+    settle();
+    u_l2.hold_new = 0;
+    redirect(64'h5100);
+    run_to(64'h5240, 2000);
+    park();
+    settle();
+    reg_expect(REG_PARITY_LOG, 32'h1, 32'h1, "a logged error before the AXI reset");
+
+    // AXI reset alone in mid-traffic, over a hit stream
+    warm(64'h0000, 64'h1000);
+    reg_write(REG_PARITY_INJECT, 32'h9);
+    redirect(64'h0100);
+    cycles(20);
+    ops_mark = u_score.total_ops;
+    u_axi.axi_edge();
+    #(skew_ns);
+    s_axi_aresetn = 1'b0;
+    repeat (4) u_axi.axi_edge();
+    #(skew_ns);
+    s_axi_aresetn = 1'b1;
+    ops_in_reset = int'(u_score.total_ops - ops_mark);
+    u_l2.set_way_disable(4'h0);
+    u_l2.poison_armed = 0;
+    reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "first read after an AXI reset: CTRL back to 0");
+    if (ops_in_reset == 0)
+      fail("no ops dispatched during the AXI reset; fetch and dispatch must go on");
+    reg_expect(REG_PARITY_INJECT, 0, 32'hFFFF_FFFF, "AXI reset disarms injection");
+    reg_expect(REG_PARITY_LOG, 0, 32'hFFFF_FFFF, "AXI reset clears the log");
+    reg_expect(REG_STATUS, 0, 32'h1, "an AXI reset starts no walk");
+    run_to(64'h0800, 1000);
+    park();
+    reg_expect(REG_DISPATCHED, 32'(u_score.total_ops - ops_after), 32'hFFFF_FFFF,
+               "counters run on the core reset, not the AXI reset");
+
+    // no injection left armed: a fresh refill reads clean
+    redirect(64'h9400);
+    run_to(64'h9500, 1000);
+    park();
+    settle();
+    reg_expect(REG_PARITY_LOG, 0, 32'h1, "no error after the AXI reset disarmed injection");
+
+    // a short core reset in the middle of a walk, then a hit
+    reg_write(REG_INVALIDATE, 1);
+    cycles(20);
+    #(skew_ns);
+    rst_n = 1'b0;
+    cycles(3);
+    #(skew_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    u_l2.walk_started();
+    walk_quiet_until = edge_count + 128 + 48;
+    wait_walk();
+    warm(64'h0200, 64'h0400);
+    redirect(64'h0208);
+    run_to(64'h0300, 200);
+    park();
+  endtask
+
+  task automatic test_credit();
+    warm(64'h0000, 64'h2000);
+
+    // each class starved in turn, the others flowing
+    for (int c = 0; c < 3; c++) begin
+      u_credit.set_all(CREDIT_FREE);
+      u_credit.policy[c] = CREDIT_HOLD;
+      redirect(64'h0000 + 64'(c * 'h400));
+      cycles(80);
+      check_stalled_on_credit($sformatf("%s starved", class_name(2'(c))));
+      u_credit.policy[c] = CREDIT_TRICKLE;
+      cycles(60);
+      u_credit.policy[c] = CREDIT_FREE;
+      run_to(64'h0200 + 64'(c * 'h400), 400);
+    end
+
+    // every class exhausted, then returned while exhausted
+    u_credit.set_all(CREDIT_HOLD);
+    redirect(64'h1000);
+    cycles(60);
+    check_stalled_on_credit("all held");
+    u_credit.set_all(CREDIT_TRICKLE);
+    cycles(40);
+    u_credit.set_all(CREDIT_HOLD);
+    cycles(40);
+    check_stalled_on_credit("all held again");
+    u_credit.set_all(CREDIT_FREE);
+    run_to(64'h1400, 400);
+
+    // random returns with redirects
+    u_credit.set_all(CREDIT_RANDOM);
+    for (int i = 0; i < 20; i++) begin
+      redirect(64'(random_range(0, 'h17FF)) & 64'hFFFC);
+      cycles(random_range(10, 60));
+    end
+    u_credit.set_all(CREDIT_FREE);
+    park();
+    redirect(64'h0A04);
+    run_to(64'h0B00, 200);
+    park();
+  endtask
+
+  function automatic logic [63:0] random_target(input logic [63:0] previous);
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 35)
+      return 64'(random_range(0, 'h3FFF)) & 64'hFFFC;
+    if (pick < 60)
+      return 64'(random_range('h4000, 'hFFFF)) & 64'hFFFC;
+    if (pick < 70)
+      return {21'd0, 27'(random32()), 16'(random32())} & 64'hFFFF_FFFF_FFFF_FFFC;
+    if (pick < 75)
+      return {1'b1, 31'(random32()), 32'(random32())};
+    return (previous + 64'(random_range(0, 16) * 32 - 256)) & 64'h0000_07FF_FFFF_FFFC;
+  endfunction
+
+  task automatic test_random(input int steps);
+    longint unsigned ops_cleared;
+    longint unsigned misses_cleared;
+    longint unsigned redirects_cleared;
+    logic [63:0] target;
+    logic [31:0] data;
+
+    warm(64'h0000, 64'h0800);
+    reg_write(REG_DISPATCHED, 0);
+    reg_write(REG_MISSES, 0);
+    reg_write(REG_REDIRECTS, 0);
+    ops_cleared = u_score.total_ops;
+    misses_cleared = u_l2.miss_count;
+    redirects_cleared = u_score.redirects_sampled;
+    target = 64'h0000;
+    for (int step = 0; step < steps; step++) begin
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < 55) begin
+        target = random_target(target);
+        redirect(target);
+      end
+      else if (pick < 67)
+        u_credit.policy[random_range(0, 2)] = credit_policy_e'(random_percent(50) ? 0 : random_range(1, 3));
+      else if (pick < 75) begin
+        u_l2.latency_min = random_range(1, 10);
+        u_l2.latency_max = u_l2.latency_min + random_range(0, 50);
+        u_l2.random_order = random_percent(50);
+        u_l2.ready_percent = random_range(30, 100);
+      end
+      else if (pick < 78)
+        reg_write(REG_INVALIDATE, 1);
+      else if (pick < 80) begin
+        logic [3:0] disable_value;
+        disable_value = 4'(random_range(0, 15));
+        reg_write(REG_CTRL, {28'd0, disable_value}, (disable_value == 4'hF) ? SLVERR : OKAY);
+      end
+      else if (pick < 88)
+        reg_read(12'h020 + 12'(4 * random_range(0, 5)), data);
+      cycles(random_range(0, 40));
+    end
+
+    u_credit.set_all(CREDIT_FREE);
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    u_l2.ready_percent = 100;
+    park();
+    settle();
+    warm(64'h0040, 64'h0200);
+    redirect(64'h0044);
+    run_to(64'h0100, 200);
+    park();
+    settle();
+    reg_expect(REG_DISPATCHED, 32'(u_score.total_ops - ops_cleared), 32'hFFFF_FFFF, "DISPATCHED");
+    reg_expect(REG_MISSES, 32'(u_l2.miss_count - misses_cleared), 32'hFFFF_FFFF, "MISSES");
+    reg_expect(REG_REDIRECTS, 32'(u_score.redirects_sampled - redirects_cleared), 32'hFFFF_FFFF, "REDIRECTS");
+  endtask
+
+  //------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (u_score.redirects_sampled > 0) begin
+      if (u_score.countable_redirects == 0)
+        fail("no redirect of this run was a hit with credit, so redirect_cycles was not measured");
+      $display("FIGURE redirect_cycles %0d", u_score.max_redirect_cycles);
+    end
+    $display("redirects: %0d sampled, %0d hits with credit measured, longest of all %0d edges; %0d edges run",
+             u_score.redirects_sampled, u_score.countable_redirects, u_score.max_redirect_cycles_any, edge_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    trace_on = $test$plusargs("trace");
+    $display("run %s seed %0d, period %0.3f ns, BUFFER_ROWS %0d", test, seed, period_ns, BUFFER_ROWS);
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "redirect": test_redirect();
+      "fill":     test_fill();
+      "miss":     test_miss();
+      "parity":   test_parity();
+      "axi":      test_axi();
+      "reset":    test_reset();
+      "credit":   test_credit();
+      "random":   test_random(400);
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+    cycles(20);
+    finish_run();
+  end
+
+endmodule
