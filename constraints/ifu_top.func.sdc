@@ -14,15 +14,6 @@ set_case_analysis 0 [get_ports test_mode]
 # clock pin, so its latency follows the tree and not the phase register.
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock*/GCLK]
 
-# The AXI port's open register in u_axi_clock changes only at a clk edge that
-# is also an axi_clk edge, or while axi_clk is stopped in a core reset, so its
-# paths to the ready outputs have a whole axi_clk period.
-set axi_open [get_cells u_axi_clock*open_q*]
-set axi_readies [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-set_multicycle_path -setup -start 2 -from $axi_open -to $axi_readies
-# The hold check of these paths stays at the launching edge.
-set_multicycle_path -hold -start 1 -from $axi_open -to $axi_readies
-
 set scan_input_delay 588
 set scan_output_delay 588
 

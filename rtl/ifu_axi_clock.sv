@@ -6,12 +6,10 @@ module ifu_axi_clock
   input  logic rst_n,
   input  logic test_mode,
   output logic axi_clk,
-  output logic axi_phase,
-  output logic axi_open
+  output logic axi_phase
 );
 
   logic phase_q;
-  logic open_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -29,19 +27,5 @@ module ifu_axi_clock
   );
 
   assign axi_phase = phase_q;
-
-  // AXI port open
-  // This register closes the AXI ready outputs in a core reset. It falls at the edge that
-  // samples rst_n low, which also stops axi_clk, and rises only at the first axi_clk edge
-  // after the reset, so it never changes within an axi_clk period that ends in an edge.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_q <= 1'b0;
-    end else begin
-      open_q <= open_q | phase_q;
-    end
-  end
-
-  assign axi_open = open_q;
 
 endmodule

@@ -1,16 +1,15 @@
 // AXI4-Lite slave and the control, status and parity registers, on axi_clk.
 //
-// Write address and write data are each held in a register until both are there, and the
-// write then takes one edge and raises bvalid. A read is answered at the edge that takes
-// its address. Requests to the core clock domain (walk, counter clears) are registers of
-// this domain, passed on only in the first core cycle after the axi_clk edge that set them,
-// so each acts exactly once.
+// A channel raises its ready one edge after it sees valid, and write address and write data
+// are each held in a register until both are there. The write then takes one edge and raises
+// bvalid. A read is answered at the edge that takes its address. Requests to the core clock
+// domain (walk, counter clears) are registers of this domain, passed on only in the first
+// core cycle after the axi_clk edge that set them, so each acts exactly once.
 module ifu_axi_regs
   import ifu_pkg::*;
 (
   input  logic         axi_clk,
   input  logic         s_axi_aresetn,
-  input  logic         axi_open,
   input  logic         axi_phase,
 
   // AXI4-Lite
@@ -65,9 +64,9 @@ module ifu_axi_regs
 );
 
   // channel state
-  // The ready outputs come from registers, which the AXI reset clears, because an input
-  // to output path cannot meet the port budgets. In a core reset axi_clk stops, so the
-  // closing comes from a core clock register (axi_open) instead.
+  // Every output comes from a register of this block, which only the AXI reset clears. In a
+  // core reset axi_clk stops and the outputs hold, and an idle port holds its readies low
+  // because they rise only in answer to a valid.
   logic         aw_ready_q;
   logic         aw_held_q;
   logic [11:2]  aw_addr_q;
@@ -81,11 +80,11 @@ module ifu_axi_regs
   logic [31:0]  r_data_q;
   logic         r_error_q;
 
-  assign s_axi_awready = aw_ready_q & axi_open;
-  assign s_axi_wready = w_ready_q & axi_open;
+  assign s_axi_awready = aw_ready_q;
+  assign s_axi_wready = w_ready_q;
   assign s_axi_bvalid = b_valid_q;
   assign s_axi_bresp = {b_error_q, 1'b0};
-  assign s_axi_arready = ar_ready_q & axi_open;
+  assign s_axi_arready = ar_ready_q;
   assign s_axi_rvalid = r_valid_q;
   assign s_axi_rdata = r_data_q;
   assign s_axi_rresp = {r_error_q, 1'b0};
@@ -209,12 +208,12 @@ module ifu_axi_regs
       r_valid_q <= 1'b0;
       r_error_q <= 1'b0;
     end else begin
-      aw_ready_q <= ~aw_held_next & ~b_valid_next;
+      aw_ready_q <= s_axi_awvalid & ~aw_held_next & ~b_valid_next;
       aw_held_q <= aw_held_next;
-      w_ready_q <= ~w_held_next & ~b_valid_next;
+      w_ready_q <= s_axi_wvalid & ~w_held_next & ~b_valid_next;
       w_held_q <= w_held_next;
       b_valid_q <= b_valid_next;
-      ar_ready_q <= ~r_valid_next;
+      ar_ready_q <= s_axi_arvalid & ~r_valid_next;
       r_valid_q <= r_valid_next;
       if (write_now) begin
         b_error_q <= write_error;

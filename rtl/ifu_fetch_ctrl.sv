@@ -4,8 +4,10 @@
 // issued. We follow every issued group through the read, compare and decode stages, and a
 // dropped group through one more stage. A miss at the compare or a parity drop in the decode
 // stage kills all younger groups and parks the register on the replay address until the miss
-// control says the lines it waits for are written. A redirect loads the register through a
-// mux leg of its own and wins over everything else.
+// control says the lines it waits for are written. When only L+1 misses, the group still goes
+// out with its L+1 slots empty, and its replay keeps the address and offset but skips L, so
+// the L+1 slots land behind it in program order. A redirect loads the register through a mux
+// leg of its own and wins over everything else.
 module ifu_fetch_ctrl
   import ifu_pkg::*;
 (
@@ -43,6 +45,7 @@ module ifu_fetch_ctrl
   // compare stage
   output logic         compare_live,
   output logic         compare_fault,
+  output logic         compare_skip_l,
   output logic         compare_needs_next,
   output logic [42:5]  compare_line_l,
   output logic [42:5]  compare_line_n,
@@ -76,6 +79,7 @@ module ifu_fetch_ctrl
   // fetch address register
   logic         fa_valid_q;
   logic         fa_fault_q;
+  logic         fa_skip_q;
   logic [42:5]  fa_line_q;
   logic [2:0]   fa_offset_q;
   logic [7:0]   fa_row_n_q;
@@ -86,6 +90,7 @@ module ifu_fetch_ctrl
   // read stage
   logic         read_valid_q;
   logic         read_fault_q;
+  logic         read_skip_q;
   logic [42:5]  read_line_q;
   logic [2:0]   read_offset_q;
   logic [7:0]   read_row_n_q;
@@ -93,6 +98,7 @@ module ifu_fetch_ctrl
   // compare stage
   logic         compare_valid_q;
   logic         compare_fault_q;
+  logic         compare_skip_q;
   logic [42:5]  compare_line_q;
   logic [42:13] compare_tag_n_q;
   logic [7:0]   compare_row_n_q;
@@ -101,6 +107,7 @@ module ifu_fetch_ctrl
   // decode stage
   logic         decode_valid_q;
   logic         decode_fault_q;
+  logic         decode_skip_q;
   logic [42:5]  decode_line_q;
   logic [42:5]  decode_line_n_q;
   logic [2:0]   decode_offset_q;
@@ -112,6 +119,7 @@ module ifu_fetch_ctrl
   logic [7:0]   drop_perr_q;
   logic [42:5]  drop_line_q;
   logic [2:0]   drop_offset_q;
+  logic         drop_skip_q;
   logic [42:5]  drop_failing_line_q;
   logic [3:0]   drop_failing_way_q;
   logic         from_next;
@@ -160,25 +168,31 @@ module ifu_fetch_ctrl
   logic [42:5]  next_line;
   logic [2:0]   next_offset;
   logic         next_fault;
+  logic         next_skip;
   logic         next_valid;
   mode_e        next_mode;
   logic [7:0]   next_row_n;
 
+  // A group whose L hit is replayed without L: it was delivered with its L slots, or it was
+  // itself such a replay. A dropped group replays as it was issued.
   always_comb begin
     next_line = fa_line_q;
     next_offset = fa_offset_q;
     next_fault = fa_fault_q;
+    next_skip = fa_skip_q;
     next_valid = 1'b0;
     next_mode = mode_q;
     if (drop_kill) begin
       next_line = drop_line_q;
       next_offset = drop_offset_q;
       next_fault = 1'b0;
+      next_skip = drop_skip_q;
       next_mode = MODE_WAIT;
     end else if (compare_event) begin
       next_line = compare_line_q;
       next_offset = compare_offset_q;
       next_fault = 1'b0;
+      next_skip = ~miss_l;
       next_mode = MODE_WAIT;
     end else if (run && fa_valid_q && fa_fault_q) begin
       next_mode = MODE_IDLE;
@@ -186,6 +200,7 @@ module ifu_fetch_ctrl
       if (fa_valid_q) begin
         next_line = fa_line_q + 38'd1;
         next_fault = 1'b0;
+        next_skip = 1'b0;
       end
       next_valid = issue;
       next_mode = MODE_RUN;
@@ -207,11 +222,13 @@ module ifu_fetch_ctrl
       fa_offset_q <= redir_addr[4:2];
       fa_row_n_q <= redir_row_n;
       fa_fault_q <= redir_fault;
+      fa_skip_q <= 1'b0;
     end else begin
       fa_line_q <= next_line;
       fa_offset_q <= next_offset;
       fa_row_n_q <= next_row_n;
       fa_fault_q <= next_fault;
+      fa_skip_q <= next_skip;
     end
   end
 
@@ -238,17 +255,20 @@ module ifu_fetch_ctrl
   // group pipeline
   always_ff @(posedge clk) begin
     read_fault_q <= fa_fault_q;
+    read_skip_q <= fa_skip_q;
     read_line_q <= fa_line_q;
     read_offset_q <= fa_offset_q;
     read_row_n_q <= fa_row_n_q;
 
     compare_fault_q <= read_fault_q;
+    compare_skip_q <= read_skip_q;
     compare_line_q <= read_line_q;
     compare_offset_q <= read_offset_q;
     compare_row_n_q <= read_row_n_q;
     compare_tag_n_q <= read_line_q[42:13] + {29'd0, read_line_q[12:5] == 8'hff};
 
     decode_fault_q <= compare_fault_q;
+    decode_skip_q <= compare_skip_q;
     decode_line_q <= compare_line_q;
     decode_line_n_q <= {compare_tag_n_q, compare_row_n_q};
     decode_offset_q <= compare_offset_q;
@@ -258,6 +278,7 @@ module ifu_fetch_ctrl
     drop_perr_q <= perr;
     drop_line_q <= decode_line_q;
     drop_offset_q <= decode_offset_q;
+    drop_skip_q <= decode_skip_q;
     drop_failing_line_q <= from_next ? decode_line_n_q : decode_line_q;
     drop_failing_way_q <= from_next ? decode_way_n_q : decode_way_l_q;
   end
@@ -279,9 +300,15 @@ module ifu_fetch_ctrl
   end
 
   // instructions written at the decode edge
+  // The L slots are those from the offset up, the L+1 slots those below it, and each line
+  // counts only when its way was broadcast. A partial group and its replay add up to eight.
+  logic [3:0]   count_l;
+  logic [3:0]   count_n;
   logic [3:0]   decode_count;
 
-  assign decode_count = decode_fault_q ? 4'd1 : 4'd8;
+  assign count_l = (|decode_way_l_q) ? 4'd8 - {1'b0, decode_offset_q} : 4'd0;
+  assign count_n = (|decode_way_n_q) ? {1'b0, decode_offset_q} : 4'd0;
+  assign decode_count = decode_fault_q ? 4'd1 : count_l + count_n;
 
   assign written_count = (decode_live & ~grp_drop) ? decode_count : 4'd0;
 
@@ -333,6 +360,7 @@ module ifu_fetch_ctrl
   assign read_valid = read_valid_q;
   assign read_odd = read_line_q[5];
   assign compare_fault = compare_fault_q;
+  assign compare_skip_l = compare_skip_q;
   assign compare_needs_next = (compare_offset_q != 3'd0) & ~compare_fault_q;
   assign compare_line_l = compare_line_q;
   assign compare_line_n = {compare_tag_n_q, compare_row_n_q};

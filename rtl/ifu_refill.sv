@@ -22,6 +22,7 @@ module ifu_refill
 
   // start conditions
   input  logic         redirect,
+  input  logic         flush,
   input  logic         walk_busy,
 
   // miss table lookup
@@ -61,8 +62,13 @@ module ifu_refill
   logic         consume;
   logic         rf_valid_q;
 
+  // start
+  // No line starts at the redirect edge, because the redirect's group is issued there and
+  // reads the macros in the next cycle. In the flush cycle that group may still wait for the
+  // write of a refill started just before the redirect, so no line starts then either, and
+  // the group loses one cycle at most.
   assign refill_ready = ~input_valid_q & rst_n;
-  assign launch = input_valid_q & lookup_live & ~rf_valid_q & ~walk_busy & ~redirect;
+  assign launch = input_valid_q & lookup_live & ~rf_valid_q & ~walk_busy & ~redirect & ~flush;
   assign consume = input_valid_q & (~lookup_live | launch);
 
   ifu_clock_gate u_input_gate (

@@ -5,7 +5,9 @@ module ifu_top
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0]  scan_out,
 
   // west: redirect
@@ -43,18 +45,24 @@ module ifu_top
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
   input  logic [11:0]  s_axi_awaddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   s_axi_awprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         s_axi_wvalid,
   output logic         s_axi_wready,
   input  logic [31:0]  s_axi_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   s_axi_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         s_axi_bvalid,
   input  logic         s_axi_bready,
   output logic [1:0]   s_axi_bresp,
   input  logic         s_axi_arvalid,
   output logic         s_axi_arready,
   input  logic [11:0]  s_axi_araddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   s_axi_arprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         s_axi_rvalid,
   input  logic         s_axi_rready,
   output logic [31:0]  s_axi_rdata,
@@ -236,6 +244,7 @@ module ifu_top
   logic         read_odd;
   logic         compare_live;
   logic         compare_fault;
+  logic         compare_skip_l;
   logic         compare_needs_next;
   logic [42:5]  compare_line_l;
   logic [42:5]  compare_line_n;
@@ -271,6 +280,7 @@ module ifu_top
     .read_odd           (read_odd),
     .compare_live       (compare_live),
     .compare_fault      (compare_fault),
+    .compare_skip_l     (compare_skip_l),
     .compare_needs_next (compare_needs_next),
     .compare_line_l     (compare_line_l),
     .compare_line_n     (compare_line_n),
@@ -336,6 +346,7 @@ module ifu_top
     .tag_error_n (tag_error_n),
     .live        (compare_live),
     .fault       (compare_fault),
+    .skip_l      (compare_skip_l),
     .needs_next  (compare_needs_next),
     .expect_l    (compare_line_l[42:13]),
     .expect_n    (compare_line_n[42:13]),
@@ -403,7 +414,6 @@ module ifu_top
   // refill
   logic         axi_clk;
   logic         axi_phase_q;
-  logic         axi_open;
   logic         inject_instr;
   logic [2:0]   inject_slot;
   logic         inject_tag;
@@ -420,6 +430,7 @@ module ifu_top
     .refill_way        (refill_way),
     .refill_ready      (refill_ready),
     .redirect          (redir_valid),
+    .flush             (flush),
     .walk_busy         (walk_busy),
     .lookup_valid      (lookup_valid),
     .lookup_set        (lookup_set),
@@ -484,8 +495,7 @@ module ifu_top
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .axi_clk   (axi_clk),
-    .axi_phase (axi_phase_q),
-    .axi_open  (axi_open)
+    .axi_phase (axi_phase_q)
   );
 
   assign axi_phase = axi_phase_q;
@@ -493,7 +503,6 @@ module ifu_top
   ifu_axi_regs u_axi_regs (
     .axi_clk           (axi_clk),
     .s_axi_aresetn     (s_axi_aresetn),
-    .axi_open          (axi_open),
     .axi_phase         (axi_phase_q),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
