@@ -32,7 +32,7 @@ Findings
      - serious
      - ``flush_offset[2:0]`` goes to dispatch with ``flush``, and dispatch loads the pointer from
        it.
-     - ``+test=redirect`` (a redirect at every offset)
+     - ``+test=redirect``
    * - R2
      - On a steady stream the buffer-room rule holds fetch one cycle in four. A redirect sampled in
        a held cycle sees the full buffer that the flush is about to empty, so its first op is
@@ -40,15 +40,14 @@ Findings
      - serious
      - A redirect makes the top take the buffer as empty while ``buf_free`` still shows the state
        before the flush.
-     - ``+test=redirect`` (redirects into a full buffer at every phase of the hold pattern and
-       every offset, ``redirect_cycles`` at most 8)
+     - ``+test=redirect`` (``redirect_cycles`` at most 8)
    * - R3
      - A group's write lags its issue, so counting writes in the cycles in which fetch was not held
        gives 8, 8 and 0 over three issuing cycles of four, 5333 per 1,000 on a correct design.
      - moderate
      - The figure counts each group's eight writes against its issue cycle, and a second run fills
        the empty buffer with dispatch held.
-     - ``+test=workload`` (``fetch_per_kcycle``) and ``+test=fill``
+     - ``+test=workload``, ``+test=fill``
    * - R4
      - Parity was checked in the decode cycle, when the column writes happen. The other slices
        write their ops while one sees the error, so either the bad op is dispatched or a column
@@ -56,15 +55,14 @@ Findings
      - serious
      - Parity of the chosen way is registered with the slot at edge 3, ``perr`` and ``grp_drop``
        stop the whole group's writes at edge 4, and the refill goes to the failing way.
-     - ``+test=parity`` (injection on an instruction of L and of L+1 and on a tag, with older
-       groups in flight)
+     - ``+test=parity``
    * - R5
      - After the walk, a miss to X in set 0 takes way 0, and a redirect to Y in set 0 misses while
        X is outstanding and also takes way 0. If Y returns first, X's tag ends up over Y's data.
      - serious
      - A way promised to an outstanding miss is never chosen in that set, a miss without a way
        waits, and refills may return in either order.
-     - ``+test=miss`` (two misses in one set after a walk, refills in both orders)
+     - ``+test=miss``
    * - R6
      - A core reset clears the miss table while the L2 still holds a refill. After the walk a miss
        to the same set takes the same way, the stale refill matches it, and the new tag gets the
@@ -72,8 +70,7 @@ Findings
      - serious
      - The L2 end of the interface is reset with the core (an integration rule), and a refill that
        matches no request is taken and dropped.
-     - ``+test=reset`` (core reset with misses outstanding, a stray refill after it) and
-       ``+test=miss`` (unmatched refills)
+     - ``+test=reset``, ``+test=miss``
    * - R7
      - Writing 1111 to ``way_disable`` masks every way, so every fetch misses, no victim exists and
        the replay misses for ever.
@@ -84,30 +81,31 @@ Findings
      - ``axi_clk`` stops during a core reset. If ``s_axi_aresetn`` is released first at power-on,
        the AXI reset is never sampled and the registers start unknown.
      - moderate
-     - The interface specification states that the AXI port accepts nothing while ``rst_n`` is
+     - The interface specification states that no AXI transfer can complete while ``rst_n`` is
        low, and that ``s_axi_aresetn`` stays low until two ``axi_clk`` edges after ``rst_n`` rises.
-     - the power-on sequence of every run, ``+test=reset`` (an AXI read in the first cycle
-       after a core reset), and the four-state reset simulation (planned)
+     - the power-on sequence of every run, ``+test=reset``, and a four-state reset simulation,
+       which is still planned
    * - R9
      - A 75 um short edge cannot hold a row of six 42 um tall macros (252 um), nor three stacked
        facing pairs (126 um).
      - serious
-     - The row runs along the long edge, 83.6 um of macros in about 105 um, in facing pairs with
+     - The row runs along the long edge, 83.6 um of macros in 106.3 um, in facing pairs with
        pin channels of at least 7 um, and the pins sit beside the logic.
-     - the first placed slice and the floorplan check in CI (both planned)
+     - the slice floorplan check in CI
    * - R10
      - With W = 310 um the spine is 90 um wide, and a 110 um dispatch partition overlaps both
        south slices.
      - serious
-     - W is derived from three bounds at once (sensor, dispatch, height), which gives 320 x 160 um
-       with the estimates.
-     - the top floorplan run and the floorplan check in CI (both planned)
+     - W is derived from three bounds at once (sensor, dispatch, height), which gives
+       327.24 x 163.62 um from the synthesized slice.
+     - the slice floorplan check in CI
    * - R11
      - Placement adds about 13% to the synthesized count, while one step of ``BUFFER_ROWS`` moves
        only about 2,000 cells. A synthesized total tuned to 110,000 places near 124,600.
      - moderate
-     - ``BUFFER_ROWS`` is chosen from the placed total, with synthesis aimed near 95,000 cells.
-     - the first placement of all three levels (planned)
+     - ``BUFFER_ROWS`` was to be chosen from the placed total. Every value places far below
+       110,000, so it is 12, and the shortfall of about half the planned size is still open.
+     - the cell counts
 
 Second review
 =============
@@ -129,7 +127,7 @@ Second review
      - The walk marks every outstanding miss, and any refill taken but not yet written, as stale.
        Their refills are taken and dropped, each entry is freed when its refill arrives, and a
        fetch that waited on one replays after the walk.
-     - ``+test=miss`` (a refill outstanding across a walk)
+     - ``+test=miss``
    * - S2
      - A group misses X, which takes way 0. A redirect to a group that also needs X misses while X
        is outstanding and requests it again into way 1, so X is installed in two ways. The same
@@ -137,12 +135,12 @@ Second review
      - serious
      - A miss is compared with the outstanding requests and with the lines written since its tag
        read. On a match no request is sent, and the group waits and is replayed.
-     - ``+test=miss`` (a second miss on a line already requested)
+     - ``+test=miss``
    * - S3
      - A redirect to 0x1014 finds line 0x1000 present and line 0x1020 absent. The group was
        dropped until 0x1020 came back, so the first op, which hits, waited for the L2.
      - serious
-     - A group whose L hits and whose L+1 misses is delivered with the L+1 slots empty
-       (``hit_way_n`` all zero), and fetch resumes at L+1 after its refill. The first op meets the
-       8-cycle bound.
-     - ``+test=redirect`` (a redirect to slot 7 of a line whose next line is held in the L2)
+     - A group whose L hits and whose L+1 misses is delivered with the L+1 slots empty. After the
+       refill it is replayed at the same address and offset with its L slots empty, and fetch
+       continues at A+32. A replay at 0x1020 with offset 0 would dispatch 0x1034 before 0x1020.
+     - ``+test=redirect``, ``+test=axi``

@@ -2,10 +2,10 @@
 Pauraque-IFU integration notes
 ================================
 
-Pauraque-IFU is delivered as one hardened block per core, 320 x 160 um by the current estimates,
-with its two partitions already placed inside it. It connects to the branch predictor on the
-west edge, to the L2 on the north edge, to the core's issue queues on the south edge and to the
-chip's AXI4-Lite control network on the east edge. These notes give the chip team what it needs to
+Pauraque-IFU is delivered as one hardened block per core, 327.24 x 163.62 um, with its two
+partitions already placed inside it. It connects to the branch predictor on the west edge, to the
+L2 on the north edge, to the core's issue queues on the south edge and to the chip's AXI4-Lite
+control network on the east edge. These notes give the chip team what it needs to
 place, clock, reset and power the block. The ports themselves are specified in the interface
 specification.
 
@@ -17,7 +17,10 @@ slave runs on ``axi_clk``, which the block makes from ``clk`` by passing every s
 chip does not see ``axi_clk`` itself. Instead the block drives ``axi_phase``, which is high in
 every ``clk`` cycle that ends with a rising edge of ``axi_clk``. The chip's AXI4-Lite master should
 run on ``clk`` with ``axi_phase`` as its enable, so that it launches and samples at the same edges
-as the slave. ``axi_phase`` is low and ``axi_clk`` is stopped while ``rst_n`` is low.
+as the slave. ``axi_phase`` is low and ``axi_clk`` is stopped while ``rst_n`` is low, so no AXI
+transfer can complete then. The AXI slave is not reset by ``rst_n``, and its outputs hold their
+values. While ``s_axi_aresetn`` is low its ready and valid outputs are low. A ready rises one
+``axi_clk`` edge after the slave sees the valid, so a handshake takes two ``axi_clk`` edges.
 
 In ``shift``, ``test_mode`` opens the AXI clock gate, so ``axi_clk`` equals ``clk`` and all 12
 chains shift on one clock.
@@ -122,7 +125,8 @@ The redirect pins sit in the west channel between the NW and SW slices, the AXI 
 channel between NE and SE, the refill and miss pins on the north edge of the spine, and the slot and
 credit pins on the south edge under the dispatch partition. The clock, reset and scan pins are on
 the north edge with the L2 pins. The chip's thermal and process sensor sits inside the block at 40%
-of its width and halfway up, in a 24 x 24 um keep-out with no cells and no routing below M4.
+of its width and halfway up, in a 24 x 24 um keep-out from (118.90, 69.81) to (142.90, 93.81) um,
+with no cells and no routing below M4.
 
 The block uses M1 to M7 for signals. M8 and M9 carry power.
 
@@ -131,7 +135,7 @@ Bus plan
 
 The bus plan lists every top-level bus of the block with its stations, layers and repeaters. The
 stations are fixed by the specification, and the layers and repeater spacing are to be set by the
-first placement of the top.
+first routing of the top.
 
 =====================  ======  ==========================================  ===========  ==========  ============
 Bus                    Bits    Stations                                    Layers       Repeaters   Feedthroughs
@@ -178,14 +182,17 @@ Not yet signed off
 Nothing in the block is signed off yet. The following figures are estimates or still open.
 
 ===================================  ===========================================================
-Item                                 Settled by
+Item                                 State
 ===================================  ===========================================================
-cell counts and ``BUFFER_ROWS``      the first synthesis and placement of all three levels
-outlines (320 x 160 um estimate)     the first synthesis, fixed at RTL freeze
-partition budgets                    the first synthesis, then flat timing with extracted
+cell counts                          about 44,800 synthesized cells against 95,000 planned, with
+                                     ``BUFFER_ROWS`` at 12, the top of its range. The design
+                                     falls short of its planned size.
+slice utilization                    about 38% placed against 52%, because the sensor bound sets
+                                     the slice height at 76.7 um. An open miss.
+outline (327.24 x 163.62 um)         derived from the first synthesis, fixed at RTL freeze
+partition budgets                    a first split, to be rebuilt from flat timing with extracted
                                      parasitics across both levels
-scan chain lengths                   the first synthesis
-bus layers and repeater spacing      the first placement of the top
+bus layers and repeater spacing      the first routing of the top
 IR drop and power                    the power grid run, on abstract macro models
 timing at both corners               the routed flat assembly
 ===================================  ===========================================================

@@ -200,8 +200,9 @@ Hit-way encoding
 ----------------
 
 The top drives the hit-way broadcast in the way-select cycle (the cycle that ends at edge 3 of a
-group). Bank k uses ``hit_way_l`` when k is at least the offset and ``hit_way_n`` otherwise. A slot
-whose selected way is all zero is an empty slot.
+group). Bank k uses ``hit_way_l`` when k is at least the offset and ``hit_way_n`` otherwise. An
+all-zero field means that its line is not delivered, and a slot whose selected way is all zero is
+an empty slot. The one exception is the access-fault group, in which both fields are zero.
 
 ===============  ==============  ==============  ==================================================================
 ``hit_valid``    ``hit_way_l``   ``hit_way_n``   Group
@@ -210,7 +211,9 @@ whose selected way is all zero is an empty slot.
 1                one-hot         one-hot         every slot delivered
 1                one-hot         0000            slots from L delivered, slots below the offset empty (with offset
                                                  0 this is the whole group)
-1                0000            not used        access-fault group, whose slot at the offset carries the fault
+1                0000            one-hot         replay of a partial group, slots below the offset delivered from
+                                                 L+1, slots from the offset up empty
+1                0000            0000            access-fault group, whose slot at the offset carries the fault
                                                  op while every other slot is empty
 ===============  ==============  ==============  ==================================================================
 
@@ -487,7 +490,8 @@ Bits       Field       Meaning
 =========  ==========  ===================================================
 
 A tag entry reads with a parity error when its 32 bits do not XOR to zero. That is checked on every
-way read, valid or not. An all-zero entry, as the walk writes it, is invalid and has good parity.
+enabled way read, valid or not, and a way with a bad tag never hits. An all-zero entry, as the walk
+writes it, is invalid and has good parity.
 
 Registers
 =========
@@ -562,9 +566,12 @@ Access rules:
   OKAY.
 * Every accepted write applies the whole word, whatever ``s_axi_wstrb`` holds. ``s_axi_awprot`` and
   ``s_axi_arprot`` are not used.
-* Address bits 1:0 must be zero.
+* Address bits 1:0 are ignored.
 * Each channel has one transaction at a time. The write address and the write data may come in
   either order, and the next write is taken after the write response has transferred.
+* A ready rises one ``axi_clk`` edge after the slave sees the valid, so every handshake takes two
+  ``axi_clk`` edges. The read data is presented at the edge that takes the address, and the write
+  response one edge after both address and data are taken.
 
 ``CTRL``
    A disabled way never hits and is never a victim. A write of 1111 is answered SLVERR, leaves the
@@ -584,7 +591,9 @@ Access rules:
 
 ``PARITY_LOG``
    Each handled error overwrites the log. The slot field is defined for an instruction error only.
-   The set and way are those of the failing line and way.
+   The set and way are those of the failing line and way. A tag error is handled and logged only
+   when the line being fetched misses, with the lowest bad way as the victim. While the line hits
+   in another way, the bad way is passed over and nothing is logged.
 
 Counters
    The counters are 32 bits and wrap. A write of any value clears the counter, and the clear may
@@ -604,10 +613,11 @@ accept every outcome listed.
      - Outcome
    * - Refill write against a fetch read of the same bank macros
      - The refill uses the macros for two cycles (read, then write) and no group reads them in
-       those cycles. Sequential groups wait for a refill. A refill that has not started yields to a
-       redirect's group, and one that has started delays the redirect's group by one cycle, so the
-       first op still leaves within 8 edges. A group whose rows were read before the write sees the
-       old line in both tags and data, and one read after sees the new line.
+       those cycles. Sequential groups wait for a refill. A refill never starts in the cycle that
+       samples a redirect or in the cycle after it. One already under way delays the redirect's
+       first read by at most one cycle, so the first op is sampled at edge 8 at worst. A group
+       whose rows were read before the write sees the old line in both tags and data, and one read
+       after sees the new line.
    * - Tag write against a compare
      - A group whose tags were read before a refill's tag write is compared against the old tags.
        If it misses on the line just written, no request is sent, and the group waits and is
@@ -635,9 +645,11 @@ accept every outcome listed.
      - Whether it restarts the walk or is merged with it is free. Every tag is invalid when
        ``STATUS`` bit 0 falls.
    * - Group whose line L hits and L+1 misses
-     - The group is delivered with the L+1 slots empty (``hit_way_n`` = 0000), L+1 is requested
-       (once an entry is free, and not at all if it is already outstanding), and fetch resumes at
-       the start of L+1 after its refill. The first op of a redirect meets the 8-cycle bound.
+     - The group is delivered at once with the L+1 slots empty (``hit_way_n`` = 0000), and L+1
+       is requested (once an entry is free, and not at all if it is already outstanding). After
+       the refill the same group is replayed at the same address and offset with its L slots
+       empty (``hit_way_l`` = 0000), and fetch continues at A+32. The first op of a redirect meets
+       the 8-cycle bound.
    * - Two redirects within 7 edges
      - The second flushes the first's groups. Ops dispatched at or before the second redirect's
        edge stand, and the next op dispatched is the instruction at the second address.
@@ -657,7 +669,8 @@ Resets
 ======
 
 Both resets are synchronous. A reset acts from the first edge of its clock that samples it low
-until the first edge that samples it high, and every port behind it then accepts no transfer.
+until the first edge that samples it high, and no transfer takes place on the ports behind it in
+that time.
 
 Core reset alone
 ----------------
@@ -673,8 +686,8 @@ Port or state                          During the core reset
 ``credit_*``                           ignored, and the counters return to 16, 16 and 8
 fetch, tags, buffer, window            all state reset
 event counters                         cleared
-``axi_phase``, ``axi_clk``             low and stopped
-AXI valid and ready outputs            low, and no AXI transfer takes place
+``axi_phase``, ``axi_clk``             low and stopped, so no AXI transfer can complete
+AXI outputs                            hold their values, as the AXI block is not in reset
 AXI registers                          keep their values
 =====================================  ===========================================================
 
@@ -683,8 +696,8 @@ redirect. A redirect taken in the first cycle after the reset, or at any time in
 as usual and its group is issued when the walk ends. A refill in the first cycle after the reset
 is taken and dropped, because no miss is outstanding. The first edge that samples ``rst_n`` high
 sets the phase register, so ``axi_clk`` rises again one cycle later and the AXI port works from
-that edge on. An AXI transaction that was under way when ``rst_n`` fell resumes then, and a
-response that was due is presented then.
+that edge on. An AXI transaction that was under way when ``rst_n`` fell continues from the state
+it stopped in.
 
 AXI reset alone
 ---------------

@@ -50,12 +50,11 @@ The unit is built as three levels. The fetch slice is hardened once and placed f
      - 4 ``fakeram7_128x64``
      - M1 to M7
 
-M8 and M9 carry power only. The total is about 110,000 placed cells and 28 macros. The one sizing
+M8 and M9 carry power only. The plan was about 110,000 placed cells and 28 macros. The one sizing
 parameter is ``BUFFER_ROWS`` in ``ifu_pkg``, the number of rows in each of the eight buffer
-columns (planned 8, accepted range 6 to 12). One step of it moves about 2,000 cells. Placement,
-hold repair at the macro inputs, scan and port buffers add roughly 13% to the synthesized count,
-so synthesis aims near 95,000 cells, and ``BUFFER_ROWS`` is set once, after the first synthesis and
-placement of all three levels, to the value whose placed total comes nearest 110,000.
+columns, with an accepted range of 6 to 12. It is set to 12. The first synthesis showed that
+every value in the range places far below 110,000 cells, so 12 comes nearest. Even so the design
+falls well short of its planned size (see Cell counts).
 
 Clocks, resets and modes
 ========================
@@ -75,8 +74,9 @@ and is reset by ``rst_n``. The same register drives the ``axi_phase`` output, wh
 
 There are two resets, ``rst_n`` for the core and ``s_axi_aresetn`` for the AXI registers. Both are
 active low and synchronous to their own clock, and only control registers are reset. Because the
-phase register is in the core reset domain, ``axi_clk`` stops while ``rst_n`` is low. What a reset
-of one domain alone does, and the order required at power-on, are given in the interface
+phase register is in the core reset domain, ``axi_clk`` stops while ``rst_n`` is low, so no AXI
+transfer can complete then. The AXI block is not reset by ``rst_n`` and its outputs hold. What a
+reset of one domain alone does, and the order required at power-on, are given in the interface
 specification, section Resets.
 
 The modes are ``func`` and ``shift``. In ``shift`` the pins ``scan_en`` and ``test_mode`` are high
@@ -164,8 +164,9 @@ Edge  Stage        Where                   Captured at this edge
 ====  ===========  ======================  ==========================================================================
 
 The first op of the redirected stream leaves the south port after edge 6 and the receiver samples
-it at edge 7, which is one edge inside the bound of 8. The spare edge is for a refill write-back
-that has already started when the redirect arrives, which delays the group's read by one cycle.
+it at edge 7, which is one edge inside the bound of 8. The spare edge is for a refill that has
+already started when the redirect arrives, which delays the group's read by one cycle (see Refill
+path).
 
 A group is issued when the fetch address register is loaded with it. In the next cycle the register
 drives ``fa_valid`` and the row addresses, so the redirect's own group is issued at edge 0. A
@@ -208,7 +209,8 @@ slice     ``ifu_decoder`` (two)       RV64G decode of one slot into the 110-bit 
 slice     ``ifu_column`` (two)        buffer column of ``BUFFER_ROWS`` rows, one clock gate per row, head and
                                       window credit
 dispatch  ``ifu_dispatch_window``     two entries per column, sixteen in all
-dispatch  ``ifu_dispatch_select``     rotation to the oldest column, classes, in-order stop, queue credits
+dispatch  ``ifu_dispatch_select``     distance to the oldest column, per-column decision, in-order
+                                      stop, queue credits
 dispatch  ``ifu_dispatch_route``      six-to-ten routing into the output slot registers
 all       wrappers                    ``ifu_sram_256x64``, ``ifu_sram_256x32``, ``ifu_sram_128x64`` and
                                       ``ifu_clock_gate`` around the macros and the ICG cell
@@ -243,6 +245,13 @@ arithmetic to the floating-point queue, and branches and jumps to the branch que
 a class in a cycle goes to slot k of that class. Empty ops are taken without a slot or a credit
 and count toward the six. After each cycle h advances by the number of heads taken.
 
+The select does not rotate the heads to put column h first. Each column keeps its distance behind
+the oldest column in a register, and the window keeps the class of each head as a registered
+one-hot. From these a column counts the ops of each class ahead of it within the six places and
+decides on its own whether its class still has a slot and a credit. A column is taken when it and
+every column ahead of it may go. No rotate therefore lies on the path to ``col_pop``, and the
+result is the rule above.
+
 The credit counters start at the queue depths in ``ifu_pkg`` (16 integer, 16 floating-point,
 8 branch). Returns on ``credit_int``, ``credit_fp`` and ``credit_br`` are registered at the edge
 that ends the cycle in which they arrive and added to the counters at the next edge. For example,
@@ -262,18 +271,26 @@ cycle.
 Misses, refills and the invalidation walk
 =========================================
 
-The line L must hit for a group to be delivered. When L misses, the group and all younger groups
-are dropped, L is requested (and L+1 too if it also misses), and fetch replays the group from A
-once the refills are written.
+The line L must hit for a group to be delivered, except in the replay described below. When L
+misses, the group and all younger groups are dropped, L is requested (and L+1 too if it also
+misses), and fetch replays the group from A once the refills are written.
 
-When L hits but L+1 is needed and misses, the group is delivered with its L+1 slots empty
-(``hit_way_n`` all zero), L+1 is requested, younger groups are dropped, and fetch resumes at the
-start of L+1 (offset 0) once L+1 is written. A redirect whose first line hits therefore meets the
-8-cycle bound even when the line after it is absent.
+When L hits but L+1 is needed and misses, the group is delivered at once with its L+1 slots empty
+(``hit_way_n`` all zero), L+1 is requested and younger groups are dropped. Once L+1 is written,
+the same group is replayed at the same address and offset with its L slots suppressed
+(``hit_way_l`` all zero, ``hit_way_n`` the hit way), and fetch then continues at A+32. A redirect
+whose first line hits therefore meets the 8-cycle bound even when the line after it is absent.
 
-A redirect above the 43-bit physical range fetches nothing. Its group carries one op marked with an
-access fault in the slot at the redirect's offset, all other slots are empty, and fetch then idles
-until the next redirect.
+Take the redirect to 0x1014 with line 0x1020 absent. The first group writes 0x1014 to 0x101C into
+columns 5 to 7 and empty entries into columns 0 to 4, and those three ops are dispatched at once.
+The replay writes empty entries into columns 5 to 7 and 0x1020 to 0x1030 into columns 0 to 4, and
+the next group starts at 0x1034, again at offset 5. The offset must be kept. A replay at 0x1020
+with offset 0 would put 0x1034 into column 5, where dispatch looks first, ahead of 0x1020 in
+column 0.
+
+A redirect above the 43-bit physical range fetches nothing. Its group is broadcast with both
+hit-way fields zero and carries one op marked with an access fault in the slot at the redirect's
+offset. All other slots are empty, and fetch then idles until the next redirect.
 
 Miss table and victims
 ----------------------
@@ -310,10 +327,12 @@ macro, and bits 23:16 of the predecode macro), and the tag macros write the new 
 of the odd ways 2 and 3 macro, both at edge r+3. The miss entry is then freed and the waiting group
 is replayed.
 
-The top drives no ``fa_valid`` in the ``rf_valid`` cycle or the one after it. A refill that has not
-started yields to a redirect's group, so the refill bus register is never loaded at the edge that
-samples a redirect. A refill that has started delays the redirect's read by one cycle, which the
-spare edge of the bound absorbs. Sequential groups yield to refills.
+The top drives no ``fa_valid`` in the ``rf_valid`` cycle or the one after it. A refill never
+starts in the cycle that samples a redirect or in the cycle after it, so a refill that has not
+started yields to the redirect's group. A refill already under way, with ``rf_valid`` high in the
+cycle that samples the redirect, delays the group's first read by one cycle. The group is then
+issued at edge 1 and its first op is sampled at edge 8 at worst. Sequential groups yield to
+refills.
 
 Invalidation walk
 -----------------
@@ -344,8 +363,10 @@ handles the error as a miss of the line that the failing slot came from with the
 victim, records it in the parity log and replays the group after the refill. Using the failing way
 as the victim keeps the line from ending up in two ways.
 
-A tag entry is checked at the compare on every way read, valid or not. An error there is handled the
-same way, with that way as the victim, and the group is not delivered from that line.
+Tag parity is checked at the compare on every enabled way read, valid or not, and a way with a bad
+tag never hits. If the line hits in another way, the group is delivered as usual and the error is
+not logged. If the line misses, the lowest way with a bad tag is the victim and the error is logged
+with kind tag. A line therefore never ends up in two ways.
 
 Errors can be injected through the ``PARITY_INJECT`` register. It inverts one stored parity bit of
 the next refill written, either that of a chosen slot or that of the tag entry. The next fetch of
@@ -355,35 +376,39 @@ one group fail, the replay finds the others.
 Floorplan
 =========
 
-The floorplan is derived from the data flow. The numbers below come from the planned cell counts
-and an estimated mean cell area of 0.12 um² in ASAP7. They are estimates, to be replaced by the
-figures of the first synthesis before the outlines are fixed at RTL freeze. Utilization means
-standard-cell area over the core area less the macros, and it is measured on the routed design.
+The floorplan is derived from the data flow. The numbers below are those the layout flow derives
+from the synthesized netlists, and the outlines are fixed from them at RTL freeze. Utilization
+means standard-cell area over the core area less the macros. Its targets hold for the routed
+design, and a placed design is held to a window 8 points below each target.
 
 Fetch slice
 -----------
 
 The six slice macros (four 16.72 x 42 um and two 8.36 x 42 um, 83.6 um in all) stand in one row
-along a long edge of the slice. Every fakeram pin is on the macro's left edge on M4, so the macros
-are placed in facing pairs that share a pin channel. A channel holds a bank's read registers and
-way mux and about five hold buffers per macro input, which needs at least 7 um, so three channels
-make the slice 83.6 + 3 x 7 = 104.6 um, about 105 um wide.
+along the north edge of the slice. Every fakeram pin is on the macro's left edge on M4, so the
+macros are placed in facing pairs that share a pin channel. A channel holds a bank's read
+registers and way mux and the hold buffers at the macro inputs, which needs at least 7 um. Three
+channels of 7.02 um make the row 104.98 um, and with the core margin on the 0.432 um outline grid
+the slice is 106.272 um wide.
 
-The slice's 19,000 cells take about 2,280 um², which at 52% needs 4,385 um² of core beside the
-3,511 um² of macros. Over 105 um that gives a height of 75.2 um, about 75 um, of which the macro row
-takes 42 um. The decoders and columns sit between the macro row and the opposite long edge.
+The slice synthesizes to 6,918 cells (3,264 of them flops) in 1,589 um². Taps, port buffers,
+repair, the clock tree and the hold buffers add about 20% before routing, which gives 1,907 um².
+At 52% that needs 7,178 um² of core together with the 3,511 um² of macros, a height of 69.66 um.
+The die bounds below raise the slice to 76.68 um, which leaves 32.5 um of logic below the macro
+row for the decoders and columns.
 
-All 362 slice pins (132 in, 230 out) sit on the short edge that faces the spine, beside the logic
-and not beside the macro row. Along the 33 um there they are placed on M4 at about 0.09 um a pin,
-close to two tracks each. The slice has no feedthroughs, so the pins are the same in all four
-instances.
+All 362 slice pins (132 in, 230 out) sit on the east edge, which faces the spine, beside the logic
+and not beside the macro row. At one pin per M4 track they need 17.4 um of the 32.5 um there. The
+slice has no feedthroughs, so the pins are the same in all four instances.
 
 Dispatch partition
 ------------------
 
-The dispatch partition's 23,000 cells take about 2,760 um², which at 50% gives 5,520 um². Its
-width and height are set by the die below. It sits at the south end of the spine with its 1,118
-slot and credit pins on its south edge and the 896 column-bus pins on its other edges.
+The dispatch partition's width is set by the die below. Its 10,753 synthesized cells, with about
+20% added for its more than 2,000 port buffers and the repair, give a height of 54.0 um at 50%. It
+sits at the south end of the spine above a 5.4 um strip of top rows, which holds the buffers of the
+1,118 slot and credit pins at 60% fill. Those pins are on its south edge and the 896 column-bus
+pins on its west and east edges.
 
 Die outline
 -----------
@@ -391,45 +416,41 @@ Die outline
 The die is twice as wide as tall, W = 2H. The slices sit at the four corners with their pin edges
 facing a central spine of top logic: ``u_slice0`` at NW and ``u_slice1`` at SW, placed R0, and
 ``u_slice2`` at NE and ``u_slice3`` at SE, placed MY. The spine is everything between the slices,
-channels included. The
-dispatch partition sits at the south end of the spine above an 8 um strip of top rows for the
-south port buffers. The tags and their compare sit in the middle of the spine, the fetch address
-logic on its west side, the refill, predecode and miss logic at its north end, and the AXI
-registers on its east side.
+channels included. The dispatch partition sits at the south end of the spine above the port strip.
+The tags and their compare sit in the middle of the spine, the fetch address logic on its west
+side, the refill, predecode and miss logic at its north end, and the AXI registers on its east
+side.
 
-Three bounds set W.
+With slice width w_s, slice height h_s and channel c, H = 2 h_s + c. Three bounds must hold.
 
 #. The sensor keep-out is 24 x 24 um, centered 0.4 W from the west edge and halfway up, and with a
-   2 um halo it must lie in the spine. The spine starts at the slice width, so 105 <= 0.4 W - 14,
-   and W >= 297.5 um.
-#. The spine must hold the dispatch partition with a channel of g = 6 um on each side, and the
-   partition's top edge must stay below the sensor halo, at H/2 - 14 = W/4 - 14. Above the 8 um
-   port strip that allows a height of W/4 - 22, so W >= 2 x 105 + 2 x 6 + 5,520 / (W/4 - 22),
-   which holds from W = 318 um.
-#. Two slice heights and the channel between them make H, and that channel may be at most 12 um.
-   So W = 2H <= 2 x (2 x 75.2 + 12) = 324.8 um.
+   2 um halo it must lie in the spine, so w_s + c <= 0.4 W - 14. With W = 4 h_s + 2 c this is
+   h_s >= (w_s + 0.2 c + 14) / 1.6, which is 76.42 um for c = 10 um.
+#. The spine must hold the dispatch partition, w_d = W - 2 w_s - 2 c wide, with its top edge below
+   the sensor halo at H/2 - 14.
+#. The channel between the north and south slices is 10 to 12 um.
 
-The window is 318 to 324.8 um. We take W = 320 um and H = 160 um, which leaves a 9.6 um channel
-between the north and south slices and a 110 um spine.
+The flow takes the lowest slice and then the narrowest channel that meet all three. The sensor
+bound decides, and it gives h_s = 76.68 um on the row grid with c = 10.26 um.
 
-================================  ===================  ==================================================
-Item                              Estimate             From
-================================  ===================  ==================================================
-Die                               320 x 160 um         the three bounds above
-Slice                             105 x 75.2 um        macro row and pin channels, area at 52%
-Channel between N and S slices    9.6 um               160 - 2 x 75.2
-Spine                             110 um wide          320 - 2 x 105
-Dispatch partition                98 x 56.3 um         spine less two 6 um channels, 5,520 um² at 50%
-Dispatch position                 x 111 to 209,        above the 8 um port strip, top edge 1.7 um below
-                                  y 8 to 64.3 um       the sensor halo
-Sensor keep-out                   x 116 to 140,        centered at (128, 80) um
-                                  y 68 to 92 um
-Sensor halo                       x 114 to 142,        2 um around the keep-out
-                                  y 66 to 94 um
-================================  ===================  ==================================================
+================================  ===========================  ==========================================
+Item                              Value                        From
+================================  ===========================  ==========================================
+Die                               327.24 x 163.62 um           H = 2 x 76.68 + 10.26, W = 2H
+Slice                             106.272 x 76.68 um           macro row and pin channels, sensor bound
+Channel                           10.26 um                     the narrowest from 10 um on the row grid
+Spine west edge                   x 116.53 um                  w_s + c, against 116.90 for the sensor
+Dispatch partition                94.176 x 54.0 um at          spine less two channels, cells at 50%,
+                                  (116.53, 5.40) um            top at y 59.40 against 67.81
+Sensor keep-out                   (118.90, 69.81) to           centered at (0.4 W, H/2)
+                                  (142.90, 93.81) um
+Tag block                         40.46 x 44.28 um at          east of the sensor halo (x 144.90), above
+                                  (157.57, 60.43) um           the dispatch partition
+================================  ===========================  ==========================================
 
-The window is narrow. If the first synthesis makes the slice or the dispatch partition larger, the
-outlines are reshaped before the channel is widened beyond 12 um.
+Because the sensor bound and not the cells sets the slice height, the slice is 7 um taller than
+its cells need. It reaches about 38% placed utilization against 52% (expected 42.9% after
+routing). This is an open miss, held in the list of pending sign-off items.
 
 The redirect enters through the west channel between NW and SW, and the AXI port through the east
 channel between NE and SE. The west channel opens into the spine beside the keep-out, so the
@@ -437,11 +458,10 @@ fetch address logic sits east of the sensor and the redirect bus crosses the kee
 above. The column bus from NW also passes over it. No cells and no routing below M4 go inside the
 keep-out, so every bus crosses its 28 um without a repeater.
 
-The four tag macros (16.72 x 21.6 um) stand in two facing pairs, one above the other, which makes
-a block of about 40.5 x 44.3 um with a 7 um pin channel. The block sits east of the sensor halo and
-above the dispatch partition (x 142 to 215 um is free there), close to the middle of the die, so
-that the hit-way broadcast reaches the four slices over similar distances. The broadcast runs on M6
-and M7.
+The four tag macros (16.72 x 21.6 um) stand in two facing pairs, one above the other, with a
+7.02 um pin channel. The block sits east of the sensor halo and above the dispatch partition,
+close to the middle of the die, so that the hit-way broadcast reaches the four slices over similar
+distances. The broadcast runs on M6 and M7.
 
 Top-level buses
 ---------------
@@ -462,21 +482,25 @@ redirect               65      port                             top fetch addres
 The column bus counts 880 op bits, 8 valid bits and the 8 ``col_pop`` bits that return. The refill
 bus carries 80 data bits to each slice, 320 in all, and the valid, set and way to all four.
 Layers and repeater spacing for each bus are set in the bus plan of the integration notes, from the
-first placement of the top.
+first routing of the top.
 
 Cell counts
 -----------
 
-This table is to be set by the first synthesis.
+The design falls well short of its planned size. It synthesizes to about 44,800 cells against the
+95,000 that synthesis was aimed at, and places at about 54,500 against 110,000. Most of the gap is
+in the slices, which the plan took at about 19,000 cells each and which synthesize to 6,918.
+``BUFFER_ROWS`` is already at the top of its range, so the gap is a shortfall of the design and not
+of a setting. Placed counts leave out taps and fill, and routed utilization is not measured yet.
 
-================  =============  ====================  ===============  =====================
-Level             Planned cells  Synthesized cells     Placed cells     Utilization (routed)
-================  =============  ====================  ===============  =====================
-``ifu_slice``     19,000         to be set             to be set        to be set (52%)
-``ifu_dispatch``  23,000         to be set             to be set        to be set (50%)
-``ifu_top`` own   11,000         to be set             to be set        to be set
-Total             110,000        to be set             to be set
-================  =============  ====================  ===============  =====================
+================  =============  =================  ===============  ==========================
+Level             Planned cells  Synthesized cells  Placed cells     Placed utilization (target)
+================  =============  =================  ===============  ==========================
+``ifu_slice``     19,000         6,918              7,672            38.1% (52%)
+``ifu_dispatch``  23,000         10,753             13,712           46.7% (50%)
+``ifu_top`` own   11,000         6,417              10,061
+Total             110,000        44,842             54,461
+================  =============  =================  ===============  ==========================
 
 Clocking
 ========
@@ -498,27 +522,56 @@ or idle pipeline does not clock them. The gates take ``scan_en`` on their test e
 Partition budgets
 -----------------
 
-Each partition interface gets a share of the 1.176 ns period, first from the estimates below and
-then rebuilt from flat timing with extracted parasitics across both levels. The slowest crossing in
-the estimates is dispatch select to ``col_pop``, about 0.71 ns. The split is to be
-set by the first synthesis. Until then each partition's constraints carry a starting split, with
-the reasoning for each share.
+Each partition interface gets a share of the 1,176 ps period. A port's delay in a partition's
+constraints is the far side's share plus the wire. The largest share is that of dispatch select
+to ``col_pop``, 766 ps. The split below is a first one, and it is to be rebuilt from flat timing
+with extracted parasitics across both levels.
 
-=========================  =====================================  =====================================  =====================
-Interface                  Launch                                 Capture                                Split (inside/outside)
-=========================  =====================================  =====================================  =====================
-``fa_*``                   top fetch address register             slice macros and stage register        to be set
-``hit_*``                  top tag read registers, compare        slice slot registers, through the      to be set
-                           in the top                             way mux
-``rf_*``                   top refill bus register                slice refill write registers           to be set
-``col_valid``, ``col_op``  slice column head                      dispatch window                        to be set
-``col_pop``                dispatch select (combinational)        slice register                         to be set
-``perr`` to ``grp_drop``   slice slot register, OR in the top     slice column write and slot register   to be set
-                                                                  enables
-``buf_free``               slice register                         top buffer-room logic                  to be set
-``flush``,                 top flush registers                    slices and dispatch                    to be set
-``flush_offset``
-=========================  =====================================  =====================================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 17 35 26 22
+
+   * - Interface
+     - Launch and capture
+     - Shares (ps)
+     - Port delays (ps)
+   * - ``fa_*``
+     - top fetch address register to slice macros and stage register
+     - top 450 with the wire, slice 726
+     - slice in 450
+   * - ``hit_*``
+     - top tag read registers and compare to slice slot registers, through the way mux
+     - top 640 with the wire, slice 536
+     - slice in 640
+   * - ``rf_*``
+     - top refill bus register to slice refill write registers
+     - top 500 with the wire, slice 676
+     - slice in 500
+   * - ``col_valid``, ``col_op``
+     - slice column head to dispatch window
+     - slice 420, wire 260, dispatch 496
+     - slice out 756, dispatch in 680
+   * - ``col_pop``
+     - dispatch select (combinational) to slice register
+     - dispatch 766, wire 260, slice 150
+     - dispatch out 410, slice in 1026
+   * - ``perr`` to ``grp_drop``
+     - slice slot register, OR in the top, slice column write and slot register enables
+     - slice 180, top 450 with the wire, slice 546
+     - ``perr`` out 996, ``grp_drop`` in 630
+   * - ``buf_free``
+     - slice register to top buffer-room logic
+     - slice 200, top 976 with the wire
+     - slice out 976
+   * - ``flush``, ``flush_offset``
+     - top flush registers to slices and dispatch
+     - top 400 with the wire, receivers 776
+     - in 400
+
+The dispatch partition's ``disp_*`` outputs and ``credit_*`` inputs get 590 ps, the top's 530 ps
+plus 60 ps through the port buffers in the strip below it, and ``disp_count`` gets 976 ps after
+its register. In both partitions ``rst_n``, ``scan_en`` and ``test_mode`` arrive at 550 ps, and
+the scan ports get 750 ps in ``func`` and 3,500 ps in ``shift``.
 
 Power
 =====
@@ -552,16 +605,16 @@ The unit has full scan with 12 chains, shifted at 100 MHz. Scan flops are swappe
 floorplan and stitched by location after the first global placement. The RTL declares the scan
 ports and ties ``scan_out`` to zero until the chains are stitched.
 
-=============  ===================  =====================================
-Chains         Level                Length
-=============  ===================  =====================================
-0 and 1        top                  to be set by the first synthesis
-2 and 3        ``u_slice0``         to be set by the first synthesis
-4 and 5        ``u_slice1``         to be set by the first synthesis
-6 and 7        ``u_slice2``         to be set by the first synthesis
-8 and 9        ``u_slice3``         to be set by the first synthesis
-10 and 11      ``u_dispatch``       to be set by the first synthesis
-=============  ===================  =====================================
+=============  ===================  ====================================
+Chains         Level                Length (flops), as placed
+=============  ===================  ====================================
+0 and 1        top                  834 and 835
+2 and 3        ``u_slice0``         1,632 each
+4 and 5        ``u_slice1``         1,632 each
+6 and 7        ``u_slice2``         1,632 each
+8 and 9        ``u_slice3``         1,632 each
+10 and 11      ``u_dispatch``       1,507 and 1,508
+=============  ===================  ====================================
 
 Within a slice the chains are ``scan_in[1:0]`` to ``scan_out[1:0]`` of the instance, so the four
 instances have the same chains. A shift simulation flushes a pattern through every chain.
@@ -606,7 +659,8 @@ Run                    What it covers
 ``+test=workload``     a steady hit stream with credits returned every cycle, printing
                        ``dispatch_per_kcycle`` and ``fetch_per_kcycle``, the activity for power
 ``+test=redirect``     a redirect at every offset, redirects into a full buffer at every phase of
-                       the hold pattern, and a redirect to a line whose next line is absent
+                       the hold pattern, and redirects to slot 7 of a line whose next line is
+                       absent, with the partial group and its replay
 ``+test=fill``         the empty buffer and window filled with dispatch held, eight instructions a
                        cycle for ``BUFFER_ROWS`` + 2 cycles, since the window takes two entries of
                        each column
@@ -623,7 +677,8 @@ Run                    What it covers
                        during a walk
 ``+test=credit``       each queue starved in turn, every queue exhausted and returned while
                        exhausted, and random returns with redirects
-``+test=random``       random redirects, credit and L2 behaviour, walks and way-disable writes
+``+test=random``       random redirects, credit and L2 behaviour, walks and way-disable writes,
+                       run with ``+seed=1`` and ``+seed=2``
 =====================  ==========================================================================
 
 Beyond the testbench, a short four-state simulation checks that no control output is unknown after
