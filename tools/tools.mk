@@ -79,3 +79,10 @@ $(BUILD)/$(EQUIV_LEVEL)/equiv.pass: $(BUILD)/$(EQUIV_LEVEL)/equiv.key
 	cd $(EQUIV_WORK) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
 	@touch $@
+
+# simulations of tests/: file list, top module and seed
+
+# Both run in four states from X. The gate netlist takes the kit's cell models
+# without their specify blocks, so it shifts with zero delay.
+poppy_test = $(POPPY_SIM) --timescale 1ns/1ps -f $1 --top $2 --seed $3
+poppy_netlist_test = $(call poppy_test,$1,$2,$3) -nospecify
