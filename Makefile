@@ -72,6 +72,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include tests/tests.mk
 
 # synthesis
 $(BUILD)/%/synth.key: FORCE
