@@ -103,8 +103,14 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS))
 signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
 
+# reference model tests
+PYTHON_TEST ?= /usr/bin/python3
+.PHONY: model-tests
+model-tests:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
+
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: signoff-quick equiv early
+ci: model-tests signoff-quick equiv early reset-xcheck
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
