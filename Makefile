@@ -73,6 +73,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include scripts/hier.mk
 
 # synthesis
 $(BUILD)/%/synth.key: FORCE
@@ -144,4 +145,6 @@ help:
 	@echo "make signoff-quick[-LEVEL]         lock, design description and testbench"
 	@echo "make signoff[-LEVEL]               whole sign-off"
 	@echo "make ci                            the checks of every landing"
+	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
+	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"
 	@echo "LEVEL: $(LEVELS); THREADS=$(THREADS)"

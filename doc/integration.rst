@@ -133,23 +133,162 @@ The block uses M1 to M7 for signals. M8 and M9 carry power.
 Bus plan
 ========
 
-The bus plan lists every top-level bus of the block with its stations, layers and repeaters. The
-stations are fixed by the specification, and the layers and repeater spacing are to be set by the
-first routing of the top.
+The bus plan gives every top-level bus of the block with its width, the registers at its two
+ends, its layers, its repeaters and its feedthroughs. Each bus runs from the register of one
+pipeline stage to the register of the next with repeaters alone in between, no repeater stands in
+the sensor keep-out, and neither partition has a feedthrough. ``make bus-plan`` holds the top's
+layout to it.
 
-=====================  ======  ==========================================  ===========  ==========  ============
-Bus                    Bits    Stations                                    Layers       Repeaters   Feedthroughs
-=====================  ======  ==========================================  ===========  ==========  ============
-column bus             896     slice column head to dispatch window        to be set    to be set   none
-refill bus             331     refill bus register to slice refill         to be set    to be set   none
-                               write registers
-hit-way broadcast      9       tag read registers to bank slot registers   M6, M7       to be set   none
-fetch address          20      fetch address register to bank macros       to be set    to be set   none
-redirect               65      west port to fetch address register         to be set    to be set   none
-=====================  ======  ==========================================  ===========  ==========  ============
+=====================  ======  ===========  ===============  ==========  ============
+Bus                    Bits    Repeaters    Longest segment  Pins        Feedthroughs
+=====================  ======  ===========  ===============  ==========  ============
+column bus             888     1023         51.3 um          M4, M6      none
+``col_pop``            8       5            45.9 um          M4, M6      none
+refill bus             331     499          60.7 um          M4          none
+hit-way broadcast      9       97           55.1 um          M4          none
+fetch address          20      236          73.9 um          M4          none
+dispatch slots         1110    2220         6.7 um           M3, M5, M7  none
+redirect               65      250          85.5 um          M4, M6      none
+AXI requests           72      48           49.4 um          M4, M6      none
+AXI responses          42      246          46.1 um          M4, M6      none
+=====================  ======  ===========  ===============  ==========  ============
 
-The refill bus carries 80 data bits to each slice, and the valid, set and way to all four. No repeater may stand inside the sensor
-keep-out.
+These figures come from the top at global routing. Every bus may use M2 to M7 until the routed
+top shows which layers the router took.
+
+Partition budgets from flat timing
+==================================
+
+``make flat-timing`` times the assembled block flat: the top's netlist with every partition's
+final netlist under its instances, each copy with its partition's parasitics, in one session for
+each corner and mode. The run below is from placed data. The top was taken at global routing,
+with its clock tree built and its own wires estimated from the global routes, since it is not
+routed yet. The partitions were routed, the slice with sign-off's extraction and the dispatch
+partition with the flow's own. Setup and hold are positive at both corners and in both modes.
+
+=======  =====  =========  =========  ========  ========
+Corner   Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  =====  =========  =========  ========  ========
+slow     func   59.5 ps    0          5.6 ps    0
+slow     shift  6471.5 ps  0          5.6 ps    0
+fast     func   177.0 ps   0          1.2 ps    0
+fast     shift  6705.8 ps  0          1.2 ps    0
+=======  =====  =========  =========  ========  ========
+
+The worst setup path is a slice's scan output in ``func``, and the worst hold path runs from
+``rst_n`` to ``miss_valid`` in the top. The table below splits the worst setup path across each
+partition edge at the slow corner into the time in ps spent in the sender, in the wire and in the
+receiver, counted from the launching register's clock. The receiver's share holds its setup time,
+the clock uncertainty and the skew between the two registers, so the three shares and the slack
+add up to the period. Where the top launches a path itself, its wire is the run of repeaters up
+to the partition's pin, and the first split counts it in the top's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 10 10 10
+
+   * - Path
+     - First split (ps)
+     - Sender
+     - Wire
+     - Receiver
+     - Slack
+   * - fetch address
+     - top 450 with the wire, slice 726
+     - 81
+     - 437
+     - 544
+     - 114
+   * - hit-way broadcast
+     - top 640 with the wire, slice 536
+     - 504
+     - 268
+     - 333
+     - 72
+   * - refill bus
+     - top 500 with the wire, slice 676
+     - 82
+     - 301
+     - 601
+     - 193
+   * - column bus
+     - slice 420, wire 260, dispatch 496
+     - 240
+     - 87
+     - 315
+     - 534
+   * - ``col_pop``
+     - dispatch 766, wire 260, slice 150
+     - 596
+     - 79
+     - 158
+     - 343
+   * - ``perr`` to ``grp_drop``
+     - slice 180, top 450, slice 546
+     - 88
+     - 495
+     - 452
+     - 141
+   * - ``buf_free``
+     - slice 200, top 976 with the wire
+     - 86
+     - 150
+     - 398
+     - 543
+   * - ``flush``
+     - top 400 with the wire, receivers 776
+     - 91
+     - 116
+     - 601
+     - 368
+   * - ``disp_count``
+     - dispatch 200, top 976 with the wire
+     - 79
+     - 81
+     - 179
+     - 837
+
+The worst fetch address and refill bus paths end at SRAM address pins, whose timing views are
+typical only, so their receiver shares and slacks are estimates.
+
+A partition's port budget is checked against the same run by pin. For an input the flat figure
+is its latest arrival, and for an output it is the time from the pin to the capture that its
+latest required time leaves, both from the mean clock arrival at that partition's registers and
+worst over the four slices. The proposal adds 40 ps to the flat figure for the top's routing and
+the skew of its finished clock tree, rounded up to 10 ps.
+
+================  ==================================  ======  ======  ========
+Partition         Ports                               Budget  Flat    Proposal
+================  ==================================  ======  ======  ========
+``ifu_slice``     ``fa_*`` in                         450     484     530
+``ifu_slice``     ``hit_*`` in                        640     735     780
+``ifu_slice``     ``rf_*`` in                         500     407     450
+``ifu_slice``     ``col_valid``, ``col_op`` out       756     403     450
+``ifu_slice``     ``col_pop`` in                      1026    683     730
+``ifu_slice``     ``perr`` out                        996     909     950
+``ifu_slice``     ``grp_drop`` in                     630     583     630
+``ifu_slice``     ``buf_free`` out                    976     512     560
+``ifu_slice``     ``flush`` in                        400     322     370
+``ifu_slice``     ``rst_n``, ``scan_en``,             550     617     660
+                  ``test_mode`` in
+``ifu_dispatch``  ``col_valid``, ``col_op`` in        680     319     360
+``ifu_dispatch``  ``col_pop`` out                     410     208     250
+``ifu_dispatch``  ``flush``, ``flush_offset`` in      400     164     210
+``ifu_dispatch``  ``disp_*`` out                      590     645     690
+``ifu_dispatch``  ``credit_*`` in                     590     590     640
+``ifu_dispatch``  ``disp_count`` out                  976     224     270
+``ifu_dispatch``  ``rst_n``, ``scan_en``,             550     489     530
+                  ``test_mode`` in
+================  ==================================  ======  ======  ========
+
+Five budgets must rise, because the partitions were closed against less than the top gives them:
+the slice's ``fa_*`` by 80 ps and ``hit_*`` by 140 ps, its reset and test inputs by 110 ps, and
+the dispatch partition's ``disp_*`` outputs by 100 ps and ``credit_*`` inputs by 50 ps. The
+hit-way broadcast takes 771 ps in the top against its 640, most of it in the compare before the
+repeaters. The flat run still meets, since the slices have the slack inside. The column bus,
+``col_pop``, ``buf_free`` and ``disp_count`` budgets can fall by 160 to 700 ps, which hands time
+back to the partitions, and the rest move by 50 ps or less. The constraints keep the first split
+until the top is routed and the run is repeated on extracted parasitics.
 
 Hand-off views
 ==============
@@ -190,9 +329,9 @@ cell counts                          about 44,800 synthesized cells against 95,0
 slice utilization                    about 38% placed against 52%, because the sensor bound sets
                                      the slice height at 76.7 um. An open miss.
 outline (327.24 x 163.62 um)         derived from the first synthesis, fixed at RTL freeze
-partition budgets                    a first split, to be rebuilt from flat timing with extracted
-                                     parasitics across both levels
-bus layers and repeater spacing      the first routing of the top
+partition budgets                    rebuilt from flat timing of the top at global routing, with
+                                     its own wires estimated; to be repeated on the routed top
+bus layers                           the routed top; repeaters and their spacing are measured
 IR drop and power                    the power grid run, on abstract macro models
 timing at both corners               the routed flat assembly
 ===================================  ===========================================================

@@ -481,8 +481,8 @@ redirect               65      port                             top fetch addres
 
 The column bus counts 880 op bits, 8 valid bits and the 8 ``col_pop`` bits that return. The refill
 bus carries 80 data bits to each slice, 320 in all, and the valid, set and way to all four.
-Layers and repeater spacing for each bus are set in the bus plan of the integration notes, from the
-first routing of the top.
+Layers and repeater spacing for each bus are given in the bus plan, measured from the top's
+layout.
 
 Cell counts
 -----------
@@ -524,8 +524,8 @@ Partition budgets
 
 Each partition interface gets a share of the 1,176 ps period. A port's delay in a partition's
 constraints is the far side's share plus the wire. The largest share is that of dispatch select
-to ``col_pop``, 766 ps. The split below is a first one, and it is to be rebuilt from flat timing
-with extracted parasitics across both levels.
+to ``col_pop``, 766 ps. The split below is the first one. The integration notes (section
+Partition budgets from flat timing) compare it with the time that each side takes in flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,170 @@
+=====================
+Pauraque-IFU bus plan
+=====================
+
+Nine buses cross the top of Pauraque-IFU. Three of them are wide and long: the column bus carries
+the eight column heads from the four slices at the corners into the dispatch partition at the
+south end of the spine, the refill bus carries a predecoded line from the refill logic at the
+north end out to all four slices, and the hit-way broadcast carries the tag compare's result from
+the middle of the spine to the way mux of every bank. Each bus is launched by the register of one
+pipeline stage and captured by the register of the next, as the specification's pipeline table
+gives them, and no bus has a register of its own in between. The top fills the distance with
+repeaters alone.
+
+This plan gives, for every bus, its width, the registers at both ends, the layers it may use,
+its repeaters and its feedthroughs. ``doc/bus_plan.toml`` holds the same plan in the form that
+``make bus-plan`` checks against the layout.
+
+Buses
+=====
+
+Widths count the bits of one copy of the bus. A broadcast reaches all four slices from the same
+drivers, so the fetch address is 20 bits even though 80 slice pins take it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 27 27 12 13
+
+   * - Bus
+     - Bits
+     - Launched by
+     - Captured by
+     - Pins
+     - Feedthroughs
+   * - column bus
+     - 888
+     - column head registers (``u_column0/1.col_op``) in each slice, and ``col_valid`` from the
+       head's valid bit and window credit
+     - dispatch window entries (``u_window``)
+     - M4 (slices), M4 and M6 (dispatch)
+     - none
+   * - ``col_pop``
+     - 8
+     - dispatch select logic from the window heads, the queue credits and ``flush``
+     - ``pop_pending`` in each column
+     - M4, M6
+     - none
+   * - refill bus
+     - 331
+     - refill bus register (``u_refill.rf_*``)
+     - the banks' SRAMs (``rf_set`` as the read address) and refill write registers
+     - M4
+     - none
+   * - hit-way broadcast
+     - 9
+     - tag compare logic from the tag read registers, the compare stage of fetch control and the
+       way-disable field
+     - slot register of every bank (``u_bank0/1.slot_*``)
+     - M4
+     - none
+   * - fetch address
+     - 20
+     - fetch address register (``u_fetch_ctrl.fa_*``)
+     - the banks' SRAM address pins, read rows and the slice's read stage
+     - M4
+     - none
+   * - dispatch slots
+     - 1110
+     - dispatch output registers (``u_route.disp_*``)
+     - the core's issue queues, through the top's port buffers on the south edge
+     - M3, M5, M7
+     - none
+   * - redirect
+     - 65
+     - the branch predictor, at the west port
+     - fetch address, flush and fetch state registers, the refill start and the redirect
+       counter
+     - M4, M6
+     - none
+   * - AXI requests
+     - 72
+     - the chip's AXI4-Lite master, at the east port
+     - AXI register block (``u_axi_regs``)
+     - M4, M6
+     - none
+   * - AXI responses
+     - 42
+     - AXI register block and the phase register behind ``axi_phase``
+     - the chip's AXI4-Lite master
+     - M4, M6
+     - none
+
+The column bus is 880 op bits and the eight ``col_valid`` bits, and the eight ``col_pop`` bits
+that return are a bus of their own. The refill bus is 80 data bits
+for each slice, with ``rf_valid``, ``rf_set`` and ``rf_way`` to all four. The hit-way broadcast
+is ``hit_valid``, ``hit_way_l`` and ``hit_way_n``, and the fetch address is ``fa_valid``,
+``fa_offset``, ``fa_row_l`` and ``fa_row_n``.
+
+A few bits have no register behind them, and the check accepts exactly these. The two low bits
+of ``redir_addr`` are read by nothing, since instructions are four-byte aligned. On the AXI side
+the protection and strobe inputs, the two low address bits and write data above bit 4 are read by
+nothing, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied low.
+
+Layers and repeaters
+====================
+
+The top routes signals on M2 to M7, and every bus may use that whole range. The slices put all
+their pins on M4 along the edge that faces the spine, and the dispatch partition puts its column
+pins on M4 and M6. Inside the sensor keep-out, 24 x 24 um at (118.90, 69.81) um, no repeater may
+stand and no wire may run below M4. The redirect bus and the column bus from the north-west slice
+pass next to the keep-out, so their repeaters stand around it.
+
+The figures below were measured from the top's layout at global routing, with its clock tree and
+the repair that follows it. A segment is the distance in x plus y from one driver to one of its
+loads, a repeater or an end of the bus, so it is the least wire that the router can use there.
+
+=================  ==========  ==============  ==============  ===============
+Bus                Repeaters   Mean segment    Longest         Planned at most
+=================  ==========  ==============  ==============  ===============
+column bus         1023        22.1 um         51.3 um         80 um
+``col_pop``        5           30.0 um         45.9 um         70 um
+refill bus         499         5.6 um          60.7 um         100 um
+hit-way broadcast  97          21.5 um         55.1 um         140 um
+fetch address      236         16.8 um         73.9 um         90 um
+dispatch slots     2220        2.0 um          6.7 um          10 um
+redirect           250         25.0 um         85.5 um         120 um
+AXI requests       48          5.9 um          49.4 um         70 um
+AXI responses      246         6.9 um          46.1 um         90 um
+=================  ==========  ==============  ==============  ===============
+
+The bounds in the last column were set from the placed top, about a tenth over its longest
+segments. The fetch address and the hit-way broadcast have the most repeaters for their width,
+about 11 a bit, because every bit reaches all four corners. None of the repeaters stands in the
+keep-out.
+
+The top is not routed yet, so the check holds only the pins to the planned layers for now. Once a
+routed top exists, ``make bus-plan`` reads the layers of every wire on each bus, with the share of
+wire length on each. Whether the hit-way broadcast runs on M6 and M7, as the floorplan intends,
+can be judged then, and the layers of the table above narrowed to what the router used.
+
+Feedthroughs
+============
+
+No bus passes through a partition. Every slice pin faces the spine, so a slice never carries
+another slice's signal, and the four copies need no pins beyond their own. The check follows
+every input of the slice and of the dispatch partition through repeaters and finds no output at
+the end, and it finds no top net that joins two pins of the same partition.
+
+Checking the plan
+=================
+
+``make bus-plan`` runs ``scripts/check_bus_plan.py`` on the top's latest layout of its current
+placement (routed, at global routing, after the clock tree, or placed) and on the partitions'
+final layouts, and writes its findings to ``build/busplan/bus_plan.txt``. It fails when:
+
+* a bus has another number of bits than planned;
+* anything but repeaters stands between the two ends of a bus in the top;
+* a register other than the planned ones launches or captures the bus, a bit has no register at
+  its end, or logic stands where the plan has the register drive the bus directly;
+* a repeater of a bus stands in the sensor keep-out, or a wire of a bus runs below M4 inside it;
+* a bus is routed, or has pins, on a layer outside the plan;
+* a segment is longer than the plan allows;
+* an input of a slice or of the dispatch partition reaches an output through repeaters alone.
+
+It was seen to fail on a copy of the placed top's DEF in which one repeater of the column bus
+(``rebuffer345``) was moved into the keep-out and one fetch address register was renamed. It
+reported both and exited with 1::
+
+   FAIL column bus keep-out: repeaters in the sensor keep-out: rebuffer345
+   FAIL fetch address launch station in ifu_top: 19 registers of u_fetch_ctrl.fa_*, others:
+        u_fetch_ctrl.row_stage_q[0]$_DFF_P_/QN (sequential), ...
