@@ -64,6 +64,7 @@
       "+test=axi",
       "+test=reset",
       "+test=credit",
+      "+test=decode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

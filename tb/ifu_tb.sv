@@ -197,6 +197,9 @@ module ifu_tb;
   // edge after which no invalidation walk can be running
   longint unsigned walk_quiet_until;
 
+  // way of the last miss into a full set, for the round-robin check
+  int              last_victim;
+
   // phase output and reset order at the AXI port
   logic            phase_prev;
   bit              rst_n_prev;
@@ -206,6 +209,7 @@ module ifu_tb;
 
   initial begin
     walk_quiet_until = '1;
+    last_victim = -1;
     phase_prev = 1'b0;
     rst_n_prev = 0;
     aresetn_prev = 0;
@@ -252,11 +256,13 @@ module ifu_tb;
     repeat (n) @(posedge clk);
   endtask
 
-  // a redirect counts toward the latency figure when its line is in the cache and credits flow
+  // A redirect counts toward the latency figure when its line is in the cache and credits flow. A group
+  // whose L+1 slots carry a parity error is dropped and replayed, so that case does not count either.
   task automatic redirect(input logic [63:0] address);
     bit countable;
     countable = (address[63:43] == 0) && u_l2.line_resident(address[42:5]) && u_credit.all_free()
-                && edge_count > walk_quiet_until && rst_n === 1'b1;
+                && edge_count > walk_quiet_until && rst_n === 1'b1
+                && !(address[4:2] != 0 && u_l2.line_poisoned(address[42:5] + 38'd1));
     #(skew_ns);
     redir_valid = 1'b1;
     redir_addr = address;
@@ -275,6 +281,10 @@ module ifu_tb;
 
   task automatic run_to(input logic [63:0] address, input int timeout);
     int n;
+
+    // a redirect just sent is not in the scoreboard yet
+    while (u_score.changes.size() > 0)
+      @(posedge clk);
     n = 0;
     while (!(u_score.streaming() && u_score.next_address >= address)) begin
       @(posedge clk);
@@ -288,15 +298,18 @@ module ifu_tb;
   endtask
 
   // send fetch to an access-fault address, after which it idles
-  task automatic park();
+  task automatic park(input logic [63:0] address = FAULT_ADDRESS);
     int n;
-    redirect(FAULT_ADDRESS);
+    redirect(address);
+
+    // the scoreboard takes a redirect two edges after it is sampled
+    cycles(3);
     n = 0;
     while (!u_score.parked()) begin
       @(posedge clk);
       n++;
       if (n > 200) begin
-        fail($sformatf("edge %0d: no access-fault op after the redirect to %016x: %s", edge_count, FAULT_ADDRESS,
+        fail($sformatf("edge %0d: no access-fault op after the redirect to %016x: %s", edge_count, address,
                        state_text()));
         break;
       end
@@ -583,6 +596,11 @@ module ifu_tb;
     end
     park();
 
+    // an access fault at every offset, from bit 43 alone and from bit 63
+    for (int offset = 0; offset < 8; offset++)
+      park(((offset % 2 == 0) ? 64'h0000_0800_0000_0000 : 64'h8000_0000_0000_0000) + 64'h1A00
+           + 64'(offset * 'h44));
+
     // show that a steady stream fills the buffer and holds fetch
     reg_write(REG_HOLD_CYCLES, 0);
     redirect(64'h0100);
@@ -664,13 +682,14 @@ module ifu_tb;
     logic [31:0] hold_first;
     logic [31:0] hold_second;
     longint unsigned ops_before;
-    longint unsigned sample_edge [$];
-    int sample_value [$];
+    longint unsigned redirect_edge;
+    int written_at [int];
     int expected_total;
-    int run_best;
+    int first;
+    int last;
+    int write_cycles;
 
     expected_total = 8 * (BUFFER_ROWS + 2);
-    run_best = 0;
     warm(64'h0000, 64'h1800);
 
     // use up the credits of the class at the head of the stream
@@ -680,52 +699,72 @@ module ifu_tb;
     check_stalled_on_credit("fill set-up");
     held_class = u_score.class_at(u_score.next_address);
 
-    for (int round = 0; round < 4; round++) begin
-      int errors_before;
-      errors_before = int'(error_count);
-      target = find_class(64'h0400 + 64'(round * 'h200), held_class);
+    // Every round fills the empty buffer from a redirect in the same way, so WRITTEN depends only on the
+    // edges since the redirect. A read takes eight edges, and each round starts its reads one edge later
+    // than the one before, so that the rounds together sample every edge of the fill.
+    for (int round = 0; round < 8; round++) begin
+      target = find_class(64'h0400 + 64'(round * 'h100), held_class);
       reg_read(REG_WRITTEN, base_written);
       reg_read(REG_GROUPS, base_groups);
       ops_before = u_score.total_ops;
-      cycles(round);
+      u_axi.axi_edge();
+      cycles(round % 2);
       redirect(target);
-      sample_edge.delete();
-      sample_value.delete();
-      for (int i = 0; i < 10; i++) begin
+      redirect_edge = edge_count - 1;
+      cycles(2 * (round / 2));
+      for (int i = 0; i < 5; i++) begin
+        int since_redirect;
         reg_read(REG_WRITTEN, value);
-        sample_edge.push_back(u_axi.last_ar_edge);
-        sample_value.push_back(int'(value - base_written));
+        since_redirect = int'(u_axi.last_ar_edge - redirect_edge);
+        if (written_at.exists(since_redirect) && written_at[since_redirect] != int'(value - base_written))
+          fail($sformatf("edge %0d: WRITTEN read %0d edges after the redirect to %016x grew by %0d, and by %0d in an earlier round",
+                         edge_count, since_redirect, target, value - base_written, written_at[since_redirect]));
+        written_at[since_redirect] = int'(value - base_written);
       end
+      cycles(16);
+      reg_read(REG_WRITTEN, value);
       reg_read(REG_GROUPS, groups);
 
       if (u_score.total_ops != ops_before)
         fail($sformatf("edge %0d: %0d ops dispatched after the redirect to %016x although its first op (%s) has no credit",
                        edge_count, u_score.total_ops - ops_before, target, class_name(held_class)));
-      if (sample_value[sample_value.size() - 1] != expected_total)
+      if (int'(value - base_written) != expected_total)
         fail($sformatf("edge %0d: the empty buffer took %0d instructions with dispatch held, expected %0d (BUFFER_ROWS %0d rows and two window entries in each of eight columns)",
-                       edge_count, sample_value[sample_value.size() - 1], expected_total, BUFFER_ROWS));
+                       edge_count, value - base_written, expected_total, BUFFER_ROWS));
       if (int'(groups - base_groups) != BUFFER_ROWS + 2)
         fail($sformatf("edge %0d: %0d groups issued to fill the empty buffer, expected %0d", edge_count,
                        groups - base_groups, BUFFER_ROWS + 2));
-
-      // between two reads that both fall inside the fill, eight instructions a cycle
-      for (int i = 1; i < sample_value.size(); i++) begin
-        int grown;
-        int span;
-        grown = sample_value[i] - sample_value[i-1];
-        span = int'(sample_edge[i] - sample_edge[i-1]);
-        if (grown > 8 * span)
-          fail($sformatf("WRITTEN grew by %0d in %0d cycles", grown, span));
-        if (sample_value[i-1] > 0 && sample_value[i] < expected_total && grown != 8 * span)
-          fail($sformatf("edge %0d: during the fill WRITTEN went from %0d (edge %0d) to %0d (edge %0d); eight instructions a cycle give %0d",
-                         edge_count, sample_value[i-1], sample_edge[i-1], sample_value[i], sample_edge[i],
-                         sample_value[i-1] + 8 * span));
-      end
-      $display("fill round %0d to %016x: WRITTEN samples %p at edges %p", round, target, sample_value, sample_edge);
-      if (int'(error_count) == errors_before && expected_total / 8 > run_best)
-        run_best = expected_total / 8;
     end
-    $display("FIGURE fill_write_cycles %0d", run_best);
+    $display("fill: WRITTEN against edges since the redirect %p", written_at);
+
+    // eight instructions in every cycle from the first write to the last
+    first = -1;
+    last = -1;
+    foreach (written_at[d]) begin
+      if (first < 0 && written_at[d] > 0)
+        first = d;
+      if (last < 0 && written_at[d] >= expected_total)
+        last = d;
+    end
+    write_cycles = 0;
+    if (first < 1 || last < 0)
+      fail($sformatf("edge %0d: the samples of WRITTEN do not show the fill from start to end", edge_count));
+    else begin
+      for (int d = first - 1; d < last; d++) begin
+        if (!written_at.exists(d) || !written_at.exists(d + 1)) begin
+          fail($sformatf("edge %0d: WRITTEN was not sampled %0d edges after the redirect", edge_count,
+                         written_at.exists(d) ? d + 1 : d));
+          break;
+        end
+        if (written_at[d + 1] - written_at[d] != 8) begin
+          fail($sformatf("edge %0d: WRITTEN grew by %0d from %0d to %0d edges after the redirect, in the middle of the fill; eight instructions a cycle give 8",
+                         edge_count, written_at[d + 1] - written_at[d], d, d + 1));
+          break;
+        end
+        write_cycles++;
+      end
+    end
+    $display("FIGURE fill_write_cycles %0d", write_cycles);
 
     // fetch stays held while the buffer is full
     reg_read(REG_HOLD_CYCLES, hold_first);
@@ -891,10 +930,100 @@ module ifu_tb;
     park();
     settle();
 
+    // Victims of a full set: every way enabled, way 1 disabled, and one way enabled at each distance
+    // from the last victim. Then a second miss in a set whose only way is promised.
+    check_round_robin(4'h0, 6);
+    check_round_robin(4'h2, 6);
+    for (int distance = 1; distance <= 4; distance++) begin
+      check_round_robin(~(4'b0001 << ((last_victim + distance) % 4)), 1);
+      check_round_robin(4'h0, 1);
+    end
+    check_promised_way(2'(last_victim + 1));
+    reg_write(REG_CTRL, 32'h0);
+    wait_walk();
+
     // a countable hit at the end
+    warm(64'h9100, 64'h9180);
     redirect(64'h9124);
     run_to(64'h9160, 100);
     park();
+  endtask
+
+  // one miss with nothing else outstanding: line L of a group at offset 0, or line L+1 of one at offset 4
+  task automatic miss_alone(input logic [63:0] line, input bit as_next, output int way);
+    longint unsigned since;
+    since = edge_count;
+    u_l2.hold_new = 1;
+    redirect(as_next ? line - 64'h10 : line);
+    wait_request(line);
+    park();
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    settle();
+    way = u_l2.requested_way(line[42:5], since);
+  endtask
+
+  // After a walk, fill set 51 with one line per enabled way, then miss in it again, alternately as line L
+  // and as line L+1. Each victim in the full set must be the next enabled way after the last one.
+  task automatic check_round_robin(input logic [3:0] disabled, input int extra);
+    int enabled;
+    int way;
+    int expected;
+    reg_write(REG_CTRL, {28'd0, disabled});
+    wait_walk();
+    enabled = 4 - $countones(disabled);
+    for (int k = 0; k < enabled + extra; k++) begin
+      logic [63:0] line;
+      bit as_next;
+      line = 64'h0A20 + 64'(k * 'h2000);
+      as_next = (k - enabled) % 2 == 1;
+      miss_alone(line, as_next, way);
+      if (k < enabled)
+        continue;
+      if (last_victim >= 0) begin
+        expected = last_victim;
+        do
+          expected = (expected + 1) % 4;
+        while (disabled[expected]);
+        if (way != expected)
+          fail($sformatf("edge %0d: the miss on line %011x (as line %s) in full set 51 chose way %0d; after way %0d the round-robin victim is way %0d (disabled %b)",
+                         edge_count, line, as_next ? "L+1" : "L", way, last_victim, expected, disabled));
+      end
+      last_victim = way;
+    end
+  endtask
+
+  // With one way enabled and promised to an outstanding miss, a second miss in the same set sends nothing
+  // until that refill is written, and then takes the same way.
+  task automatic check_promised_way(input logic [1:0] only);
+    logic [63:0] first;
+    logic [63:0] second;
+    longint unsigned since;
+    int way;
+    reg_write(REG_CTRL, {28'd0, ~(4'b0001 << only)});
+    wait_walk();
+    miss_alone(64'h0A20, 0, way);
+    first = 64'h2A20;
+    second = 64'h4A20;
+    u_l2.hold_new = 1;
+    redirect(first);
+    wait_request(first);
+    since = edge_count;
+    redirect(second);
+    cycles(40);
+    if (u_l2.requests_for(second[42:5], since) != 0)
+      fail($sformatf("edge %0d: miss request for line %011x while the only enabled way %0d of its set is promised to line %011x",
+                     edge_count, second, only, first));
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    wait_request(second);
+    if (u_l2.requested_way(second[42:5], since) != int'(only))
+      fail($sformatf("edge %0d: line %011x went to way %0d with only way %0d enabled", edge_count, second,
+                     u_l2.requested_way(second[42:5], since), only));
+    run_to(second + 64'h20, 400);
+    park();
+    settle();
+    last_victim = int'(only);
   endtask
 
   task automatic check_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot,
@@ -957,6 +1086,42 @@ module ifu_tb;
     park();
     settle();
     check_parity_log(64'h6A00, 0, 3'd2, since, int'(count), "instruction error in line L+1");
+
+    // An instruction error at every slot, in line L of a group at offset 0 and in line L+1 of one at
+    // offset 7, then a tag error in each of the two. One way is enabled at a time, so every way fails.
+    for (int way = 0; way < 4; way++) begin
+      reg_write(REG_CTRL, {28'd0, ~(4'b0001 << way)});
+      wait_walk();
+      for (int round = 0; round < 17; round++) begin
+        logic [63:0] line;
+        logic [2:0] slot;
+        bit tag;
+        bit as_next;
+        line = 64'h0C40 + 64'(round * 'h2000);
+        tag = round >= 15;
+        as_next = tag ? round == 16 : round >= 8;
+        slot = tag ? 3'd0 : 3'(round);
+        fill_before(line - 64'h20, line);
+        reg_write(REG_PARITY_INJECT, tag ? 32'h10 : {28'd0, slot, 1'b1});
+        u_l2.release_line(line[42:5]);
+        settle();
+        u_l2.hold_new = 0;
+        if (u_l2.poisoned_way != 2'(way))
+          fail($sformatf("edge %0d: line %011x was refilled into way %0d with only way %0d enabled", edge_count,
+                         line, u_l2.poisoned_way, way));
+        reg_read(REG_PARITY_COUNT, count);
+        since = edge_count;
+        redirect(as_next ? line - 64'h4 : line);
+        run_to(line + 64'h40, 2000);
+        park();
+        settle();
+        check_parity_log(line, tag, slot, since, int'(count),
+                         $sformatf("%s error%s in line %s, way %0d", tag ? "tag" : "instruction",
+                                   tag ? "" : $sformatf(" at slot %0d", slot), as_next ? "L+1" : "L", way));
+      end
+    end
+    reg_write(REG_CTRL, 32'h0);
+    wait_walk();
 
     // tag error
     fill_before(64'h7100, 64'h7200);
@@ -1083,6 +1248,12 @@ module ifu_tb;
       begin
         cycles(2);
         reg_expect(REG_STATUS, 0, 32'h8, "fetch not idle while streaming");
+
+        // rdata must hold while rready is late, also for a counter that moves
+        u_axi.rready_delay = 5;
+        reg_read(REG_GROUPS, groups);
+        reg_read(REG_WRITTEN, written);
+        u_axi.rready_delay = 0;
       end
     join
     redirect(64'hD000);
@@ -1120,6 +1291,7 @@ module ifu_tb;
     logic [31:0] value;
     int ops_in_reset;
     longint unsigned ops_mark;
+    longint unsigned walk_from;
 
     warm(64'h0000, 64'h1000);
     reg_write(REG_CTRL, 32'h4);
@@ -1165,6 +1337,13 @@ module ifu_tb;
         u_l2.inject_stray(8'h20, 2'd1, 64'h4400 >> 5);
       end
     join
+
+    // the counters start again from the core reset, and the walk still holds fetch
+    reg_expect(REG_GROUPS, 0, 32'hFFFF_FFFF, "GROUPS cleared by the core reset");
+    reg_expect(REG_MISSES, 0, 32'hFFFF_FFFF, "MISSES cleared by the core reset");
+    reg_expect(REG_REDIRECTS, 1, 32'hFFFF_FFFF, "REDIRECTS: the redirect in the first cycle after the core reset");
+    reg_expect(REG_HOLD_CYCLES, 0, 32'hFFFF_FFFF, "HOLD_CYCLES cleared by the core reset");
+    reg_expect(REG_WRITTEN, 0, 32'hFFFF_FFFF, "WRITTEN cleared by the core reset");
     settle();
     if (u_l2.strays_accepted != strays + 1)
       fail("a stray refill after the core reset was not taken");
@@ -1220,18 +1399,27 @@ module ifu_tb;
     settle();
     reg_expect(REG_PARITY_LOG, 0, 32'h1, "no error after the AXI reset disarmed injection");
 
-    // a short core reset in the middle of a walk, then a hit
+    // a short core reset half way through a walk: the walk after it starts again from row 0, so STATUS
+    // shows it running for all of its 128 cycles
     reg_write(REG_INVALIDATE, 1);
-    cycles(20);
+    cycles(70);
     #(skew_ns);
     rst_n = 1'b0;
     cycles(3);
     #(skew_ns);
     rst_n = 1'b1;
     @(posedge clk);
+    walk_from = edge_count;
     u_l2.walk_started();
     walk_quiet_until = edge_count + 128 + 48;
-    wait_walk();
+    do begin
+      reg_read(REG_STATUS, status);
+      if (!status[0] && u_axi.last_ar_edge < walk_from + 120)
+        fail($sformatf("edge %0d: STATUS shows the walk ended %0d cycles after the core reset; it writes 128 rows",
+                       edge_count, u_axi.last_ar_edge - walk_from));
+    end while (status[0] && edge_count < walk_from + 400);
+    if (status[0])
+      fail($sformatf("edge %0d: the walk after the core reset is still running after 400 cycles", edge_count));
     warm(64'h0200, 64'h0400);
     redirect(64'h0208);
     run_to(64'h0300, 200);
@@ -1277,6 +1465,88 @@ module ifu_tb;
     park();
     redirect(64'h0A04);
     run_to(64'h0B00, 200);
+    park();
+  endtask
+
+  // Dispatch windows that hold two ops of one class at every column of the first and every distance
+  // between them, for each class. Each window is taken from the program image and dispatched as the
+  // first cycle of a redirect to its first op, once its two lines are in the cache.
+  task automatic check_class_pairs();
+    bit covered [3][8][6];
+    int windows;
+    windows = 0;
+    for (int i = 0; i + 6 <= 16384; i++) begin
+      int count [3];
+      bit useful;
+      count = '{0, 0, 0};
+      useful = 0;
+      for (int q = 0; q < 6; q++) begin
+        logic [1:0] k;
+        k = u_score.classes_file[i + q][1:0];
+        if (k == CLASS_EMPTY)
+          break;
+        count[k]++;
+        if (count[0] > INT_SLOTS || count[1] > FP_SLOTS || count[2] > BR_SLOTS)
+          break;
+        for (int p = 0; p < q; p++)
+          if (u_score.classes_file[i + p][1:0] == k && !covered[k][(i + p) % 8][q - p]) begin
+            covered[k][(i + p) % 8][q - p] = 1;
+            useful = 1;
+          end
+      end
+      if (useful) begin
+        logic [63:0] address;
+        address = 64'(4 * i);
+        redirect(address);
+        run_to(address + 64'h20, 400);
+        park();
+        redirect(address);
+        run_to(address + 64'h20, 400);
+        park();
+        windows++;
+      end
+    end
+    foreach (covered[k, c, d])
+      if (d > 0 && !covered[k][c][d])
+        fail($sformatf("the program image has no window with two %s ops %0d apart from column %0d", class_name(2'(k)),
+                       d, c));
+    $display("decode: %0d windows dispatched two ops of a class at every column and distance", windows);
+  endtask
+
+  // the whole mixed region of the program image once from cold, each instruction through its own bank
+  task automatic test_decode();
+    u_l2.latency_min = 1;
+    u_l2.latency_max = 2;
+    check_class_pairs();
+    redirect(64'h3FF4);
+    run_to(64'h1_0000, 50000);
+    park();
+    settle();
+
+    // The last line of every set is still in the cache, so its words run again at the dispatch rate, in
+    // a class mix that the workload never has: with credits returned freely, then with at most one credit
+    // of a class at a time, so that an op waits for it together with the ops behind it, and last with
+    // credits returned at random.
+    u_credit.set_all(CREDIT_FREE);
+    redirect(64'hE000);
+    run_to(64'h1_0000, 3000);
+    for (int c = 0; c < 3; c++) begin
+      logic [63:0] from;
+      logic [63:0] to;
+      from = (c == 2) ? 64'hE004 : 64'hE004 + 64'(c * 'h800);
+      to = (c == 2) ? 64'h1_0000 : from + 64'h400;
+      u_credit.set_all(CREDIT_FREE);
+      u_credit.policy[c] = CREDIT_SCARCE;
+      redirect(from);
+      run_to(to, 4000);
+    end
+    u_credit.set_all(CREDIT_RANDOM);
+    redirect(64'hE008);
+    run_to(64'h1_0000, 6000);
+    u_credit.set_all(CREDIT_FREE);
+    park();
+    redirect(64'hF008);
+    run_to(64'hF100, 300);
     park();
   endtask
 
@@ -1389,6 +1659,7 @@ module ifu_tb;
       "axi":      test_axi();
       "reset":    test_reset();
       "credit":   test_credit();
+      "decode":   test_decode();
       "random":   test_random(400);
       default:    fail($sformatf("unknown test %s", test));
     endcase

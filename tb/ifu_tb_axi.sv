@@ -229,13 +229,13 @@ module ifu_tb_axi
     axi_reset_done = 0;
   end
 
-  // readies stay low through either reset
+  // A core reset stops axi_clk, so no AXI transfer can complete while it lasts; the AXI block itself is not
+  // in reset and its outputs hold, unknown at power-on. Readies must be low only under the AXI reset.
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       core_reset_edges++;
-      if (core_reset_edges >= 2 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
-        fail($sformatf("edge %0d: core reset: AXI readies aw %b w %b ar %b must be low", edge_count, awready, wready,
-                       arready));
+      if (core_reset_edges >= 2 && axi_phase !== 1'b0)
+        fail($sformatf("edge %0d: core reset: axi_phase is %b, so axi_clk still runs", edge_count, axi_phase));
     end
     else
       core_reset_edges = 0;

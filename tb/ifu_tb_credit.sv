@@ -69,6 +69,7 @@ module ifu_tb_credit
           CREDIT_FREE:    give[c] = occupancy[c];
           CREDIT_HOLD:    give[c] = 0;
           CREDIT_RANDOM:  give[c] = random_range(0, occupancy[c]);
+          CREDIT_SCARCE:  give[c] = (occupancy[c] == depth[c]) ? 1 : 0;
           default:        give[c] = (occupancy[c] > 0) ? 1 : 0;
         endcase
         if (give[c] > return_limit[c])

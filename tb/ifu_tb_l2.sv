@@ -142,6 +142,13 @@ module ifu_tb_l2
     return !way_poisoned[line[12:5]][w];
   endfunction
 
+  // in the cache with an injected parity error
+  function automatic bit line_poisoned(input logic [42:5] line);
+    int w;
+    w = find_way(line);
+    return w >= 0 && way_poisoned[line[12:5]][w];
+  endfunction
+
   function automatic int outstanding();
     int n;
     n = 0;
@@ -169,6 +176,16 @@ module ifu_tb_l2
       if (request_log[i].line == line && request_log[i].at >= since)
         n++;
     return n;
+  endfunction
+
+  // way of the latest request for the line since an edge, or -1
+  function automatic int requested_way(input logic [42:5] line, input longint unsigned since);
+    int way;
+    way = -1;
+    foreach (request_log[i])
+      if (request_log[i].line == line && request_log[i].at >= since)
+        way = int'(request_log[i].way);
+    return way;
   endfunction
 
   function automatic void release_line(input logic [42:5] line);

@@ -3,7 +3,8 @@ package ifu_tb_pkg;
   import ifu_pkg::*;
 
   typedef enum int {STREAM_IDLE, STREAM_RUN, STREAM_FAULT, STREAM_DEAD} stream_mode_e;
-  typedef enum int {CREDIT_FREE, CREDIT_HOLD, CREDIT_RANDOM, CREDIT_TRICKLE} credit_policy_e;
+  // scarce: one credit back only when the queue is full, so dispatch finds at most one credit of that class
+  typedef enum int {CREDIT_FREE, CREDIT_HOLD, CREDIT_RANDOM, CREDIT_TRICKLE, CREDIT_SCARCE} credit_policy_e;
 
   bit trace_on = 0;
   int unsigned error_count = 0;
