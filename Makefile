@@ -97,7 +97,7 @@ equiv: $(BUILD)/$(EQUIV_LEVEL)/equiv.pass
 # early sign-off: constraints in every mode and corner before routing
 early: $(addprefix early-,$(LEVELS))
 
-# quick sign-off: lock, design description and testbench
+# quick sign-off: lock, design description, testbench, coverage and mutants
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 # whole sign-off, partitions before the top
@@ -131,7 +131,7 @@ $(BUILD)/$1/early.pass: $(BUILD)/$1/early.key
 early-$1: $(BUILD)/$1/early.pass
 
 signoff-quick-$1:
-	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/$1/quick
+	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/$1/quick
 
 signoff-$1: $(SIGNOFF_INPUTS_$1)
 	$(SIGNOFF) run signoff/$1.toml -j $(THREADS)
@@ -142,7 +142,7 @@ help:
 	@echo "make synth, synth-LEVEL            synthesis; cell counts in $(BUILD)/LEVEL/cells.txt"
 	@echo "make equiv                         $(EQUIV_NETLIST) against the RTL"
 	@echo "make early, early-LEVEL            early sign-off on $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))"
-	@echo "make signoff-quick[-LEVEL]         lock, design description and testbench"
+	@echo "make signoff-quick[-LEVEL]         lock, design description, testbench, coverage and mutants"
 	@echo "make signoff[-LEVEL]               whole sign-off"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
