@@ -84,5 +84,5 @@ $(BUILD)/$(EQUIV_LEVEL)/equiv.pass: $(BUILD)/$(EQUIV_LEVEL)/equiv.key
 
 # Both run in four states from X. The gate netlist takes the kit's cell models
 # without their specify blocks, so it shifts with zero delay.
-poppy_test = $(POPPY_SIM) --timescale 1ns/1ps -f $1 --top $2 --seed $3
-poppy_netlist_test = $(call poppy_test,$1,$2,$3) -nospecify
+sim_test = $(POPPY_SIM) --timescale 1ns/1ps -f $1 --top $2 --seed $3
+sim_netlist_test = $(call sim_test,$1,$2,$3) -nospecify
