@@ -26,7 +26,7 @@ scan-shift: $(BUILD)/scan/cells.v
 	  | tee $(BUILD)/scan/chains.txt || status=1; \
 	printf '%s\n' tests/scan/scan_tb.sv +incdir+$(BUILD)/scan $(BUILD)/scan/cells.v $(TEST_MACRO_MODELS) \
 	  $(scan_netlists) > $(BUILD)/scan/files.f; \
-	$(call poppy_netlist_test,$(BUILD)/scan/files.f,scan_tb,$(TEST_SEED)) > $(BUILD)/scan/sim.log 2>&1 || status=1; \
+	$(call sim_netlist_test,$(BUILD)/scan/files.f,scan_tb,$(TEST_SEED)) > $(BUILD)/scan/sim.log 2>&1 || status=1; \
 	grep -Ei '^(chain|scan shift|error)' $(BUILD)/scan/sim.log; \
 	grep -q '^scan shift: all' $(BUILD)/scan/sim.log || status=1; \
 	test $$status -eq 0
@@ -40,7 +40,7 @@ reset-xcheck:
 	sources=$$(python3 scripts/rtl_files.py ifu_top --dir $(XCHECK_RTL)) || exit 1; \
 	printf '%s\n' $$sources $(TEST_MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_L.v tests/xcheck/xcheck_tb.sv \
 	  > $(BUILD)/xcheck/files.f; \
-	$(call poppy_test,$(BUILD)/xcheck/files.f,xcheck_tb,$(TEST_SEED)) > $(BUILD)/xcheck/sim.log 2>&1 || status=1; \
+	$(call sim_test,$(BUILD)/xcheck/files.f,xcheck_tb,$(TEST_SEED)) > $(BUILD)/xcheck/sim.log 2>&1 || status=1; \
 	grep -Ei '^(reset x-check|error)' $(BUILD)/xcheck/sim.log; \
 	grep -q '^reset x-check: every' $(BUILD)/xcheck/sim.log || status=1; \
 	test $$status -eq 0
