@@ -25,12 +25,13 @@ switch $level {
   }
   ifu_dispatch {
     # Rails, M5 straps, and M6 straps that the top reaches from above
+    # The M6 straps end at the core, since the column bus pins on M6 sit at
+    # the die's west and east edges and a strap run out to the edge covers some.
     define_pdn_grid -name core -voltage_domains CORE -pins M6
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.76 -offset 0.3
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 0.5 \
-      -extend_to_boundary
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 0.5
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -50,7 +51,7 @@ switch $level {
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -58,13 +59,87 @@ switch $level {
     define_pdn_grid -name slices -macro -cells ifu_slice -voltage_domains CORE
     add_pdn_connect -grid slices -layers {M5 M6}
     define_pdn_grid -name dispatch -macro -cells ifu_dispatch -voltage_domains CORE
-    add_pdn_connect -grid dispatch -layers {M6 M7} -cut_pitch 0.08
+    add_pdn_connect -grid dispatch -layers {M6 M7} -cut_pitch {0.34 0.08}
     define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
     add_pdn_connect -grid sram -layers {M4 M5}
   }
 }
 
 pdngen
+
+set block [ord::get_db_block]
+
+# Pins under straps
+# The pins are placed before the grid, and a strap that runs out to the die's
+# edge can cover a pin on its layer. Such a pin moves along its edge, a track
+# at a time, to the nearest place clear of the straps and the other pins.
+set straps {}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        dict lappend straps [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list $bterm $bpin [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+}
+set taken {}
+foreach pin $pins {
+  dict lappend taken [[lindex $pin 2] getName] [lindex $pin 3]
+}
+set moved 0
+foreach pin $pins {
+  lassign $pin bterm bpin layer box
+  set name [$layer getName]
+  set pitch [$layer getPitch]
+  # Wide straps need more than the layer's least spacing; two tracks cover it.
+  set spacing [expr {2 * $pitch}]
+  if {![dict exists $straps $name] || ![overlaps [grown $box $spacing] [dict get $straps $name]]} {
+    continue
+  }
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set others [lsearch -all -inline -not -exact [dict get $taken $name] $box]
+  set place {}
+  for {set step 1} {$step <= 200 && $place eq ""} {incr step} {
+    foreach sign {1 -1} {
+      set shift [expr {$sign * $step * $pitch}]
+      lassign $box x1 y1 x2 y2
+      if {$vertical} {
+        set candidate [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+      } else {
+        set candidate [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+      }
+      if {![overlaps [grown $candidate $spacing] [dict get $straps $name]] &&
+          ![overlaps [grown $candidate [$layer getSpacing]] $others]} {
+        set place $candidate
+        break
+      }
+    }
+  }
+  if {$place eq ""} {
+    error "no place clear of the straps for pin [$bterm getName]"
+  }
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$place
+  $bpin setPlacementStatus PLACED
+  dict set taken $name [concat $others [list $place]]
+  incr moved
+}
+puts "$moved pins moved clear of the supply straps"
+
 check_supplies
 
 write_stage 4_power

@@ -9,6 +9,39 @@ set dbu [$block getDbUnitsPerMicron]
 # First placement, only to learn where the scan flops sit
 global_placement -density $plan(density)
 
+# A net left without loads loses the tie cell or buffers that drive it. The
+# tie of a scan output can sit behind buffers, and a net left behind keeps the
+# port's name, so that the exported netlist would drive the port twice. Other
+# scan outputs on the net count as no load, since their chains follow.
+proc remove_unloaded {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![regexp {^(TIE|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 # Chains
 # The flops are split into equal chains across the longer side of the core, and
 # each chain runs through bands of about 10 um in alternate directions. The
@@ -61,15 +94,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The output port was tied low until now.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  foreach iterm [$tied getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy $tie
-    }
-  }
-  if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-    odb::dbNet_destroy $tied
-  }
+  remove_unloaded $tied
   $scan_out connect $previous
   puts "scan chain $chain: [llength $members] flops from [$scan_in getName] to [$scan_out getName]"
 }

@@ -1,4 +1,5 @@
-# Views of a placed partition for the top: its LEF, and its Liberty at one corner
+# Views of a routed partition for the top: its Liberty at one corner, and with
+# the slow corner its LEF, netlist and SPEF
 # Each corner is written in a session of its own, since with several corners
 # loaded a view takes the slow clock-to-output into the fast one.
 
@@ -11,10 +12,16 @@ setup_wires
 
 # The driving cell of the clock port would count twice at the top.
 set ::port_drivers 0
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner [file join $results $level.$corner.lib]
 if {$corner eq "slow"} {
+  # The second, exact abstract gives the real metal along the edges, where
+  # the first one is opened for the pins (flow/abstract_pins.py).
   write_abstract_lef -bloat_occupied_layers [file join $results $level.lef]
+  write_abstract_lef -bloat_factor 0 [file join $results $level.exact.lef]
+  write_verilog -remove_cells [concat [list $plan(tap_cell)] $plan(fill_cells)] [file join $results $level.v]
+  write_spef [file join $results $level.spef]
 }

@@ -38,6 +38,23 @@ proc read_libraries {{corners {slow}}} {
   }
 }
 
+# Boxes, as lists of x1 y1 x2 y2 in database units.
+proc overlaps {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc grown {box by} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $by}] [expr {$y1 - $by}] [expr {$x2 + $by}] [expr {$y2 + $by}]]
+}
+
 proc read_physical {} {
   foreach lef [concat [env_list LEFS] [env_list BLOCK_LEFS]] {
     read_lef $lef
@@ -45,8 +62,8 @@ proc read_physical {} {
 }
 
 # Wire estimates, layers and constraints after a database is read
-proc read_stage_inputs {} {
-  read_libraries
+proc read_stage_inputs {{corners {slow}}} {
+  read_libraries $corners
   read_db $::env(STAGE_INPUT)
   read_constraints $::env(SDC)
   free_test_inputs
@@ -66,6 +83,8 @@ proc setup_wires {} {
   source $::platform/setRC.tcl
   set_dont_use $::plan(dont_use)
   set_routing_layers -signal $::plan(signal_layers) -clock $::plan(clock_layers)
+  # Clock wires run on the upper clock layers, not at the platform's mean.
+  set_wire_rc -clock -layer $::plan(clock_wire_layer)
 }
 
 # A name in the constraints that matches nothing stops the stage.
@@ -179,4 +198,38 @@ proc report_stage_timing {name} {
   set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
   set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   puts [format "timing %s: worst slack %.1f ps, total negative slack %.1f ps" $name $worst $total]
+}
+
+# Hold repair with the cells that the level's plan allows for it
+proc repair_hold {} {
+  if {[llength $::plan(hold_dont_use)]} {
+    set_dont_use $::plan(hold_dont_use)
+  }
+  repair_timing -hold -hold_margin $::plan(hold_margin)
+  if {[llength $::plan(hold_dont_use)]} {
+    unset_dont_use $::plan(hold_dont_use)
+    set_dont_use $::plan(dont_use)
+  }
+}
+
+# Setup at the slow corner, hold at both, once the tree is built
+proc report_corner_timing {name} {
+  set file [file join $::reports $name.timing.rpt]
+  sta::redirect_file_begin $file
+  puts "stage $name, propagated clocks"
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+  report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1
+  sta::redirect_file_end
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set worst [expr {[sta::worst_slack_scene $slow max] * 1e12}]
+  set total [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
+  set hold_slow [expr {[sta::worst_slack_scene $slow min] * 1e12}]
+  set hold_fast [expr {[sta::worst_slack_scene $fast min] * 1e12}]
+  puts [format "timing %s: worst slack %.1f ps, total negative slack %.1f ps" $name $worst $total]
+  puts [format "hold %s: worst slack %.1f ps at the slow corner, %.1f ps at the fast corner" \
+    $name $hold_slow $hold_fast]
 }

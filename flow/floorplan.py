@@ -73,6 +73,11 @@ def down(value, step):
     return math.floor(round(value / step, 6)) * step
 
 
+def on_grid(value, step):
+    units = value / step
+    return abs(units - round(units)) < 1e-6
+
+
 def r3(value):
     return round(value, 4)
 
@@ -219,6 +224,9 @@ class Planner:
         for rows in range(shape["rows"], shape["rows"] + 2000, 2):
             h_s = rows * self.row + 2 * margin
             for channel in channels:
+                # The northern slices' pins must land on the top's tracks.
+                if not on_grid(h_s + channel, cfg["slice_grid"]):
+                    continue
                 fit = self.fit(shape, dispatch_figures, h_s, channel)
                 if fit and fit["ok"]:
                     self.say(f"  h_s = {h_s:.2f}, c = {channel:.2f}: H = {fit['height']:.2f}, W = {fit['width']:.2f};"
@@ -237,13 +245,14 @@ class Planner:
         w_s = shape["die_w"]
         h_s = (fit["height"] - fit["channel"]) / 2
         width, height, channel = fit["width"], fit["height"], fit["channel"]
+        grid_x, grid_y = cfg["block_grid"]
         dispatch = fit["dispatch"]
         ko = cfg["sensor_size"]
         halo = cfg["sensor_halo"]
         sensor = [r3(cfg["sensor_x"] * width - ko / 2), r3(cfg["sensor_y"] * height - ko / 2),
                   r3(cfg["sensor_x"] * width + ko / 2), r3(cfg["sensor_y"] * height + ko / 2)]
         spine = [r3(w_s + channel), r3(width - w_s - channel)]
-        disp_origin = [r3(up(spine[0], self.site)), r3(fit["strip"])]
+        disp_origin = [r3(up(spine[0], grid_x)), r3(up(fit["strip"], grid_y))]
 
         tag = self.sizes["fakeram7_128x64"]
         tag_channel = up(cfg["tag_pin_channel"], self.site)
@@ -338,7 +347,9 @@ def main():
     level = result[args.level]
     with open(args.json, "w") as out:
         json.dump(result, out, indent=2)
-    settings = dict(plan["grid"])
+    settings = {}
+    for section in ("grid", "clock", "route", "fill"):
+        settings.update(plan.get(section, {}))
     settings.update({k: v for k, v in plan[args.level].items() if k not in ("pins", "slices")})
     with open(args.tcl, "w") as out:
         for key, value in settings.items():

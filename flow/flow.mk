@@ -1,7 +1,11 @@
-# Layout of the three levels, from the floorplan to legal placement, with the
-# partitions' views for the top, pictures and the floorplan checks
+# Layout of the three levels, from the floorplan to the routed and filled
+# design and its GDS, with the partitions' views for the top, pictures and the
+# floorplan checks
 
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global 7_repair 8_detail
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global 7_repair 8_detail \
+  9_clock 10_global_route 11_detail_route 12_final
+PLACED_STAGE := 8_detail
+FINAL_STAGE := 12_final
 PHYS := $(BUILD)/phys
 FLOW_PLAN := flow/plan.toml
 
@@ -16,6 +20,7 @@ flow_lefs = $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$1)
 flow_sdc = $(call sdc_mode,$1,func)
 flow_views = $(foreach block,$(BLACKBOXES_$1),$(BUILD)/$(block)/abstract/$(block).lef \
   $(BUILD)/$(block)/abstract/$(block).slow.lib $(BUILD)/$(block)/abstract/$(block).fast.lib)
+flow_block_gds = $(foreach block,$(BLACKBOXES_$1),$(BUILD)/$(block)/final.gds)
 flow_libs = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(call macro_libs,$1)
 flow_common = flow/common.tcl $(call sdc_files,$1,func) $(SIGNOFF_SDC) $(call flow_lefs,$1) \
   $(call flow_libs,$1) $(call flow_views,$1) $(BUILD)/$1/floorplan.tcl
@@ -25,20 +30,27 @@ flow_env = FLOW_DIR=flow PLATFORM_DIR=$(ASAP7) LEVEL=$1 \
   NETLIST=$(BUILD)/$1/synth.v SDC=$(call flow_sdc,$1) \
   LEFS="$(call flow_lefs,$1)" LIBS_SLOW="$(SLOW_LIB_FILES) $(call macro_libs,$1)" \
   LIBS_FAST="$(FAST_LIB_FILES) $(call macro_libs,$1)" \
+  LIBS_TYPICAL="$(TYPICAL_LIB_FILES) $(call macro_libs,$1)" \
   BLOCK_LEFS="$(filter %.lef,$(call flow_views,$1))" \
   BLOCK_LIBS_SLOW="$(filter %.slow.lib,$(call flow_views,$1))" \
   BLOCK_LIBS_FAST="$(filter %.fast.lib,$(call flow_views,$1))"
 
 # Lines of a stage's log that tell how it went
-FLOW_SUMMARY := '^(timing|scan|macros|constraints|sensor|[0-9]+ pins)'
+FLOW_SUMMARY := '^(timing|hold|clock|route|scan|macros|constraints|sensor|[0-9]+ (pins|grid))'
+
+# the GDS merge: the kit's layer map and cell layouts; the SRAMs have no layout
+KLAYOUT_TECH := $(ASAP7)/KLayout/asap7.lyt
+GDS_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY := ^fakeram
 
 # The slice through global placement is part of every landing's checks, and
 # its netlist and DEF from there stand for the slice in equivalence and early sign-off.
 EQUIV_NETLIST := $(BUILD)/ifu_slice/6_global.v
 EARLY_INPUT_ifu_slice := $(BUILD)/ifu_slice/6_global.def
 
-.PHONY: place views pictures floorplan-checks ci-flow
+.PHONY: place final views pictures floorplan-checks ci-flow
 place: $(foreach level,$(LEVELS),place-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 floorplan-checks: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -46,7 +58,8 @@ ci-flow: $(PHYS)/ifu_slice.global.checked
 ci: ci-flow
 
 # Each stage starts from the database of the one before, the first from the netlist.
-flow_pairs := $(join $(addsuffix :,$(filter-out 8_detail,$(FLOW_STAGES))),$(filter-out 1_floorplan,$(FLOW_STAGES)))
+flow_pairs := $(join $(addsuffix :,$(filter-out $(lastword $(FLOW_STAGES)),$(FLOW_STAGES))), \
+  $(filter-out $(firstword $(FLOW_STAGES)),$(FLOW_STAGES)))
 $(foreach pair,$(flow_pairs),$(eval previous_$(lastword $(subst :, ,$(pair))) := $(firstword $(subst :, ,$(pair)))))
 flow_previous_of = $(if $(previous_$2),$(BUILD)/$1/$(previous_$2).odb,$(BUILD)/$1/synth.v)
 
@@ -64,10 +77,13 @@ $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.key
 endef
 
 define level_flow_rules
-.PHONY: floorplan-$1 global-$1 place-$1 picture-$1 check-floorplan-$1
+.PHONY: floorplan-$1 global-$1 place-$1 clock-$1 route-$1 final-$1 picture-$1 check-floorplan-$1
 floorplan-$1: $(BUILD)/$1/4_power.odb
 global-$1: $(BUILD)/$1/6_global.odb
-place-$1: $(BUILD)/$1/8_detail.odb $(PHYS)/$1.png $(PHYS)/$1.placed.checked
+place-$1: $(BUILD)/$1/$(PLACED_STAGE).odb $(PHYS)/$1.png $(PHYS)/$1.placed.checked
+clock-$1: $(BUILD)/$1/9_clock.odb
+route-$1: $(BUILD)/$1/11_detail_route.odb
+final-$1: $(BUILD)/$1/final.def $(BUILD)/$1/final.gds $(PHYS)/$1.routed.png $(PHYS)/$1.final.checked
 picture-$1: $(PHYS)/$1.png
 check-floorplan-$1: $(PHYS)/$1.placed.checked
 
@@ -83,26 +99,65 @@ $(BUILD)/$1/floorplan.tcl: $(BUILD)/$1/floorplan.key
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$1,$(stage))))
 
-# picture of the placed level
-$(PHYS)/$1.png.key: FORCE | $(BUILD)/$1/8_detail.odb
-	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/8_detail.def flow/image.tcl $(call flow_lefs,$1) \
+# the final database, DEF and netlist under the names that sign-off reads
+$(BUILD)/$1/final.def: $(BUILD)/$1/$(FINAL_STAGE).odb
+	cp $(BUILD)/$1/$(FINAL_STAGE).odb $(BUILD)/$1/final.odb
+	cp $(BUILD)/$1/$(FINAL_STAGE).v $(BUILD)/$1/final.v
+	cp $(BUILD)/$1/$(FINAL_STAGE).def $$@
+
+# GDS: the DEF over the kit's cell layouts and the partitions' own GDS
+$(BUILD)/$1/final.gds.key: FORCE | $(BUILD)/$1/final.def $(call flow_block_gds,$1)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def flow/gds.py $(KLAYOUT_TECH) \
+	  $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)) $(GDS_CELLS) $(call flow_block_gds,$1))
+
+$(BUILD)/$1/final.gds: $(BUILD)/$1/final.gds.key
+	@echo "gds $$@: $(BUILD)/$1/gds.log"
+	@klayout -zz -r flow/gds.py -rd def=$(BUILD)/$1/final.def -rd lyt=$(KLAYOUT_TECH) \
+	  -rd lefs="$(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1))" -rd cells="$(GDS_CELLS)" \
+	  -rd blocks="$(call flow_block_gds,$1)" -rd empty='$(GDS_EMPTY)' -rd out=$$@ \
+	  > $(BUILD)/$1/gds.log 2>&1 || { rm -f $$@; tail -20 $(BUILD)/$1/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/$1/gds.log
+
+# pictures of the placed and the routed level
+$(PHYS)/$1.png.key: FORCE | $(BUILD)/$1/$(PLACED_STAGE).odb
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/$(PLACED_STAGE).def flow/image.tcl $(call flow_lefs,$1) \
 	  $(filter %.lef,$(call flow_views,$1)))
 
 $(PHYS)/$1.png: $(PHYS)/$1.png.key
 	@echo "picture $$@"
-	@$(call flow_env,$1) IMAGE_DEF=$(BUILD)/$1/8_detail.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	@$(call flow_env,$1) IMAGE_DEF=$(BUILD)/$1/$(PLACED_STAGE).def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(PHYS)/$1.png.log 2>&1 || \
 	  { tail -20 $(PHYS)/$1.png.log; exit 1; }
 	test -s $$@
 
-# floorplan and scan targets, utilization and Vt mix on the placed DEF
-$(PHYS)/$1.placed.key: FORCE | $(BUILD)/$1/8_detail.odb
-	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/8_detail.def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
+$(PHYS)/$1.routed.png.key: FORCE | $(BUILD)/$1/final.def
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def flow/image.tcl $(call flow_lefs,$1) \
+	  $(filter %.lef,$(call flow_views,$1)))
+
+$(PHYS)/$1.routed.png: $(PHYS)/$1.routed.png.key
+	@echo "picture $$@"
+	@$(call flow_env,$1) IMAGE_DEF=$(BUILD)/$1/final.def IMAGE_PNG=$$@ IMAGE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(PHYS)/$1.routed.png.log 2>&1 || \
+	  { tail -20 $(PHYS)/$1.routed.png.log; exit 1; }
+	test -s $$@
+
+# floorplan and scan targets, utilization and Vt mix on the placed and the final DEF
+$(PHYS)/$1.placed.key: FORCE | $(BUILD)/$1/$(PLACED_STAGE).odb
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/$(PLACED_STAGE).def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
 	  $$(wildcard signoff/pending) \
 	  $(FLOW_CHECKS) $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
 
 $(PHYS)/$1.placed.checked: $(PHYS)/$1.placed.key
-	@$$(call flow_checks,$1,$(BUILD)/$1/8_detail.def,$(PHYS)/$1.placed)
+	@$$(call flow_checks,$1,$(BUILD)/$1/$(PLACED_STAGE).def,$(PHYS)/$1.placed)
+	touch $$@
+
+$(PHYS)/$1.final.key: FORCE | $(BUILD)/$1/final.def
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
+	  $$(wildcard signoff/pending) \
+	  $(FLOW_CHECKS) $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
+
+$(PHYS)/$1.final.checked: $(PHYS)/$1.final.key
+	@$$(call flow_checks,$1,$(BUILD)/$1/final.def,$(PHYS)/$1.final)
 	touch $$@
 endef
 
@@ -128,28 +183,44 @@ $(PHYS)/ifu_slice.global.checked: $(PHYS)/ifu_slice.global.key
 	@$(call flow_checks,ifu_slice,$(BUILD)/ifu_slice/6_global.def,$(PHYS)/ifu_slice.global)
 	touch $@
 
-# partition views, one corner a session
+# partition views from the final database, one corner a session: the
+# Liberty of each corner, and with the slow one the LEF, netlist and SPEF
+VIEW_CORNERS := slow typical fast
+# Width in um of the band along a partition's edges in which its abstract
+# shows the real metal, so that the level above can reach the pins
+ABSTRACT_BAND := 1.0
+# cut layers of the partitions, as the kit's layer map streams them
+ABSTRACT_CUTS := V1=21/0 V2=25/0 V3=35/0 V4=45/0 V5=55/0
 define view_rules
-.PHONY: views-$1
-views-$1: $(BUILD)/$1/abstract/$1.slow.lib $(BUILD)/$1/abstract/$1.fast.lib
-
-$(BUILD)/$1/abstract/$2.key: FORCE | $(BUILD)/$1/8_detail.odb
-	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/8_detail.odb flow/abstract.tcl flow/common.tcl \
-	  $(call sdc_files,$1,func) $(SIGNOFF_SDC) $(call flow_libs,$1)) --text '$$(LAYPNR_VERSION)'
+$(BUILD)/$1/abstract/$2.key: FORCE | $(BUILD)/$1/$(FINAL_STAGE).odb $(BUILD)/$1/final.gds
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/$(FINAL_STAGE).odb $(BUILD)/$1/final.gds flow/abstract.tcl \
+	  flow/common.tcl flow/abstract_pins.py $(call sdc_files,$1,func) $(SIGNOFF_SDC) $(call flow_libs,$1) \
+	  $(TYPICAL_LIB_FILES)) --text '$$(LAYPNR_VERSION) band=$(ABSTRACT_BAND) cuts=$(ABSTRACT_CUTS)'
 
 $(BUILD)/$1/abstract/$1.$2.lib: $(BUILD)/$1/abstract/$2.key
 	@echo "views $1 $2: $(BUILD)/$1/abstract/$2.log"
 	@$(call flow_env,$1) RESULTS_DIR=$(BUILD)/$1/abstract REPORTS_DIR=$(BUILD)/$1/abstract \
-	  STAGE_INPUT=$(BUILD)/$1/8_detail.odb ABSTRACT_CORNER=$2 \
+	  STAGE_INPUT=$(BUILD)/$1/$(FINAL_STAGE).odb ABSTRACT_CORNER=$2 \
 	  $$(LAYPNR_RUN) flow/abstract.tcl > $(BUILD)/$1/abstract/$2.log 2>&1 || \
 	  { tail -30 $(BUILD)/$1/abstract/$2.log; exit 1; }
+	$$(if $$(filter slow,$2),python3 flow/abstract_pins.py $(BUILD)/$1/abstract/$1.lef \
+	  $(BUILD)/$1/abstract/$1.exact.lef --band $(ABSTRACT_BAND) --gds $(BUILD)/$1/final.gds \
+	  $(addprefix --cut ,$(ABSTRACT_CUTS)))
 endef
-$(foreach block,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call view_rules,$(block),$(corner)))))
-$(foreach block,$(PARTITIONS),$(eval $(BUILD)/$(block)/abstract/$(block).lef: $(BUILD)/$(block)/abstract/$(block).slow.lib))
+$(foreach block,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(block),$(corner)))))
+$(foreach block,$(PARTITIONS),$(foreach view,lef v spef, \
+  $(eval $(BUILD)/$(block)/abstract/$(block).$(view): $(BUILD)/$(block)/abstract/$(block).slow.lib)))
+
+define view_target
+.PHONY: views-$1
+views-$1: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$1/abstract/$1.$(corner).lib) \
+  $(foreach view,lef v spef,$(BUILD)/$1/abstract/$1.$(view)) $(BUILD)/$1/final.gds
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call view_target,$(block))))
 
 # The stages' environment, for a session of one's own: eval "$(make -s flow-env-LEVEL)"
 FLOW_VARIABLES := FLOW_DIR PLATFORM_DIR LEVEL RESULTS_DIR REPORTS_DIR FLOORPLAN_TCL NETLIST SDC LEFS \
-  LIBS_SLOW LIBS_FAST BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+  LIBS_SLOW LIBS_FAST LIBS_TYPICAL BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
 flow-env-%:
 	@$(call flow_env,$*) bash -c 'for name in $(FLOW_VARIABLES); do printf "export %s=%q\n" $$name "$${!name}"; done'
 

@@ -14,18 +14,21 @@ sdc = ["constraints/ifu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ifu_top.shift.sdc"]
 
-# Hardened partitions, with the views that their own runs write
+# Hardened partitions, with the views that the layout writes from their routed
+# databases and the reports of their own whole sign-off runs
 [[macro]]
 name = "ifu_slice"
 lef = "build/ifu_slice/abstract/ifu_slice.lef"
 gds = "build/ifu_slice/final.gds"
 lib = { slow = "build/ifu_slice/abstract/ifu_slice.slow.lib", typical = "build/ifu_slice/abstract/ifu_slice.typical.lib", fast = "build/ifu_slice/abstract/ifu_slice.fast.lib" }
+report = "build/signoff_full/ifu_slice/report.json"
 
 [[macro]]
 name = "ifu_dispatch"
 lef = "build/ifu_dispatch/abstract/ifu_dispatch.lef"
 gds = "build/ifu_dispatch/final.gds"
 lib = { slow = "build/ifu_dispatch/abstract/ifu_dispatch.slow.lib", typical = "build/ifu_dispatch/abstract/ifu_dispatch.typical.lib", fast = "build/ifu_dispatch/abstract/ifu_dispatch.fast.lib" }
+report = "build/signoff_full/ifu_dispatch/report.json"
 
 # Tag SRAMs, and the slices' SRAMs inside the hardened blocks; typical views only
 [[macro]]

@@ -1,0 +1,17 @@
+name,figure,value
+ifu_slice,bench_dispatch_per_kcycle,6000
+ifu_slice,bench_fetch_per_kcycle,8000
+ifu_slice,bench_fill_write_cycles,14
+ifu_slice,bench_redirect_cycles,7
+ifu_slice,cell_area_um2,1887.4
+ifu_slice,core_area_um2,7952.52
+ifu_slice,die_area_um2,8148.94
+ifu_slice,excepted_endpoints,0
+ifu_slice,exceptions,4
+ifu_slice,hold_slack_ns,0.00523
+ifu_slice,period_ns,1.176
+ifu_slice,power_mw,26.3132
+ifu_slice,setup_slack_ns,-0.001313
+ifu_slice,synth_cells,6918
+ifu_slice,timed_endpoints,14306
+ifu_slice,wire_length_um,80199.2
