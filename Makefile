@@ -65,7 +65,7 @@ FORCE:
 EQUIV_LEVEL := ifu_slice
 EQUIV_NETLIST ?= $(BUILD)/$(EQUIV_LEVEL)/synth.v
 $(foreach level,$(LEVELS),$(eval EARLY_INPUT_$(level) ?= $(BUILD)/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) ?= $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) ?= $(BUILD)/$(level)/synth.v $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds))
 
 .PHONY: all synth equiv early signoff-quick signoff ci help
 all: synth
@@ -101,8 +101,14 @@ early: $(addprefix early-,$(LEVELS))
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 # whole sign-off, partitions before the top
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
+
+# the project's own checks on the final layouts: floorplan and Vt targets, scan
+# shift, reset simulation, flat timing and the bus plan
+.PHONY: own-checks
+own-checks: $(addprefix final-,$(LEVELS)) reset-xcheck flat-timing bus-plan
+	$(MAKE) scan-shift SCAN_STAGE=final
 
 # reference model tests
 PYTHON_TEST ?= /usr/bin/python3
@@ -134,7 +140,7 @@ signoff-quick-$1:
 	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/$1/quick
 
 signoff-$1: $(SIGNOFF_INPUTS_$1)
-	$(SIGNOFF) run signoff/$1.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$1.toml -j $(THREADS) --out $(BUILD)/signoff_full/$1
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -105,7 +105,7 @@ Layers and repeaters
 
 The top routes signals on M2 to M7, and every bus may use that whole range. The slices put all
 their pins on M4 along the edge that faces the spine, and the dispatch partition puts its column
-pins on M4 and M6. Inside the sensor keep-out, 24 x 24 um at (118.90, 69.81) um, no repeater may
+pins on M4 and M6. Inside the sensor keep-out, 24 x 24 um at (120.19, 70.62) um, no repeater may
 stand and no wire may run below M4. The redirect bus and the column bus from the north-west slice
 pass next to the keep-out, so their repeaters stand around it.
 

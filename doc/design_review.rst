@@ -97,7 +97,7 @@ Findings
        south slices.
      - serious
      - W is derived from three bounds at once (sensor, dispatch, height), which gives
-       327.24 x 163.62 um from the synthesized slice.
+       330.48 x 165.24 um from the synthesized slice.
      - the slice floorplan check in CI
    * - R11
      - Placement adds about 13% to the synthesized count, while one step of ``BUFFER_ROWS`` moves

@@ -2,7 +2,7 @@
 Pauraque-IFU integration notes
 ================================
 
-Pauraque-IFU is delivered as one hardened block per core, 327.24 x 163.62 um, with its two
+Pauraque-IFU is delivered as one hardened block per core, 330.48 x 165.24 um, with its two
 partitions already placed inside it. It connects to the branch predictor on the west edge, to the
 L2 on the north edge, to the core's issue queues on the south edge and to the chip's AXI4-Lite
 control network on the east edge. These notes give the chip team what it needs to
@@ -125,7 +125,7 @@ The redirect pins sit in the west channel between the NW and SW slices, the AXI 
 channel between NE and SE, the refill and miss pins on the north edge of the spine, and the slot and
 credit pins on the south edge under the dispatch partition. The clock, reset and scan pins are on
 the north edge with the L2 pins. The chip's thermal and process sensor sits inside the block at 40%
-of its width and halfway up, in a 24 x 24 um keep-out from (118.90, 69.81) to (142.90, 93.81) um,
+of its width and halfway up, in a 24 x 24 um keep-out from (120.19, 70.62) to (144.19, 94.62) um,
 with no cells and no routing below M4.
 
 The block uses M1 to M7 for signals. M8 and M9 carry power.
@@ -328,7 +328,7 @@ cell counts                          about 44,800 synthesized cells against 95,0
                                      falls short of its planned size.
 slice utilization                    about 38% placed against 52%, because the sensor bound sets
                                      the slice height at 76.7 um. An open miss.
-outline (327.24 x 163.62 um)         derived from the first synthesis, fixed at RTL freeze
+outline (330.48 x 165.24 um)         derived from the first synthesis, fixed at RTL freeze
 partition budgets                    rebuilt from flat timing of the top at global routing, with
                                      its own wires estimated; to be repeated on the routed top
 bus layers                           the routed top; repeaters and their spacing are measured

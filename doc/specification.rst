@@ -431,21 +431,22 @@ With slice width w_s, slice height h_s and channel c, H = 2 h_s + c. Three bound
 #. The channel between the north and south slices is 10 to 12 um.
 
 The flow takes the lowest slice and then the narrowest channel that meet all three. The sensor
-bound decides, and it gives h_s = 76.68 um on the row grid with c = 10.26 um.
+bound decides, and it gives h_s = 76.68 um on the row grid. The channel is 11.88 um, the width at
+which the northern slices' lower edge and the dispatch origin land on the top's routing tracks.
 
 ================================  ===========================  ==========================================
 Item                              Value                        From
 ================================  ===========================  ==========================================
-Die                               327.24 x 163.62 um           H = 2 x 76.68 + 10.26, W = 2H
+Die                               330.48 x 165.24 um           H = 2 x 76.68 + 11.88, W = 2H
 Slice                             106.272 x 76.68 um           macro row and pin channels, sensor bound
-Channel                           10.26 um                     the narrowest from 10 um on the row grid
-Spine west edge                   x 116.53 um                  w_s + c, against 116.90 for the sensor
+Channel                           11.88 um                     on the row grid and the top's tracks
+Spine west edge                   x 118.15 um                  w_s + c, against 118.19 for the sensor
 Dispatch partition                94.176 x 54.0 um at          spine less two channels, cells at 50%,
-                                  (116.53, 5.40) um            top at y 59.40 against 67.81
-Sensor keep-out                   (118.90, 69.81) to           centered at (0.4 W, H/2)
-                                  (142.90, 93.81) um
-Tag block                         40.46 x 44.28 um at          east of the sensor halo (x 144.90), above
-                                  (157.57, 60.43) um           the dispatch partition
+                                  the spine's south end        top at y 59.57 against 68.62
+Sensor keep-out                   (120.19, 70.62) to           centered at (0.4 W, H/2)
+                                  (144.19, 94.62) um
+Tag block                         40.46 x 44.28 um at          east of the sensor halo (x 146.19), above
+                                  (159.03, 60.58) um           the dispatch partition
 ================================  ===========================  ==========================================
 
 Because the sensor bound and not the cells sets the slice height, the slice is 7 um taller than
