@@ -381,6 +381,16 @@ from the synthesized netlists, and the outlines are fixed from them at RTL freez
 means standard-cell area over the core area less the macros. Its targets hold for the routed
 design, and a placed design is held to a window 8 points below each target.
 
+The RTL froze at commit ``564d13d`` with ``BUFFER_ROWS`` = 12, and with it these outlines:
+
+=================  ==================  ==================  ===============  ====================
+Level              Die (um)            Core (um)           Core (um2)       Routed utilization
+=================  ==================  ==================  ===============  ====================
+``ifu_slice``      106.272 x 76.680    105.192 x 75.600    7,952.5          43.4% (52% asked)
+``ifu_dispatch``   94.176 x 54.000     92.016 x 51.840     4,770.1          49.4% (50% asked)
+``ifu_top``        330.48 x 165.24     330.48 x 165.24     54,608.5         not asked
+=================  ==================  ==================  ===============  ====================
+
 Fetch slice
 -----------
 
