@@ -48,6 +48,11 @@ GDS_EMPTY := ^fakeram
 EQUIV_NETLIST := $(BUILD)/ifu_slice/6_global.v
 EARLY_INPUT_ifu_slice := $(BUILD)/ifu_slice/6_global.def
 
+# A whole sign-off run reads each level's final DEF and GDS, and the top also
+# the partitions' views and GDS.
+$(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) := $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds))
+SIGNOFF_INPUTS_ifu_top += $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).typical.lib)
+
 .PHONY: place final views pictures floorplan-checks ci-flow
 place: $(foreach level,$(LEVELS),place-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))

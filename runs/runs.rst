@@ -1,0 +1,156 @@
+Runs
+====
+
+Each row is one build or sign-off run that decided something; its record has the same number. Slacks are in ps,
+setup at the slow corner and hold at the fast corner, from the layout's own timing unless the stage is a sign-off
+run. Overflow counts global-route edges over their real capacity. DRC counts the router's markers after detailed
+routing, or the deck's markers outside the stock classes for a sign-off run. Cell area is the standard cells
+(taps included) that the floorplan check measures, or sign-off's ``cell_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 03
+     - ``ifu_slice``
+     - clock tree, hold margin 15 ps
+     - +1.2
+     - 0
+     - +1.1
+     - -
+     - -
+     - -
+   * - 03
+     - ``ifu_slice``
+     - global route
+     - -63.2
+     - -154.2
+     - +2.1
+     - 0
+     - -
+     - -
+   * - 03
+     - ``ifu_slice``
+     - detailed route, SLVT row gates
+     - +4.0
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - -
+   * - 03
+     - ``ifu_slice``
+     - GDS, LVT row gates
+     - +5.5
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 1,894
+   * - 04
+     - ``ifu_dispatch``
+     - global route, straps over pins
+     - +64.9
+     - 0
+     - -0.5
+     - 0
+     - route did not start
+     - -
+   * - 04
+     - ``ifu_dispatch``
+     - GDS, straps end at the core
+     - +64.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 2,462
+   * - 04
+     - ``ifu_dispatch``
+     - GDS, every ``xp`` cell freed
+     - +64.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2,365
+   * - 05
+     - ``ifu_slice``
+     - GDS, delay cells freed
+     - +0.4
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 1,829
+   * - 06
+     - ``ifu_top``
+     - global route, pins closed
+     - -
+     - -
+     - -
+     - 0
+     - route did not start
+     - -
+   * - 06
+     - ``ifu_top``
+     - GDS, pins opened
+     - +92.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - -
+   * - 07
+     - ``ifu_slice``
+     - sign-off, FAIL (gatesim, record)
+     - +6.2
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 1,851.9
+   * - 07
+     - ``ifu_dispatch``
+     - sign-off, FAIL (bench, coverage, gatesim, structure, record)
+     - +89.1
+     - 0
+     - +1.9
+     - -
+     - 0
+     - 2,345.4
+   * - 07
+     - ``ifu_top``
+     - sign-off of timing, layout and decks, FAIL (drc, power, ir)
+     - +107.2
+     - 0
+     - +7.0
+     - -
+     - 190
+     - 1,628.2
+   * - 08
+     - ``ifu_slice``
+     - GDS, LVT hold buffers
+     - +5.2
+     - 0
+     - -5.3
+     - 0
+     - 0
+     - -
+   * - 08
+     - ``ifu_slice``
+     - sign-off, FAIL (slack)
+     - -1.3
+     - -1.3
+     - +5.2
+     - -
+     - 0
+     - 1,887.4
