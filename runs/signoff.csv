@@ -1,4 +1,20 @@
 name,figure,value
+ifu_dispatch,bench_dispatch_per_kcycle,6000
+ifu_dispatch,bench_fetch_per_kcycle,8000
+ifu_dispatch,bench_fill_write_cycles,14
+ifu_dispatch,bench_redirect_cycles,7
+ifu_dispatch,cell_area_um2,2338.14
+ifu_dispatch,core_area_um2,4770.11
+ifu_dispatch,die_area_um2,5085.5
+ifu_dispatch,excepted_endpoints,0
+ifu_dispatch,exceptions,4
+ifu_dispatch,hold_slack_ns,0.003504
+ifu_dispatch,period_ns,1.176
+ifu_dispatch,power_mw,2.91905
+ifu_dispatch,setup_slack_ns,0.093612
+ifu_dispatch,synth_cells,10753
+ifu_dispatch,timed_endpoints,14338
+ifu_dispatch,wire_length_um,138397
 ifu_slice,bench_dispatch_per_kcycle,6000
 ifu_slice,bench_fetch_per_kcycle,8000
 ifu_slice,bench_fill_write_cycles,14
