@@ -44,8 +44,10 @@ switch $level {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.76 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 0.5
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 11.52 -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 23.04 -offset 2.0
+    # With M7 and M8 at twice these pitches the drop over the northern slices
+    # was 1.31%, against the top's share of 1.2%.
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.76 -offset 1.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 11.52 -offset 2.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 23.04 -offset 2.0 \
       -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}

@@ -64,7 +64,10 @@ print(f"gds: {len(list(top.each_child_cell()))} cells under {top.name}, {vias} o
 if vias == 0:
     fail("the DEF's vias are missing")
 
+# No time stamps, so that the same layout always gives the same file, which the
+# level above checks against the partition's own sign-off run.
 writer = pya.SaveLayoutOptions()
 writer.format = "GDS2"
+writer.gds2_write_timestamps = False
 layout.write(os.path.abspath(out), writer)
 print(f"gds: wrote {out}")

@@ -154,3 +154,39 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - -
      - 0
      - 1,887.4
+   * - 09
+     - ``ifu_slice``
+     - sign-off, OPEN (slack)
+     - -1.3
+     - -1.3
+     - +5.2
+     - -
+     - 0
+     - 1,887.4
+   * - 09
+     - ``ifu_dispatch``
+     - sign-off, PASS
+     - +93.6
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 2,338.1
+   * - 09
+     - ``ifu_top``
+     - sign-off, FAIL (structure, levels, two stale pending rows; ir 1.31%)
+     - +94.6
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 1,644.6
+   * - 09
+     - ``ifu_top``
+     - sign-off, OPEN (structure, levels)
+     - +104.7
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 1,647.5

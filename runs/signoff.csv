@@ -31,3 +31,19 @@ ifu_slice,setup_slack_ns,-0.001313
 ifu_slice,synth_cells,6918
 ifu_slice,timed_endpoints,14306
 ifu_slice,wire_length_um,80199.2
+ifu_top,bench_dispatch_per_kcycle,6000
+ifu_top,bench_fetch_per_kcycle,8000
+ifu_top,bench_fill_write_cycles,14
+ifu_top,bench_redirect_cycles,7
+ifu_top,cell_area_um2,1647.51
+ifu_top,core_area_um2,54608.5
+ifu_top,die_area_um2,54608.5
+ifu_top,excepted_endpoints,0
+ifu_top,exceptions,4
+ifu_top,hold_slack_ns,0.008419
+ifu_top,period_ns,1.176
+ifu_top,power_mw,124.496
+ifu_top,setup_slack_ns,0.104692
+ifu_top,synth_cells,6491
+ifu_top,timed_endpoints,12522
+ifu_top,wire_length_um,165015
