@@ -38,42 +38,52 @@ proc output_budget {delay ports} {
 
 # Each cross-boundary budget is a split of the 1176 ps period. An input's
 # delay is the sender's share plus the wire between the blocks, and an
-# output's delay is the wire plus the receiver's share.
+# output's delay is the wire plus the receiver's share. The splits are those
+# of the first cut, rebuilt where flat timing of the routed block showed a
+# share too small: the share that a neighbour took there plus about 40 ps
+# (Pauraque-IFU integration notes, section Partition budgets from flat
+# timing). A pair of partitions keeps one split, so that the two budgets of
+# one path never give away the same time twice.
 
-# fetch address: top 450 (fetch address register, spine repeaters to the
-# far corner), slice 726 (row select, hold buffers, SRAM setup)
-input_budget 450 {fa_valid fa_offset[*] fa_row_l[*] fa_row_n[*]}
+# fetch address: top 430 (fetch address register, spine repeaters to the
+# far corner; 388 in flat timing), slice 746 (row select, hold buffers,
+# SRAM setup)
+input_budget 430 {fa_valid fa_offset[*] fa_row_l[*] fa_row_n[*]}
 
-# hit-way broadcast: top 640 (tag compare, parity, way disable, wire to
-# eight banks), slice 536 (way mux, parity of the chosen way)
-input_budget 640 {hit_valid hit_way_l[*] hit_way_n[*]}
+# hit-way broadcast: top 810 (tag compare, parity, way disable, wire to
+# eight banks; 767 in flat timing), slice 366 (way mux, parity of the
+# chosen way)
+input_budget 810 {hit_valid hit_way_l[*] hit_way_n[*]}
 
-# refill bus: top 500 (refill bus register, 320-bit bus to the corners),
-# slice 676 (address select of six SRAMs, refill write registers)
-input_budget 500 {rf_valid rf_set[*] rf_way[*] rf_data[*]}
+# refill bus: top 440 (refill bus register, 320-bit bus to the corners; 391
+# in flat timing), slice 736 (address select of six SRAMs, refill write
+# registers)
+input_budget 440 {rf_valid rf_set[*] rf_way[*] rf_data[*]}
 
 # column bus: slice 420 (column head select), wire 260, dispatch 496
 output_budget 756 {col_valid[*] col_op[*]}
 
-# col_pop: dispatch 766 (select, the longest path of the unit), wire 260,
-# slice 150 (straight into a register)
-input_budget 1026 {col_pop[*]}
+# col_pop: dispatch 766 (select, the longest path of the unit), wire 100
+# (44 in flat timing), slice 310 (straight into a register)
+input_budget 866 {col_pop[*]}
 
-# perr out and grp_drop back in one cycle: slice 180 (slot register flags),
-# top 450 (wires to the spine, OR of eight, broadcast), slice 546 (column
-# write enables and slot register loads)
-output_budget 996 {perr[*]}
-input_budget 630 {grp_drop}
+# perr out and grp_drop back in one cycle: slice 150 (slot register flags),
+# top 540 (wires to the spine, OR of eight, broadcast; 498 in flat timing),
+# slice 486 (column write enables and slot register loads)
+output_budget 1026 {perr[*]}
+input_budget 690 {grp_drop}
 
 # buf_free: slice 200 (a register), top 976 (buffer-room check, issue)
 output_budget 976 {buf_free[*]}
 
-# flush: top 400 (register, broadcast to five blocks), slice 776
-input_budget 400 {flush}
+# flush: top 450 (register, broadcast to five blocks; 402 in flat timing),
+# slice 726
+input_budget 450 {flush}
 
-# strap, reset and test controls
+# strap, reset and test controls: the top's 300 ps budget for rst_n and the
+# wire across the top (688 in flat timing)
 input_budget 200 {slice_id[*]}
-input_budget 550 {rst_n scan_en test_mode}
+input_budget 730 {rst_n scan_en test_mode}
 
 # scan chains, set by the mode
 input_budget $scan_input_delay {scan_in[*]}

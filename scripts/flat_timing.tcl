@@ -33,7 +33,7 @@ foreach {instance spef} $::env(FLAT_PARASITICS) {
   }
 }
 sta::redirect_file_begin [file join $out annotation.txt]
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
 
 # constraints

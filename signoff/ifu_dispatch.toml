@@ -44,7 +44,7 @@ input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "disp_*"
-output_ns = [0.0, 0.590]
+output_ns = [0.0, 0.690]
 
 [[timing.port]]
 name = "disp_count"
@@ -52,11 +52,11 @@ output_ns = [0.0, 0.976]
 
 [[timing.port]]
 name = "credit_*"
-input_ns = [0.0, 0.590]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.590]
 
 # Scan chains: the top's budgets and the wire from the top's pins
 [[timing.port]]

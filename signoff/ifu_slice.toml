@@ -41,15 +41,15 @@ reason = "the partition's clock gates take scan_en; test_mode comes in so that e
 # Port budgets: each cross-boundary path's period split between the slice and its neighbours
 [[timing.port]]
 name = "fa_*"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = "hit_*"
-input_ns = [0.0, 0.640]
+input_ns = [0.0, 0.810]
 
 [[timing.port]]
 name = "rf_*"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "col_valid"
@@ -61,15 +61,15 @@ output_ns = [0.0, 0.756]
 
 [[timing.port]]
 name = "col_pop"
-input_ns = [0.0, 1.026]
+input_ns = [0.0, 0.866]
 
 [[timing.port]]
 name = "perr"
-output_ns = [0.0, 0.996]
+output_ns = [0.0, 1.026]
 
 [[timing.port]]
 name = "grp_drop"
-input_ns = [0.0, 0.630]
+input_ns = [0.0, 0.690]
 
 [[timing.port]]
 name = "buf_free"
@@ -77,7 +77,7 @@ output_ns = [0.0, 0.976]
 
 [[timing.port]]
 name = "flush"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "slice_id"
@@ -85,7 +85,7 @@ input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.730]
 
 # Scan chains: the top's budgets and the wire from the top's pins
 [[timing.port]]

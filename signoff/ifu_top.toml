@@ -55,6 +55,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Inputs and outputs that the design leaves unread or constant by its
+# interface specification (Pauraque-IFU interface, sections Redirect (west)
+# and Registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register map answers only OKAY (00) and SLVERR (10), so bit 0 of every write and read response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["redir_addr[0]", "redir_addr[1]"]
+reason = "bits 1:0 of the redirect address are not used: instructions start on 4-byte boundaries"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored: every register is a 32-bit word at a word-aligned offset"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "s_axi_awprot and s_axi_arprot are not used: the slave grants every access whatever its protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb"]
+reason = "every accepted write applies the whole word, whatever s_axi_wstrb holds"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a writable field above bit 4; the upper write data bits are ignored"
+
 # The top's own ports beyond the specification's budgets
 [[timing.port]]
 name = "axi_phase"
