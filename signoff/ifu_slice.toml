@@ -38,6 +38,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates take scan_en; test_mode comes in so that every level has the same test ports, and only the top's AXI clock gate reads it"
 
+# Port-level bench of the slice alone
+[[extra_bench]]
+top = "ifu_slice_tb"
+files = ["tb/macros/ICGx1_ASAP7_75t_L.v", "tb/ifu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 # Port budgets: each cross-boundary path's period split between the slice and its neighbours
 [[timing.port]]
 name = "fa_*"

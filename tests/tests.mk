@@ -44,3 +44,22 @@ reset-xcheck:
 	grep -Ei '^(reset x-check|error)' $(BUILD)/xcheck/sim.log; \
 	grep -q '^reset x-check: every' $(BUILD)/xcheck/sim.log || status=1; \
 	test $$status -eq 0
+
+# partition benches
+.PHONY: partition-benches
+PARTITION_RTL ?= rtl
+
+partition-benches:
+	@mkdir -p $(BUILD)/partition_benches
+	@status=0; \
+	for level in ifu_slice ifu_dispatch; do \
+	  log=$(BUILD)/partition_benches/$$level.log; \
+	  sources=$$(python3 scripts/rtl_files.py $$level --dir $(PARTITION_RTL)) || exit 1; \
+	  printf '%s\n' $$sources $(TEST_MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_L.v tb/$${level}_tb.sv \
+	    > $(BUILD)/partition_benches/$$level.f; \
+	  $(call sim_test,$(BUILD)/partition_benches/$$level.f,$${level}_tb,$(TEST_SEED)) +seed=$(TEST_SEED) \
+	    > $$log 2>&1 || status=1; \
+	  result=$$(grep -E '^BENCH' $$log | head -1); echo "$$level: $${result:-no result in $$log}"; \
+	  test "$$(tail -1 $$log)" = "BENCH PASS" || status=1; \
+	done; \
+	test $$status -eq 0
