@@ -109,33 +109,35 @@ pins on M4 and M6. Inside the sensor keep-out, 24 x 24 um at (120.19, 70.62) um,
 stand and no wire may run below M4. The redirect bus and the column bus from the north-west slice
 pass next to the keep-out, so their repeaters stand around it.
 
-The figures below were measured from the top's layout at global routing, with its clock tree and
-the repair that follows it. A segment is the distance in x plus y from one driver to one of its
-loads, a repeater or an end of the bus, so it is the least wire that the router can use there.
+The figures below were measured from the routed top. A segment is the distance in x plus y from
+one driver to one of its loads, a repeater or an end of the bus, so it is the least wire that the
+router can use there. The layer shares are each bus's routed wire length by layer.
 
-=================  ==========  ==============  ==============  ===============
-Bus                Repeaters   Mean segment    Longest         Planned at most
-=================  ==========  ==============  ==============  ===============
-column bus         1023        22.1 um         51.3 um         80 um
-``col_pop``        5           30.0 um         45.9 um         70 um
-refill bus         499         5.6 um          60.7 um         100 um
-hit-way broadcast  97          21.5 um         55.1 um         140 um
-fetch address      236         16.8 um         73.9 um         90 um
-dispatch slots     2220        2.0 um          6.7 um          10 um
-redirect           250         25.0 um         85.5 um         120 um
-AXI requests       48          5.9 um          49.4 um         70 um
-AXI responses      246         6.9 um          46.1 um         90 um
-=================  ==========  ==============  ==============  ===============
+=================  ==========  ============  =========  ===========  ==========================================
+Bus                Repeaters   Mean segment  Longest    Planned at   Wire length by layer
+                                                        most
+=================  ==========  ============  =========  ===========  ==========================================
+column bus         1053        22.7 um       56.7 um    80 um        M2 2%, M3 28%, M4 15%, M5 32%, M6 9%, M7 15%
+``col_pop``        5           31.3 um       55.7 um    70 um        M2 2%, M3 37%, M4 15%, M5 31%, M6 7%, M7 8%
+refill bus         489         5.5 um        59.0 um    100 um       M2 17%, M3 29%, M4 22%, M5 14%, M6 9%, M7 9%
+hit-way broadcast  104         20.4 um       58.4 um    140 um       M2 8%, M3 21%, M4 20%, M5 20%, M6 15%, M7 16%
+fetch address      241         17.1 um       65.0 um    90 um        M2 12%, M3 22%, M4 18%, M5 23%, M6 13%, M7 11%
+dispatch slots     2220        2.1 um        7.4 um     10 um        M2 5%, M3 55%, M4 5%, M5 33%, M7 1%
+redirect           259         23.4 um       86.5 um    120 um       M2 17%, M3 7%, M4 39%, M5 4%, M6 31%, M7 2%
+AXI requests       49          4.8 um        54.9 um    70 um        M2 18%, M3 7%, M4 31%, M5 2%, M6 42%
+AXI responses      242         6.7 um        80.6 um    90 um        M2 33%, M3 4%, M4 42%, M6 20%, M7 1%
+=================  ==========  ============  =========  ===========  ==========================================
 
-The bounds in the last column were set from the placed top, about a tenth over its longest
-segments. The fetch address and the hit-way broadcast have the most repeaters for their width,
-about 11 a bit, because every bit reaches all four corners. None of the repeaters stands in the
-keep-out.
+The bounds of the fifth column were set from the placed top, about a tenth over its longest
+segments, and the routed top keeps within them. The fetch address and the hit-way broadcast have
+the most repeaters for their width, about 12 a bit, because every bit reaches all four corners.
+None of the repeaters stands in the keep-out, and no wire of any bus runs below M4 there.
 
-The top is not routed yet, so the check holds only the pins to the planned layers for now. Once a
-routed top exists, ``make bus-plan`` reads the layers of every wire on each bus, with the share of
-wire length on each. Whether the hit-way broadcast runs on M6 and M7, as the floorplan intends,
-can be judged then, and the layers of the table above narrowed to what the router used.
+The router spreads every long bus over M3 to M7 rather than keeping it to the upper layers: the
+hit-way broadcast, which the floorplan meant for M6 and M7, runs 31% of its length there. Its
+flat-timing slack is 177 ps at the slow corner, so the plan keeps the whole range of M2 to M7 for
+every bus and does not narrow it. A later top that is short of timing on these buses would give
+them a non-default rule or a layer range of their own.
 
 Feedthroughs
 ============

@@ -142,153 +142,160 @@ layout to it.
 =====================  ======  ===========  ===============  ==========  ============
 Bus                    Bits    Repeaters    Longest segment  Pins        Feedthroughs
 =====================  ======  ===========  ===============  ==========  ============
-column bus             888     1023         51.3 um          M4, M6      none
-``col_pop``            8       5            45.9 um          M4, M6      none
-refill bus             331     499          60.7 um          M4          none
-hit-way broadcast      9       97           55.1 um          M4          none
-fetch address          20      236          73.9 um          M4          none
-dispatch slots         1110    2220         6.7 um           M3, M5, M7  none
-redirect               65      250          85.5 um          M4, M6      none
-AXI requests           72      48           49.4 um          M4, M6      none
-AXI responses          42      246          46.1 um          M4, M6      none
+column bus             888     1053         56.7 um          M4, M6      none
+``col_pop``            8       5            55.7 um          M4, M6      none
+refill bus             331     489          59.0 um          M4          none
+hit-way broadcast      9       104          58.4 um          M4          none
+fetch address          20      241          65.0 um          M4          none
+dispatch slots         1110    2220         7.4 um           M3, M5, M7  none
+redirect               65      259          86.5 um          M4, M6      none
+AXI requests           72      49           54.9 um          M4, M6      none
+AXI responses          42      242          80.6 um          M4, M6      none
 =====================  ======  ===========  ===============  ==========  ============
 
-These figures come from the top at global routing. Every bus may use M2 to M7 until the routed
-top shows which layers the router took.
+These figures come from the routed top. The router spreads every bus over M2 to M7, and the bus
+plan gives each bus's share of wire length on each layer.
 
 Partition budgets from flat timing
 ==================================
 
 ``make flat-timing`` times the assembled block flat: the top's netlist with every partition's
 final netlist under its instances, each copy with its partition's parasitics, in one session for
-each corner and mode. The run below is from placed data. The top was taken at global routing,
-with its clock tree built and its own wires estimated from the global routes, since it is not
-routed yet. The partitions were routed, the slice with sign-off's extraction and the dispatch
-partition with the flow's own. Setup and hold are positive at both corners and in both modes.
+each corner and mode. Every level is routed, and every netlist carries sign-off's extraction of
+its final layout. Setup and hold are positive at both corners and in both modes.
 
 =======  =====  =========  =========  ========  ========
 Corner   Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  =====  =========  =========  ========  ========
-slow     func   59.5 ps    0          5.6 ps    0
-slow     shift  6471.5 ps  0          5.6 ps    0
-fast     func   177.0 ps   0          1.2 ps    0
-fast     shift  6705.8 ps  0          1.2 ps    0
+slow     func   89.9 ps    0          7.5 ps    0
+slow     shift  6526.6 ps  0          7.5 ps    0
+fast     func   178.6 ps   0          5.4 ps    0
+fast     shift  6732.7 ps  0          5.4 ps    0
 =======  =====  =========  =========  ========  ========
 
-The worst setup path is a slice's scan output in ``func``, and the worst hold path runs from
-``rst_n`` to ``miss_valid`` in the top. The table below splits the worst setup path across each
-partition edge at the slow corner into the time in ps spent in the sender, in the wire and in the
-receiver, counted from the launching register's clock. The receiver's share holds its setup time,
-the clock uncertainty and the skew between the two registers, so the three shares and the slack
-add up to the period. Where the top launches a path itself, its wire is the run of repeaters up
-to the partition's pin, and the first split counts it in the top's share.
+The run reads every net's parasitics except those of 696 drivers that have no wire: 653 carry
+outputs (``CON``) of full adders that nothing loads, and the 43 inputs that the design does not
+read (see the interface specification, section Registers).
+
+The table below splits the worst setup path across each partition edge at the slow corner into
+the time in ps spent in the sender, in the wire and in the receiver, counted from the launching
+register's clock. The receiver's share holds its setup time, the clock uncertainty and the skew
+between the two registers, so the three shares and the slack add up to the period. Where the top
+launches a path itself, its wire is the run of repeaters up to the partition's pin, and the split
+counts it in the top's share.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 34 10 10 10 10
 
    * - Path
-     - First split (ps)
+     - Split in the constraints (ps)
      - Sender
      - Wire
      - Receiver
      - Slack
    * - fetch address
-     - top 450 with the wire, slice 726
-     - 81
-     - 437
-     - 544
-     - 114
+     - top 430 with the wire, slice 746
+     - 68
+     - 338
+     - 497
+     - 274
    * - hit-way broadcast
-     - top 640 with the wire, slice 536
-     - 504
-     - 268
-     - 333
-     - 72
+     - top 810 with the wire, slice 366
+     - 512
+     - 267
+     - 220
+     - 177
    * - refill bus
-     - top 500 with the wire, slice 676
-     - 82
-     - 301
-     - 601
-     - 193
+     - top 440 with the wire, slice 736
+     - 75
+     - 276
+     - 491
+     - 335
    * - column bus
      - slice 420, wire 260, dispatch 496
-     - 240
-     - 87
-     - 315
-     - 534
+     - 231
+     - 84
+     - 373
+     - 489
    * - ``col_pop``
-     - dispatch 766, wire 260, slice 150
-     - 596
-     - 79
-     - 158
-     - 343
+     - dispatch 766, wire 100, slice 310
+     - 624
+     - 71
+     - 170
+     - 311
    * - ``perr`` to ``grp_drop``
-     - slice 180, top 450, slice 546
-     - 88
-     - 495
-     - 452
-     - 141
+     - slice 150, top 540, slice 486
+     - 74
+     - 511
+     - 393
+     - 197
    * - ``buf_free``
      - slice 200, top 976 with the wire
-     - 86
-     - 150
-     - 398
-     - 543
+     - 83
+     - 200
+     - 377
+     - 516
    * - ``flush``
-     - top 400 with the wire, receivers 776
-     - 91
-     - 116
-     - 601
-     - 368
+     - top 450 with the wire, receivers 726 (slice) and 776 (dispatch)
+     - 78
+     - 134
+     - 541
+     - 423
    * - ``disp_count``
      - dispatch 200, top 976 with the wire
-     - 79
-     - 81
-     - 179
-     - 837
+     - 86
+     - 70
+     - 200
+     - 821
 
 The worst fetch address and refill bus paths end at SRAM address pins, whose timing views are
 typical only, so their receiver shares and slacks are estimates.
 
-A partition's port budget is checked against the same run by pin. For an input the flat figure
-is its latest arrival, and for an output it is the time from the pin to the capture that its
-latest required time leaves, both from the mean clock arrival at that partition's registers and
-worst over the four slices. The proposal adds 40 ps to the flat figure for the top's routing and
-the skew of its finished clock tree, rounded up to 10 ps.
+The first split of the period came from the floorplan. Flat timing of the routed top, with the
+partitions built to that split, showed six shares too small: the top took 767 ps of the hit-way broadcast against 640, 402 ps
+of ``flush`` against 400, 498 ps between ``perr`` and ``grp_drop`` against 450, up to 688 ps for
+``rst_n`` into a slice against 550, and 644 and 607 ps for the south port against 590. The slice
+also had too little of ``col_pop`` (150 ps, one setup miss of 1.3 ps in its sign-off run), while
+that path's wire took 44 ps of the 260 given to it. The constraints now give each of these the
+share taken in flat timing plus about 40 ps for the top's routing and the skew of its clock tree,
+and take that time from the other side of the same path. Two partitions on one path keep one
+split, so that their two budgets never give away the same time twice.
 
-================  ==================================  ======  ======  ========
-Partition         Ports                               Budget  Flat    Proposal
-================  ==================================  ======  ======  ========
-``ifu_slice``     ``fa_*`` in                         450     484     530
-``ifu_slice``     ``hit_*`` in                        640     735     780
-``ifu_slice``     ``rf_*`` in                         500     407     450
-``ifu_slice``     ``col_valid``, ``col_op`` out       756     403     450
-``ifu_slice``     ``col_pop`` in                      1026    683     730
-``ifu_slice``     ``perr`` out                        996     909     950
-``ifu_slice``     ``grp_drop`` in                     630     583     630
-``ifu_slice``     ``buf_free`` out                    976     512     560
-``ifu_slice``     ``flush`` in                        400     322     370
-``ifu_slice``     ``rst_n``, ``scan_en``,             550     617     660
-                  ``test_mode`` in
-``ifu_dispatch``  ``col_valid``, ``col_op`` in        680     319     360
-``ifu_dispatch``  ``col_pop`` out                     410     208     250
-``ifu_dispatch``  ``flush``, ``flush_offset`` in      400     164     210
-``ifu_dispatch``  ``disp_*`` out                      590     645     690
-``ifu_dispatch``  ``credit_*`` in                     590     590     640
-``ifu_dispatch``  ``disp_count`` out                  976     224     270
-``ifu_dispatch``  ``rst_n``, ``scan_en``,             550     489     530
-                  ``test_mode`` in
-================  ==================================  ======  ======  ========
+Each partition's port budget is checked against the run by pin. For an input the flat figure is
+its latest arrival, and for an output it is the time from the pin to the capture that its latest
+required time leaves, both from the mean clock arrival at that partition's registers and worst
+over the four slices.
 
-Five budgets must rise, because the partitions were closed against less than the top gives them:
-the slice's ``fa_*`` by 80 ps and ``hit_*`` by 140 ps, its reset and test inputs by 110 ps, and
-the dispatch partition's ``disp_*`` outputs by 100 ps and ``credit_*`` inputs by 50 ps. The
-hit-way broadcast takes 771 ps in the top against its 640, most of it in the compare before the
-repeaters. The flat run still meets, since the slices have the slack inside. The column bus,
-``col_pop``, ``buf_free`` and ``disp_count`` budgets can fall by 160 to 700 ps, which hands time
-back to the partitions, and the rest move by 50 ps or less. The constraints keep the first split
-until the top is routed and the run is repeated on extracted parasitics.
+================  ==================================  ======  ======  ======  ======
+Partition         Ports                               First   Now     Flat    Margin
+================  ==================================  ======  ======  ======  ======
+``ifu_slice``     ``fa_*`` in                         450     430     397     33
+``ifu_slice``     ``hit_*`` in                        640     810     726     84
+``ifu_slice``     ``rf_*`` in                         500     440     348     92
+``ifu_slice``     ``col_valid``, ``col_op`` out       756     756     423     333
+``ifu_slice``     ``col_pop`` in                      1026    866     687     179
+``ifu_slice``     ``perr`` out                        996     1026    867     159
+``ifu_slice``     ``grp_drop`` in                     630     690     584     106
+``ifu_slice``     ``buf_free`` out                    976     976     540     436
+``ifu_slice``     ``flush`` in                        400     450     234     216
+``ifu_slice``     ``rst_n``, ``scan_en``,             550     730     637     93
+                  ``test_mode`` in
+``ifu_dispatch``  ``col_valid``, ``col_op`` in        680     680     335     345
+``ifu_dispatch``  ``col_pop`` out                     410     410     213     197
+``ifu_dispatch``  ``flush``, ``flush_offset`` in      400     400     162     238
+``ifu_dispatch``  ``disp_*`` out                      590     690     634     56
+``ifu_dispatch``  ``credit_*`` in                     590     650     580     70
+``ifu_dispatch``  ``disp_count`` out                  976     976     237     739
+``ifu_dispatch``  ``rst_n``, ``scan_en``,             550     590     564     26
+                  ``test_mode`` in
+================  ==================================  ======  ======  ======  ======
+
+Every flat figure now lies inside its budget. The smallest margins are the dispatch partition's
+reset and test inputs (26 ps) and the slice's fetch address (33 ps). ``make flat-timing`` also
+writes ``build/flat/budgets.txt``, which proposes for each port its flat figure plus 40 ps. Those
+proposals are per port and would hand the same time to both ends of a partition-to-partition
+path, so the constraints take them as a guide only.
 
 Hand-off views
 ==============
@@ -315,23 +322,24 @@ own grid to those straps. Static IR drop inside the block is budgeted at 0.7% in
 the straps is outside this budget. The 28 macros count for 46.4 mW at 850 MHz, of which each slice
 takes 10.4 mW and the tags 4.8 mW. These figures rest on abstract macro models and are estimates.
 
-Not yet signed off
-==================
+Sign-off state and estimates
+============================
 
-Nothing in the block is signed off yet. The following figures are estimates or still open.
+Each level of the block passes its whole sign-off run, and the block meets timing flat at both
+corners. A few figures still rest on estimates or miss the specification.
 
 ===================================  ===========================================================
 Item                                 State
 ===================================  ===========================================================
-cell counts                          about 44,800 synthesized cells against 95,000 planned, with
+SRAM timing and power                the SRAMs have typical views only, so paths through them and
+                                     the 46.4 mW of the macros are estimates
+cell counts                          about 68,000 routed cells against 110,000 planned, with
                                      ``BUFFER_ROWS`` at 12, the top of its range. The design
                                      falls short of its planned size.
-slice utilization                    about 38% placed against 52%, because the sensor bound sets
-                                     the slice height at 76.7 um. An open miss.
-outline (330.48 x 165.24 um)         derived from the first synthesis, fixed at RTL freeze
-partition budgets                    rebuilt from flat timing of the top at global routing, with
-                                     its own wires estimated; to be repeated on the routed top
-bus layers                           the routed top; repeaters and their spacing are measured
-IR drop and power                    the power grid run, on abstract macro models
-timing at both corners               the routed flat assembly
+slice utilization                    42.1% routed against 52%, because the sensor bound sets the
+                                     slice height at 76.7 um. An open miss.
+DRC                                  sign-off's deck reads a random part of each die (116 of the
+                                     top's 578 windows), not all of it
+LVS                                  the GDS's metal and vias traced to the cells' pins, with no
+                                     device extraction, since the kit has no LVS deck
 ===================================  ===========================================================

@@ -386,8 +386,8 @@ The RTL froze at commit ``564d13d`` with ``BUFFER_ROWS`` = 12, and with it these
 =================  ==================  ==================  ===============  ====================
 Level              Die (um)            Core (um)           Core (um2)       Routed utilization
 =================  ==================  ==================  ===============  ====================
-``ifu_slice``      106.272 x 76.680    105.192 x 75.600    7,952.5          43.4% (52% asked)
-``ifu_dispatch``   94.176 x 54.000     92.016 x 51.840     4,770.1          49.4% (50% asked)
+``ifu_slice``      106.272 x 76.680    105.192 x 75.600    7,952.5          42.1% (52% asked)
+``ifu_dispatch``   94.176 x 54.000     92.016 x 51.840     4,770.1          49.9% (50% asked)
 ``ifu_top``        330.48 x 165.24     330.48 x 165.24     54,608.5         not asked
 =================  ==================  ==================  ===============  ====================
 
@@ -692,6 +692,19 @@ Run                    What it covers
                        run with ``+seed=1`` and ``+seed=2``
 =====================  ==========================================================================
 
-Beyond the testbench, a short four-state simulation checks that no control output is unknown after
-reset, and a shift simulation runs a pattern through every scan chain. Both are planned. The
-findings of the design review name the run that covers each of them.
+Each partition also has a testbench of its own, which drives it from its ports alone and checks it
+against its own small model of the interface specification (sections Partition ports and Flush).
+The slice's testbench fills a few rows through the refill port, sends random groups through every
+hit-way case, parity drops and flushes, and resets the slice with ops held in its columns. The
+dispatch testbench sends ops with random payload bits on the column bus under the window credit,
+returns queue credits at random, and checks every slot's op bits, program order and
+``disp_count`` each cycle. Both run with ``+seed=1`` and ``+seed=2``, count for the partitions'
+coverage and mutation checks, and run in ``make partition-benches``. They exist because a few
+faults in a partition are masked by the top: the top never raises ``hit_valid`` for a flushed
+group, never sends a branch op with ``rd_fp`` set, and runs a 128-cycle walk after every reset,
+so the top-level testbench cannot see a slice that keeps a flushed group or misses a ``buf_free``
+reset, or a dispatch partition that drops a payload bit that the decoder never sets.
+
+Beyond the testbenches, a short four-state simulation checks that no control output is unknown
+after reset, and a shift simulation runs a pattern through every scan chain of the routed
+netlists. The findings of the design review name the run that covers each of them.

@@ -190,3 +190,57 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - -
      - 0
      - 1,647.5
+   * - 10
+     - ``ifu_slice``
+     - GDS, budgets from flat timing
+     - +25.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 1,871
+   * - 10
+     - ``ifu_dispatch``
+     - GDS, budgets from flat timing
+     - +51.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,379
+   * - 10
+     - ``ifu_top``
+     - GDS, on the rebuilt partitions
+     - +126.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - -
+   * - 10
+     - ``ifu_slice``
+     - sign-off, PASS
+     - +39.1
+     - 0
+     - +6.0
+     - -
+     - 0
+     - 1,829.2
+   * - 10
+     - ``ifu_dispatch``
+     - sign-off, PASS
+     - +73.8
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 2,358.9
+   * - 10
+     - ``ifu_top``
+     - sign-off, PASS
+     - +154.4
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 1,646.1
