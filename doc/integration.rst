@@ -339,7 +339,8 @@ cell counts                          about 68,000 routed cells against 110,000 p
 slice utilization                    42.1% routed against 52%, because the sensor bound sets the
                                      slice height at 76.7 um. An open miss.
 DRC                                  sign-off's deck reads a random part of each die (116 of the
-                                     top's 578 windows), not all of it
+                                     top's 578 windows); three draws of every level passed, and
+                                     none read a whole die
 LVS                                  the GDS's metal and vias traced to the cells' pins, with no
                                      device extraction, since the kit has no LVS deck
 ===================================  ===========================================================

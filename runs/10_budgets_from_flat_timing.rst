@@ -119,5 +119,17 @@ The last whole run of each level::
 Static IR drop read 0.12% in the slice, 0.19% in dispatch and 0.72% at the top, against 0.7% for a partition and 1.2%
 for the top.
 
-Not run here: sign-off's DRC reads a random 116 of the top's 578 windows (36 of 88 and 36 of 60 in the partitions),
-and no run drew the rest.
+Sign-off's DRC reads a random draw of 10 um windows: 116 of the top's 578, 36 of the slice's 88 and 36 of the
+dispatch partition's 60. Two more draws of each level were run alone on the same layouts
+(``signoff run signoff/LEVEL.toml --only drc --seed 2``, then ``--seed 3``), and each passed with no marker outside
+the stock classes::
+
+   ifu_top        seed 2   PASS  drc  3 of 3 items passed   note: the deck ran on 116 of the die's 578 windows
+   ifu_top        seed 3   PASS  drc  3 of 3 items passed   note: the deck ran on 116 of the die's 578 windows
+   ifu_slice      seed 2   PASS  drc  3 of 3 items passed   note: the deck ran on 36 of the die's 88 windows
+   ifu_slice      seed 3   PASS  drc  3 of 3 items passed   note: the deck ran on 36 of the die's 88 windows
+   ifu_dispatch   seed 2   PASS  drc  3 of 3 items passed   note: the deck ran on 36 of the die's 60 windows
+   ifu_dispatch   seed 3   PASS  drc  3 of 3 items passed   note: the deck ran on 36 of the die's 60 windows
+
+The draws overlap, and the reports do not say which windows they took, so how much of each die the three draws
+covered together is not known. No draw reads the whole die.
