@@ -1139,25 +1139,37 @@ module ifu_tb;
     last_victim = int'(only);
   endtask
 
-  task automatic check_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot,
-                                  input longint unsigned since, input int count_before, input string what);
+  // exact PARITY_LOG, slot field ignored for a tag error
+  task automatic expect_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot, input int way,
+                                   input string what);
     logic [31:0] log;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    expected = {17'd0, line[12:5], 2'(way), tag ? 3'd0 : slot, tag, 1'b1};
+    mask = tag ? ~32'h1C : 32'hFFFF_FFFF;
+    reg_read(REG_PARITY_LOG, log);
+    if ((log & mask) !== (expected & mask))
+      fail($sformatf("edge %0d: %s: PARITY_LOG reads %08x (valid %b kind %b slot %0d way %0d set %02x), expected %08x (valid 1 kind %b%s way %0d set %02x)",
+                     edge_count, what, log, log[0], log[1], log[4:2], log[6:5], log[14:7], expected, tag,
+                     tag ? "" : $sformatf(" slot %0d", slot), way, line[12:5]));
+  endtask
+
+  // The line last injected is requested once, its error is the last one logged, and the count rises by
+  // counted, which is one for a single error.
+  task automatic check_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot,
+                                  input longint unsigned since, input int count_before, input string what,
+                                  input int counted = 1);
     logic [31:0] count;
-    int way;
     int asks;
-    way = int'(u_l2.poisoned_way);
     asks = u_l2.requests_for(line[42:5], since);
     if (asks != 1)
       fail($sformatf("edge %0d: %s: %0d requests for line %011x after the error, expected one (the parity miss)",
                      edge_count, what, asks, line));
-    reg_read(REG_PARITY_LOG, log);
-    if (log[0] !== 1'b1 || log[1] !== tag || log[6:5] !== 2'(way) || log[14:7] !== line[12:5]
-        || (!tag && log[4:2] !== slot))
-      fail($sformatf("edge %0d: %s: PARITY_LOG reads %08x (valid %b kind %b slot %0d way %0d set %02x), expected valid 1 kind %b slot %0d way %0d set %02x",
-                     edge_count, what, log, log[0], log[1], log[4:2], log[6:5], log[14:7], tag, slot, way, line[12:5]));
+    expect_parity_log(line, tag, slot, int'(u_l2.poisoned_way), what);
     reg_read(REG_PARITY_COUNT, count);
-    if (tag ? (int'(count) <= count_before) : (int'(count) != count_before + 1))
-      fail($sformatf("edge %0d: %s: PARITY_COUNT reads %0d, was %0d", edge_count, what, count, count_before));
+    if (int'(count) != count_before + counted)
+      fail($sformatf("edge %0d: %s: PARITY_COUNT reads %0d, was %0d, expected %0d", edge_count, what, count,
+                     count_before, count_before + counted));
     reg_expect(REG_PARITY_INJECT, 0, 32'h11, "injection is disarmed once applied");
   endtask
 
@@ -1236,6 +1248,91 @@ module ifu_tb;
     settle();
     reg_expect(REG_PARITY_COUNT, count + 1, 32'hFFFF_FFFF, "tag error found twice, counted once");
     check_parity_log(line, 1'b1, 3'd0, since, int'(count), "tag error found twice");
+  endtask
+
+  // A tag fault on a line fetched by a group at offset 0, which reads no other line. The line before
+  // it may then hold a fault of its own.
+  task automatic plant_tag_alone(input logic [63:0] line);
+    u_l2.hold_new = 1;
+    redirect(line);
+    wait_request(line);
+    park();
+    reg_write(REG_PARITY_INJECT, 32'h10);
+    u_l2.release_line(line[42:5]);
+    u_l2.hold_new = 0;
+    settle();
+    if (u_l2.poisoned_line != line[42:5])
+      fail($sformatf("setup: the injected refill was not line %011x", line));
+  endtask
+
+  // Bad tags on L and L+1, found by one compare of a group at offset 5. With both miss entries free,
+  // L is counted in the compare cycle and L+1 a cycle later. With busy_line holding the other entry,
+  // only L is counted and logged at first, and L+1 is counted by the replay. The refills are then
+  // returned busy_line first, or L first. Either way the count rises by two and the log ends with L+1.
+  task automatic count_tag_pair(input logic [63:0] line, input logic [63:0] busy_line, input bit line_first,
+                                input string what);
+    logic [63:0] next;
+    logic [31:0] count;
+    longint unsigned since;
+    int way_l;
+    int asks;
+    bit one_free;
+    one_free = busy_line != 0;
+    next = line + 64'h20;
+    if (u_l2.busy() || (one_free && (u_l2.find_way(busy_line[42:5]) >= 0 || busy_line[12:5] == line[12:5]
+                                     || busy_line[12:5] == next[12:5])))
+      fail($sformatf("setup: %s: nothing may be outstanding, and line %011x must be missing in a set of its own",
+                     what, busy_line));
+    plant_error(line, 1'b1, 3'd0);
+    way_l = int'(u_l2.poisoned_way);
+    plant_tag_alone(next);
+    if (!u_l2.line_poisoned(line[42:5]) || !u_l2.line_poisoned(next[42:5]))
+      fail($sformatf("setup: %s: lines %011x and %011x must both hold a tag fault", what, line, next));
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+
+    u_l2.hold_new = 1;
+    if (one_free) begin
+      redirect(busy_line);
+      wait_request(busy_line);
+    end
+    redirect(line + 64'h14);
+    wait_request(line);
+    if (one_free) begin
+      cycles(30);
+      if (u_l2.requests_for(next[42:5], since) != 0)
+        fail($sformatf("edge %0d: %s: line %011x was requested with both miss entries in use", edge_count, what,
+                       next));
+      reg_expect(REG_PARITY_COUNT, count + 1, 32'hFFFF_FFFF,
+                 $sformatf("%s: L counted at the compare, L+1 not yet", what));
+      expect_parity_log(line, 1'b1, 3'd0, way_l, $sformatf("%s: L logged at the compare", what));
+      if (line_first) begin
+        u_l2.release_line(line[42:5]);
+        wait_refilled(line);
+      end
+      else begin
+        u_l2.release_line(busy_line[42:5]);
+        wait_refilled(busy_line);
+      end
+    end
+    else begin
+      wait_request(next);
+      cycles(10);
+      reg_expect(REG_PARITY_COUNT, count + 2, 32'hFFFF_FFFF,
+                 $sformatf("%s: L and L+1 counted at the compare and a cycle later", what));
+      expect_parity_log(next, 1'b1, 3'd0, int'(u_l2.poisoned_way), $sformatf("%s: L+1 logged last", what));
+    end
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    run_to(line + 64'h74, 2000);
+    park();
+    settle();
+
+    asks = u_l2.requests_for(line[42:5], since);
+    if (asks != 1)
+      fail($sformatf("edge %0d: %s: %0d requests for line %011x after the error, expected one (the parity miss)",
+                     edge_count, what, asks, line));
+    check_parity_log(next, 1'b1, 3'd0, since, int'(count), what, 2);
   endtask
 
   task automatic test_parity();
@@ -1331,6 +1428,11 @@ module ifu_tb;
     count_with_entries_full(64'h1_3400, 1'b1, 3'd0, 64'h1_5810, "tag error with both entries in use");
     count_with_entries_full(64'h1_4400, 1'b0, 3'd2, 64'h1_6810, "instruction error with both entries in use");
     count_found_again(64'h1_3C00);
+
+    // bad tags on L and L+1 at one compare
+    count_tag_pair(64'h1_9400, 64'h0, 0, "bad tags on L and L+1, both entries free");
+    count_tag_pair(64'h1_9800, 64'h1_9C00, 0, "bad tags on L and L+1, one entry free, other line refilled first");
+    count_tag_pair(64'h1_A400, 64'h1_A800, 1, "bad tags on L and L+1, one entry free, line L refilled first");
 
     // the count clears on a write
     reg_write(REG_PARITY_COUNT, 0);
