@@ -6,8 +6,16 @@ in whole nanometres. Every DEF pin shape must stand in the LEF pin on its
 layer. The abstract may add metal to a signal pin within the band along the
 die's edge (flow/abstract_pins.py), but only metal that joins the pin's own
 DEF shapes, and never on a layer that the DEF pin lacks.
+
+Where the floorplan has a sensor keep-out, its box is read from the floorplan
+and must also be what the DEF blocks on the keep-out's layers. The LEF must
+then leave the keep-out free on those layers and on the cut layers between
+them, and keep every other part of the die blocked there. Every metal layer
+above them, up to the highest one that the LEF obstructs, must cover the
+keep-out, and the overlap outline must be the die without it.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -131,6 +139,146 @@ def region(boxes):
     return shapes
 
 
+def read_obstructions(path, macro=None):
+    """Obstruction boxes of the macro by layer, in nm."""
+    obstructions = {}
+    inside = False
+    block = False
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = macro is None or words[1] == macro
+                macro = words[1] if inside else macro
+            elif not inside:
+                continue
+            elif words[0] == "OBS":
+                block = True
+            elif block and words[0] == "END":
+                return obstructions
+            elif block and words[0] == "LAYER":
+                layer = words[1]
+                obstructions.setdefault(layer, [])
+            elif block and words[0] == "RECT":
+                x1, y1, x2, y2 = (nm(word) for word in words[1:5])
+                obstructions[layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif block:
+                sys.exit(f"check_handoff_lef: an obstruction of {path} is not read: {line.strip()}")
+    return obstructions
+
+
+def read_floorplan(path):
+    """The floorplan's settings, each as a flat list of words."""
+    settings = {}
+    if not os.path.isfile(path):
+        sys.exit(f"check_handoff_lef: no floorplan {path}")
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"set (\w+\(\w+\)) (.*)$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).replace("{", " ").replace("}", " ").split()
+    if "floorplan(die)" not in settings:
+        sys.exit(f"check_handoff_lef: {path} has no die")
+    return settings
+
+
+def read_blockages(path):
+    """Routing blockages of the DEF by layer, in nm."""
+    with open(path) as handle:
+        text = handle.read()
+    scale = 1000.0 / float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    blockages = {}
+    for statement in section.group(1).split(";") if section else []:
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if words[:2] != ["-", "LAYER"]:
+            continue
+        if "POLYGON" in words or words.count("RECT") != 1:
+            sys.exit(f"check_handoff_lef: a blockage of {path} is not one rectangle: {' '.join(words)}")
+        at = words.index("RECT")
+        blockages.setdefault(words[2], []).append(tuple(round(float(word) * scale) for word in words[at + 1:at + 5]))
+    return blockages
+
+
+def near(shapes):
+    box = shapes.bbox()
+    return f"near ({box.left / 1000:g}, {box.bottom / 1000:g}) um"
+
+
+def check_keepout(lef_path, def_path, floorplan_path, macro):
+    """Problems of the LEF at the floorplan's sensor keep-out, and a line that sums up the keep-out."""
+    settings = read_floorplan(floorplan_path)
+    x0, y0, x1, y1 = (nm(word) for word in settings["floorplan(die)"])
+    die = db.Region(db.Box(0, 0, x1 - x0, y1 - y0))
+    obstructions = read_obstructions(lef_path, macro)
+    outline = region(obstructions.get("OVERLAP", []))
+    if "floorplan(sensor)" not in settings:
+        if "OVERLAP" in obstructions and not (outline ^ die).is_empty():
+            return ["OVERLAP: the overlap outline is not the die, and the floorplan has no keep-out"], None
+        return [], "the floorplan has no sensor keep-out"
+    if "plan(sensor_route_layers)" not in settings:
+        return [f"keep-out: {floorplan_path} gives no layers for the keep-out"], None
+
+    problems = []
+    sx1, sy1, sx2, sy2 = (nm(word) for word in settings["floorplan(sensor)"])
+    keepout = db.Region(db.Box(sx1 - x0, sy1 - y0, sx2 - x0, sy2 - y0))
+    name = f"({(sx1 - x0) / 1000:g}, {(sy1 - y0) / 1000:g}) ({(sx2 - x0) / 1000:g}, {(sy2 - y0) / 1000:g}) um"
+    layers = settings["plan(sensor_route_layers)"]
+    numbers = []
+    for layer in layers:
+        match = re.fullmatch(r"M(\d+)", layer)
+        if match is None:
+            return [f"keep-out: {layer} is no metal layer"], None
+        numbers.append(int(match.group(1)))
+
+    # The layout blocks the same box on the keep-out's layers.
+    die_def, _ = read_def(def_path)
+    blockages = read_blockages(def_path)
+    for layer in layers:
+        blocked = region((bx1 - die_def[0], by1 - die_def[1], bx2 - die_def[0], by2 - die_def[1])
+                         for bx1, by1, bx2, by2 in blockages.get(layer, []))
+        if not (blocked ^ keepout).is_empty():
+            problems.append(f"keep-out: the DEF's routing blockage on {layer} is not the floorplan's keep-out {name}")
+
+    # Open on the keep-out's layers and the cuts between them, blocked around it
+    _, pins = read_lef(lef_path, macro)
+    cuts = [f"V{number}" for number in numbers if number + 1 in numbers]
+    for layer in layers + cuts:
+        shapes = region(obstructions.get(layer, []))
+        for pin in pins.values():
+            shapes += region(pin["layers"].get(layer, []))
+        inside = shapes & keepout
+        if not inside.is_empty():
+            problems.append(f"{layer}: LEF shapes inside the sensor keep-out {name}, {near(inside)}")
+    for layer in layers:
+        open_area = die - keepout - region(obstructions.get(layer, []))
+        if not open_area.is_empty():
+            problems.append(f"{layer}: the LEF opens more than the sensor keep-out, {near(open_area)}")
+
+    # Blocked above, up to the highest obstructed metal layer
+    highest = max((int(layer[1:]) for layer in obstructions if re.fullmatch(r"M\d+", layer)), default=0)
+    above = [f"M{number}" for number in range(max(numbers) + 1, highest + 1)]
+    for layer in above:
+        uncovered = keepout - region(obstructions.get(layer, []))
+        if not uncovered.is_empty():
+            problems.append(f"{layer}: the sensor keep-out is not blocked, {near(uncovered)}")
+    if not above:
+        problems.append("keep-out: no layer above the keep-out's layers is blocked")
+
+    # The placer's outline
+    if "OVERLAP" not in obstructions:
+        problems.append(f"OVERLAP: no overlap outline, so the chip's placer sees the keep-out {name} as the block")
+    elif not (outline ^ (die - keepout)).is_empty():
+        problems.append(f"OVERLAP: the overlap outline is not the die without the keep-out, "
+                        f"{near(outline ^ (die - keepout))}")
+    summary = (f"keep-out {name} open on {' '.join(layers + cuts)}, blocked on {above[0]} to {above[-1]} "
+               f"and left out of the overlap outline" if above else None)
+    return problems, summary
+
+
 def compare(lef_path, def_path, macro, band):
     problems = []
     (width, height), lef_pins = read_lef(lef_path, macro)
@@ -187,9 +335,12 @@ def main():
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--macro", help="the macro to check; default the first in the LEF")
     parser.add_argument("--band", type=float, default=1.0, help="width in um of the band along the edges")
+    parser.add_argument("--floorplan", required=True, help="the level's floorplan.tcl, for the sensor keep-out")
     args = parser.parse_args()
 
     problems, pins, shapes = compare(args.lef, args.def_file, args.macro, args.band)
+    keepout_problems, keepout = check_keepout(args.lef, args.def_file, args.floorplan, args.macro)
+    problems += keepout_problems
     for problem in problems[:50]:
         print(f"FAIL {problem}")
     if len(problems) > 50:
@@ -197,6 +348,7 @@ def main():
     if problems:
         print(f"{args.lef}: {len(problems)} differences from {args.def_file}")
         return 1
+    print(f"PASS {args.lef}: {keepout}")
     print(f"PASS {args.lef}: {pins} pins and {shapes} DEF pin shapes match {args.def_file} exactly")
     return 0
 

@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
 """Hold a block's timing view to flat timing of the same ports at the same corner.
 
-For each input the flat figures are the setup and hold requirement at the
-port against the clock at the block's clock pin: the latest (earliest)
-arrival at the capturing register's data pin, plus its setup (hold) time,
-less that register's clock arrival, both counted from their own edges. They
-come from each path's required time, less the clock's uncertainty. For each
-output they are the latest and earliest arrival at the port after the clock
-edge, from a register. Each edge at the port is compared on its own.
+Every port is timed against clk, the view's only clock pin. For each input
+the flat figures are the setup and hold requirement at the port against the
+edge of clk there: the latest (earliest) delay from the port to the capturing
+register's data pin, plus its setup (less its hold) time, less that
+register's clock arrival, which counts from its own edge. So the figures do not
+depend on which edges the flat run paired, and a register on axi_clk, which
+captures at every second edge of clk, is read like any other. For each output
+they are the latest and earliest arrival at the port after the clock edge,
+from a register. Each edge at the port is compared on its own.
 
 The view's figures are its setup_rising, hold_rising and rising_edge tables
-read at the flat run's clock slew, data slew and load; early delays stand in
+read at the flat run's clock slew, data slew and load. An output's load is the
+SDC's load plus the pin's own capacitance, which the view gives as the block's
+wire to the pin and which a timer adds to the net. Early delays stand in
 the groups that have an sdf_cond. The view's checks hold the block's on-chip
 variation derates, but its delays leave them to the user, as any cell's do,
 so the delays are compared with the SDC's cell derates applied.
@@ -135,27 +139,41 @@ def find_pin(cell, name):
     return pins[0]
 
 
-def flat_figure(path, check, periods, uncertainty):
-    """Requirement at an input, or arrival at an output, in ps from the path's JSON.
+def path_figure(path_data, check, source):
+    """Requirement at an input, or arrival at an output, in ps of one path.
 
-    An input is launched at its clock's edge at 0. A setup check captures at
-    the clock's next rising edge, one period on, and a hold check at 0. An
-    output counts from its launching edge, where the clock path starts.
+    The input's delay counts from its arrival at the port, and the capturing
+    register's clock arrival from its own edge, so neither needs the edges. A
+    path with clock reconvergence pessimism has a launch clock path in common
+    with its capture, which the view cannot hold, so it fails the check.
+    """
+    data = path_data["source_path"]
+    if check in ("max", "min"):
+        launch = path_data["source_clock_path"][0]["arrival"] * 1e12
+        return path_data["data_arrival_time"] * 1e12 - launch
+    if path_data["crpr"]:
+        sys.exit(f"check_handoff_liberty: {source} has clock reconvergence pessimism, so its launch is not at the port")
+    delay = (data[-1]["arrival"] - data[0]["arrival"]) * 1e12
+    capture = path_data["target_clock_path"][-1]["arrival"] * 1e12
+    margin = path_data["margin"] * 1e12
+    if check == "setup":
+        return delay + margin - capture
+    return capture - margin - delay
+
+
+def flat_figure(path, check):
+    """The bounding figure of a port over its flat paths, and that path's endpoint.
+
+    The flat run reports the worst path of each path group, so a port that
+    reaches registers on clk and on axi_clk has one of each. The view's arc is
+    the bound over all of them: the largest requirement, the latest arrival for
+    max and the earliest for min.
     """
     checks = json.loads(path.read_text()).get("checks", [])
     if not checks:
         return None
-    path_data = checks[0]
-    arrival = path_data["data_arrival_time"] * 1e12
-    if check in ("max", "min"):
-        launch = path_data["source_clock_path"][0]["arrival"] * 1e12
-        return arrival - launch, path_data["endpoint"]
-    required = path_data["required_time"] * 1e12
-    crpr = path_data["crpr"] * 1e12
-    if check == "setup":
-        edge = periods[path_data["target_clock"]]
-        return arrival - required + edge - uncertainty["setup"] + crpr, path_data["endpoint"]
-    return required - uncertainty["hold"] + crpr - arrival, path_data["endpoint"]
+    figures = [(path_figure(path_data, check, path), path_data["endpoint"]) for path_data in checks]
+    return min(figures) if check == "min" else max(figures)
 
 
 def main():
@@ -167,7 +185,7 @@ def main():
     parser.add_argument("--clock", default="clk", help="the view's clock pin")
     parser.add_argument("--slew", type=float, required=True, help="clock and data slew of the flat run, ps")
     parser.add_argument("--load", type=float, required=True, help="output load of the flat run, fF")
-    parser.add_argument("--sdc", required=True, help="the flat run's SDC, for its cell derates and uncertainty")
+    parser.add_argument("--sdc", required=True, help="the flat run's SDC, for its cell derates")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--share", type=float, required=True, help="share of the figure also allowed")
     args = parser.parse_args()
@@ -175,27 +193,20 @@ def main():
     library = parse_liberty(pathlib.Path(args.lib).read_text())
     cell = library.find("cell")[0]
     derates = {"max": 1.0, "min": 1.0}
-    uncertainty = {"setup": 0.0, "hold": 0.0}
     for line in pathlib.Path(args.sdc).read_text().split("\n"):
         found = re.fullmatch(r"set_timing_derate -(early|late) -cell_delay ([0-9.]+)", line.strip())
         if found:
             derates["max" if found.group(1) == "late" else "min"] = float(found.group(2))
-        found = re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) \[all_clocks\]", line.strip())
-        if found:
-            uncertainty[found.group(1)] = float(found.group(2))
-    periods = {}
-    for line in (args.flat / "clocks.txt").read_text().split("\n"):
-        if line.strip():
-            name, period = line.split()
-            periods[name] = float(period)
     rows = []
     for port, checks in [(port, ("setup", "hold")) for port in args.inputs] + \
             [(port, ("max", "min")) for port in args.outputs]:
-        view = view_figures(library, find_pin(cell, port), args.clock, args.slew, args.slew, args.load, derates)
+        pin = find_pin(cell, port)
+        load = args.load + (float(pin.attributes.get("capacitance", 0.0)) if checks == ("max", "min") else 0.0)
+        view = view_figures(library, pin, args.clock, args.slew, args.slew, load, derates)
         for check in checks:
             for edge in ("rise", "fall"):
                 path = args.flat / f"{port}.{check}.{edge}.json"
-                flat = flat_figure(path, check, periods, uncertainty) if path.is_file() else None
+                flat = flat_figure(path, check) if path.is_file() else None
                 rows.append((port, f"{check} {edge}", view.get((check, edge)), flat))
 
     failed = 0

@@ -6,6 +6,8 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_CORNERS := slow typical fast
+# Shift-mode views serve the chip's scan timing, at its two sign-off corners.
+HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
 HANDOFF_LIBS_typical = $(TYPICAL_LIB_FILES)
 HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
@@ -19,13 +21,17 @@ HANDOFF_CUTS_ifu_top := $(ABSTRACT_CUTS) V6=65/0 V7=75/0
 # The top's M9 holds only its supply straps, which the chip's grid joins.
 HANDOFF_OPEN_ifu_top := M9
 
+# The chip places its sensor in the top's keep-out and wires it there, on the
+# layers that the final DEF blocks over it.
+HANDOFF_KEEPOUT_ifu_top := M1 M2 M3
+
 .PHONY: handoff handoff-checks handoff-checks-bad
 
 handoff_block_libs = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(block).$2.lib)
 handoff_block_lefs = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(block).lef)
 handoff_block_gds = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(block).gds)
 handoff_files = $(addprefix $(HANDOFF)/$1/$1,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib \
-  .$(corner).spef) $(foreach mode,$(MODES),.$(mode).sdc))
+  .$(corner).spef) $(foreach corner,$(HANDOFF_SHIFT_CORNERS),.shift.$(corner).lib) $(foreach mode,$(MODES),.$(mode).sdc))
 
 # The flow's environment on the hand-off copy of the database, with the
 # partitions' hand-off timing views; $2 names the session's report folder.
@@ -79,18 +85,21 @@ $(HANDOFF)/$1/$1.gds: $(HANDOFF_WORK)/$1/gds.key
 	  > $(HANDOFF_WORK)/$1/gds.log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$1/gds.log; exit 1; }
 	@grep '^gds:' $(HANDOFF_WORK)/$1/gds.log
 
-# LEF: the band along the pins' edges opened, and the supply layer for the chip
+# LEF: the band along the pins' edges opened, the supply layer for the chip
+# and the keep-out on its layers
 $(HANDOFF_WORK)/$1/lef.key: FORCE | $(HANDOFF)/$1/$1.slow.spef $(HANDOFF)/$1/$1.gds
 	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/$1.raw.lef $(HANDOFF_WORK)/$1/$1.exact.lef \
-	  $(HANDOFF)/$1/$1.gds flow/abstract_pins.py scripts/handoff_lef.py) \
-	  --text 'band=$(ABSTRACT_BAND) cuts=$(HANDOFF_CUTS_$1) open=$(HANDOFF_OPEN_$1)'
+	  $(HANDOFF)/$1/$1.gds flow/abstract_pins.py scripts/handoff_lef.py \
+	  $(if $(HANDOFF_KEEPOUT_$1),$(HANDOFF_WORK)/$1/final.def)) \
+	  --text 'band=$(ABSTRACT_BAND) cuts=$(HANDOFF_CUTS_$1) open=$(HANDOFF_OPEN_$1)$(if $(HANDOFF_KEEPOUT_$1), keepout=$(HANDOFF_KEEPOUT_$1))'
 
 $(HANDOFF)/$1/$1.lef: $(HANDOFF_WORK)/$1/lef.key
 	cp $(HANDOFF_WORK)/$1/$1.raw.lef $$@.new
 	python3 flow/abstract_pins.py $$@.new $(HANDOFF_WORK)/$1/$1.exact.lef --band $(ABSTRACT_BAND) \
 	  --gds $(HANDOFF)/$1/$1.gds $(addprefix --cut ,$(HANDOFF_CUTS_$1))
-	$(if $(HANDOFF_OPEN_$1),python3 scripts/handoff_lef.py $$@.new $(HANDOFF_WORK)/$1/$1.exact.lef \
-	  $(addprefix --open ,$(HANDOFF_OPEN_$1)))
+	$(if $(HANDOFF_OPEN_$1)$(HANDOFF_KEEPOUT_$1),python3 scripts/handoff_lef.py $$@.new \
+	  $(HANDOFF_WORK)/$1/$1.exact.lef $(addprefix --open ,$(HANDOFF_OPEN_$1)) $(if $(HANDOFF_KEEPOUT_$1),--def \
+	  $(HANDOFF_WORK)/$1/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_$1))))
 	@mv $$@.new $$@
 endef
 
@@ -124,25 +133,41 @@ $(HANDOFF)/$1/$1.$2.sdc: $(HANDOFF_WORK)/$1/$2.sdc.key
 $(HANDOFF_WORK)/$1/$1.$2.views.sdc $(HANDOFF_WORK)/$1/$1.$2.bare.sdc: $(HANDOFF)/$1/$1.$2.sdc
 endef
 
-# Liberty at one corner, in functional mode, from the SDC without drivers
-define handoff_corner_rules
-$(HANDOFF_WORK)/$1/$2.lib.key: FORCE | $(HANDOFF)/$1/$1.$2.spef $(HANDOFF)/$1/$1.func.sdc $(call handoff_block_libs,$1,$2)
-	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/final.odb $(HANDOFF_WORK)/$1/floorplan.tcl \
-	  $(HANDOFF)/$1/$1.$2.spef $(HANDOFF_WORK)/$1/$1.func.views.sdc flow/handoff_liberty.tcl flow/common.tcl \
-	  $(HANDOFF_LIBS_$2) $(call macro_libs,$1) $(call handoff_block_libs,$1,$2)) --text '$$(ROUTER_VERSION)'
+# Liberty at one corner and mode, from the mode's SDC without drivers. The
+# functional views keep their plain names, LEVEL.CORNER.lib, and the shift
+# views are LEVEL.shift.CORNER.lib. In shift, scan_en and test_mode are freed
+# from their case analysis, so that the view holds their arcs for the chip's
+# scan timing; the flat check below frees them too.
+handoff_lib_name = $(if $(filter func,$2),$1.$3.lib,$1.$2.$3.lib)
+handoff_mode_block_libs = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(call handoff_lib_name,$(block),$2,$3))
+HANDOFF_FREE_func :=
+HANDOFF_UPPER_slow := SLOW
+HANDOFF_UPPER_typical := TYPICAL
+HANDOFF_UPPER_fast := FAST
+HANDOFF_FREE_shift := scan_en test_mode
 
-$(HANDOFF)/$1/$1.$2.lib: $(HANDOFF_WORK)/$1/$2.lib.key
-	@echo "hand-off $1 $2 timing view: $(HANDOFF_WORK)/$1/$2.lib.log"
-	@$(call handoff_env,$1,$2) HANDOFF_CORNER=$2 HANDOFF_SPEF=$(HANDOFF)/$1/$1.$2.spef \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/$1/$1.func.views.sdc HANDOFF_LIB=$$@ \
-	  $$(ROUTER_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/$1/$2.lib.log 2>&1 || \
-	  { tail -20 $(HANDOFF_WORK)/$1/$2.lib.log; exit 1; }
-	@grep '^timing' $(HANDOFF_WORK)/$1/$2.lib.log
+define handoff_corner_rules
+$(HANDOFF_WORK)/$1/$2.$3.lib.key: FORCE | $(HANDOFF)/$1/$1.$3.spef $(HANDOFF)/$1/$1.$2.sdc \
+  $(call handoff_mode_block_libs,$1,$2,$3)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/final.odb $(HANDOFF_WORK)/$1/floorplan.tcl \
+	  $(HANDOFF)/$1/$1.$3.spef $(HANDOFF_WORK)/$1/$1.$2.views.sdc flow/handoff_liberty.tcl flow/common.tcl \
+	  $(HANDOFF_LIBS_$3) $(call macro_libs,$1) $(call handoff_mode_block_libs,$1,$2,$3)) \
+	  --text '$$(ROUTER_VERSION) free=$(HANDOFF_FREE_$2)'
+
+$(HANDOFF)/$1/$(call handoff_lib_name,$1,$2,$3): $(HANDOFF_WORK)/$1/$2.$3.lib.key
+	@echo "hand-off $1 $2 $3 timing view: $(HANDOFF_WORK)/$1/$2.$3.lib.log"
+	@$(call handoff_env,$1,$2.$3) BLOCK_LIBS_$(HANDOFF_UPPER_$3)="$(call handoff_mode_block_libs,$1,$2,$3)" \
+	  HANDOFF_CORNER=$3 HANDOFF_MODE=$2 HANDOFF_FREE="$(HANDOFF_FREE_$2)" HANDOFF_SPEF=$(HANDOFF)/$1/$1.$3.spef \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$1/$1.$2.views.sdc HANDOFF_LIB=$$@ \
+	  $$(ROUTER_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/$1/$2.$3.lib.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/$1/$2.$3.lib.log; exit 1; }
+	@grep '^timing' $(HANDOFF_WORK)/$1/$2.$3.lib.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),func,$(corner)))))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(eval $(call handoff_corner_rules,$(level),shift,$(corner)))))
 
 # The manifest takes the stage keys behind each final database from a dry run
 # of the flow, which prints their stamp commands, and fails the target where
@@ -152,14 +177,24 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	  > $(HANDOFF_WORK)/stages.txt
 	python3 scripts/manifest.py --handoff $(HANDOFF) --build $(BUILD) --levels $(LEVELS) \
 	  --partitions $(PARTITIONS) --corners $(HANDOFF_CORNERS) --modes $(MODES) --final-stage $(FINAL_STAGE) \
-	  --stages $(HANDOFF_WORK)/stages.txt --stamp '$(STAMP)' --router '$(ROUTER_VERSION)' --out $(HANDOFF)/manifest.json
+	  --stages $(HANDOFF_WORK)/stages.txt --stamp '$(STAMP)' --router '$(ROUTER_VERSION)' --runs $(SIGNOFF_RUNS) \
+	  --shift-corners $(HANDOFF_SHIFT_CORNERS) --out $(HANDOFF)/manifest.json
 
 # Checks of the views: each SDC read alone, the top's Liberty against flat
-# timing of a few ports at every corner, and each level's LEF against its final
-# DEF. The ports run into both partitions and the top's own registers, on clk
-# and on axi_clk.
-HANDOFF_CHECK_INPUTS := redir_valid clk refill_valid clk credit_int[0] clk rst_n clk s_axi_arvalid axi_clk
-HANDOFF_CHECK_OUTPUTS := miss_valid clk disp_int_valid[0] clk axi_phase axi_clk s_axi_rvalid axi_clk
+# timing of a few ports in each mode and at every corner of its views, and each
+# level's LEF against its final DEF. The functional ports run into both
+# partitions and the top's own registers, on clk and on axi_clk; the shift ports
+# run along the top's own and the partitions' chains.
+# Every port is timed against clk, the view's only clock pin, whose edge its
+# arcs count from. An external delay on axi_clk would be launched at axi_clk's
+# propagated arrival at the clock gate's output (about 320 ps after the edge at
+# clk, at the slow corner), which the view cannot hold.
+HANDOFF_CHECK_INPUTS_func := redir_valid refill_valid credit_int[0] rst_n s_axi_arvalid
+HANDOFF_CHECK_OUTPUTS_func := miss_valid disp_int_valid[0] axi_phase s_axi_rvalid
+HANDOFF_CHECK_INPUTS_shift := scan_in[0] scan_in[2] scan_en test_mode
+HANDOFF_CHECK_OUTPUTS_shift := scan_out[0] scan_out[10]
+HANDOFF_CHECK_CORNERS_func := $(HANDOFF_CORNERS)
+HANDOFF_CHECK_CORNERS_shift := $(HANDOFF_SHIFT_CORNERS)
 # a slew on every table's grid, and the load of the SDC
 HANDOFF_CHECK_SLEW := 20
 HANDOFF_CHECK_LOAD := 4
@@ -172,26 +207,32 @@ handoff_flat_libs = $(HANDOFF_LIBS_$1) $(sort $(foreach level,$(LEVELS),$(call m
 handoff_flat_parasitics = $(foreach level,$(PARTITIONS),$(foreach instance,$(FLAT_INSTANCES_$(level)), \
   $(instance) $(HANDOFF)/$(level)/$(level).$1.spef)) top $(HANDOFF)/ifu_top/ifu_top.$1.spef
 handoff_flat_netlists = $(foreach level,$(PARTITIONS) ifu_top,$(HANDOFF)/$(level)/$(level).v)
+# the flat run's folder and the view of a mode and corner
+handoff_check_dir = $(HANDOFF_CHECK)/$(if $(filter func,$1),$2,$1.$2)
+handoff_top_lib = $(HANDOFF)/ifu_top/$(call handoff_lib_name,ifu_top,$1,$2)
 
 define handoff_check_rules
-$(HANDOFF_CHECK)/$1/key: FORCE | $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).$1.spef) \
-  $(HANDOFF)/ifu_top/ifu_top.func.sdc
-	@mkdir -p $(HANDOFF_CHECK)/$1
-	@$$(STAMP) $$@ $$(addprefix --file ,$$(call handoff_flat_libs,$1) $(handoff_flat_netlists) \
-	  $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).$1.spef) $(HANDOFF_WORK)/ifu_top/ifu_top.func.bare.sdc \
-	  scripts/handoff_flat_ports.tcl) --text '$$(ROUTER_VERSION) $(HANDOFF_CHECK_INPUTS) $(HANDOFF_CHECK_OUTPUTS) \
-	  slew=$(HANDOFF_CHECK_SLEW)'
+$(call handoff_check_dir,$1,$2)/key: FORCE | $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).$2.spef) \
+  $(HANDOFF)/ifu_top/ifu_top.$1.sdc
+	@mkdir -p $(call handoff_check_dir,$1,$2)
+	@$$(STAMP) $$@ $$(addprefix --file ,$$(call handoff_flat_libs,$2) $(handoff_flat_netlists) \
+	  $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).$2.spef) $(HANDOFF_WORK)/ifu_top/ifu_top.$1.bare.sdc \
+	  scripts/handoff_flat_ports.tcl) --text '$$(ROUTER_VERSION) $(HANDOFF_CHECK_INPUTS_$1) $(HANDOFF_CHECK_OUTPUTS_$1) \
+	  slew=$(HANDOFF_CHECK_SLEW) free=$(HANDOFF_FREE_$1)'
 
-$(HANDOFF_CHECK)/$1/ports.log: $(HANDOFF_CHECK)/$1/key
-	@echo "flat timing of the top's ports at $1: $$@"
-	@rm -f $(HANDOFF_CHECK)/$1/*.json
-	@FLAT_OUT=$(HANDOFF_CHECK)/$1 FLAT_LIBS="$$(call handoff_flat_libs,$1)" FLAT_NETLISTS="$(handoff_flat_netlists)" \
-	  FLAT_PARASITICS="$(call handoff_flat_parasitics,$1)" FLAT_SDC=$(HANDOFF_WORK)/ifu_top/ifu_top.func.bare.sdc \
-	  FLAT_SLEW=$(HANDOFF_CHECK_SLEW) FLAT_INPUTS="$(HANDOFF_CHECK_INPUTS)" FLAT_OUTPUTS="$(HANDOFF_CHECK_OUTPUTS)" \
+$(call handoff_check_dir,$1,$2)/ports.log: $(call handoff_check_dir,$1,$2)/key
+	@echo "flat timing of the top's ports in $1 at $2: $$@"
+	@rm -f $(call handoff_check_dir,$1,$2)/*.json
+	@FLAT_OUT=$(call handoff_check_dir,$1,$2) FLAT_LIBS="$$(call handoff_flat_libs,$2)" \
+	  FLAT_NETLISTS="$(handoff_flat_netlists)" FLAT_PARASITICS="$(call handoff_flat_parasitics,$2)" \
+	  FLAT_SDC=$(HANDOFF_WORK)/ifu_top/ifu_top.$1.bare.sdc FLAT_FREE="$(HANDOFF_FREE_$1)" \
+	  FLAT_SLEW=$(HANDOFF_CHECK_SLEW) FLAT_INPUTS="$(HANDOFF_CHECK_INPUTS_$1)" \
+	  FLAT_OUTPUTS="$(HANDOFF_CHECK_OUTPUTS_$1)" \
 	  $$(ROUTER_RUN) scripts/handoff_flat_ports.tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_rules,$(corner))))
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS_$(mode)), \
+  $(eval $(call handoff_check_rules,$(mode),$(corner)))))
 
 # each hand-off SDC read alone, with its level's final layout at the slow corner
 define handoff_sdc_check_rules
@@ -209,42 +250,85 @@ $(HANDOFF_CHECK)/$1.$2.sdc.log: $(HANDOFF_CHECK)/$1.$2.sdc.key
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_check_rules,$(level),$(mode)))))
 
-handoff_liberty_check = python3 scripts/check_handoff_liberty.py $1 $2 --inputs $(foreach \
-  word,$(HANDOFF_CHECK_INPUTS),$(if $(filter clk axi_clk,$(word)),,$(word))) --outputs $(foreach \
-  word,$(HANDOFF_CHECK_OUTPUTS),$(if $(filter clk axi_clk,$(word)),,$(word))) --slew $(HANDOFF_CHECK_SLEW) \
-  --load $(HANDOFF_CHECK_LOAD) --sdc $(HANDOFF_WORK)/ifu_top/ifu_top.func.bare.sdc \
-  --tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
-handoff_lef_check = python3 scripts/check_handoff_lef.py $1 $2 --band $(ABSTRACT_BAND)
+handoff_liberty_check = python3 scripts/check_handoff_liberty.py $1 $2 --inputs $(HANDOFF_CHECK_INPUTS_$3) \
+  --outputs $(HANDOFF_CHECK_OUTPUTS_$3) --slew $(HANDOFF_CHECK_SLEW) --load $(HANDOFF_CHECK_LOAD) \
+  --sdc $(HANDOFF_WORK)/ifu_top/ifu_top.$3.bare.sdc --tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
+handoff_lef_check = python3 scripts/check_handoff_lef.py $1 $2 --band $(ABSTRACT_BAND) --floorplan $(dir $2)floorplan.tcl
+handoff_signed_check = python3 scripts/check_handoff_signed.py --levels $(LEVELS) --handoff $1 --runs $(SIGNOFF_RUNS)
 
-# The Liberty and LEF checks all run, and the target fails if any does.
+# The Liberty and LEF checks and the one against the sign-off runs all run,
+# and the target fails if any does.
 handoff-checks: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_CHECK)/$(level).$(mode).sdc.log)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner)/ports.log) \
+  $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS_$(mode)), \
+    $(call handoff_check_dir,$(mode),$(corner))/ports.log $(call handoff_top_lib,$(mode),$(corner)))) \
   $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ifu_top/ifu_top.$(corner).lib)
+  $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v)
 	@set -o pipefail; status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_liberty_check,$(HANDOFF)/ifu_top/ifu_top.$$corner.lib,$(HANDOFF_CHECK)/$$corner) \
-	    | tee $(HANDOFF_CHECK)/liberty.$$corner.txt || status=1; \
-	done; \
+	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS_$(mode)), \
+	$(call handoff_liberty_check,$(call handoff_top_lib,$(mode),$(corner)),$(call handoff_check_dir,$(mode),$(corner)),$(mode)) \
+	  | tee $(HANDOFF_CHECK)/liberty.$(mode).$(corner).txt || status=1;)) \
 	for level in $(LEVELS); do \
 	  $(call handoff_lef_check,$(HANDOFF)/$$level/$$level.lef,$(HANDOFF_WORK)/$$level/final.def) \
 	    | tee $(HANDOFF_CHECK)/lef.$$level.txt || status=1; \
 	done; \
+	$(call handoff_signed_check,$(HANDOFF)) | tee $(HANDOFF_CHECK)/signed.txt || status=1; \
 	test $$status -eq 0
 
-# The checks on faulty copies of the top's LEF and slow Liberty: each must
-# fail, and on the faults put in
-handoff-checks-bad: $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)/ifu_top/ifu_top.slow.lib \
+# The checks on faulty copies of the top's LEF and slow Liberty, and the
+# keep-out's opening on a faulty exact abstract: each must fail, and on the
+# faults put in
+handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)/ifu_top/ifu_top.slow.lib \
   $(HANDOFF_CHECK)/slow/ports.log
 	python3 scripts/handoff_bad_views.py --lef $(HANDOFF)/ifu_top/ifu_top.lef --lib $(HANDOFF)/ifu_top/ifu_top.slow.lib \
-	  --out $(HANDOFF_BAD) --moved-pin redir_valid --relayered-pin miss_valid --layer M3 --setup-pin redir_valid
+	  --out $(HANDOFF_BAD) --moved-pin redir_valid --relayered-pin miss_valid --layer M3 --setup-pin redir_valid \
+	  $(addprefix --closed ,$(HANDOFF_KEEPOUT_ifu_top)) --opened-above M4 --exact $(HANDOFF_WORK)/ifu_top/ifu_top.exact.lef \
+	  --def $(HANDOFF_WORK)/ifu_top/final.def --stray-layer M2
 	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
 	  > $(HANDOFF_BAD)/lef.txt; then echo "the LEF check passed a faulty LEF"; exit 1; fi
 	@cat $(HANDOFF_BAD)/lef.txt
 	@grep -q '^FAIL redir_valid' $(HANDOFF_BAD)/lef.txt && grep -q '^FAIL miss_valid' $(HANDOFF_BAD)/lef.txt || \
 	  { echo "the LEF check missed a fault"; exit 1; }
-	@if $(call handoff_liberty_check,$(HANDOFF_BAD)/ifu_top.slow.lib,$(HANDOFF_CHECK)/slow) \
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.closed.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
+	  > $(HANDOFF_BAD)/lef.closed.txt; then echo "the LEF check passed a LEF with the keep-out closed"; exit 1; fi
+	@cat $(HANDOFF_BAD)/lef.closed.txt
+	@for layer in $(HANDOFF_KEEPOUT_ifu_top); do grep -q "^FAIL $$layer: LEF shapes inside the sensor keep-out" \
+	  $(HANDOFF_BAD)/lef.closed.txt || { echo "the LEF check missed the keep-out closed on $$layer"; exit 1; }; done
+	@grep -q '^FAIL OVERLAP: no overlap outline' $(HANDOFF_BAD)/lef.closed.txt && \
+	  test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lef.closed.txt) -eq $(words $(HANDOFF_KEEPOUT_ifu_top) OVERLAP) || \
+	  { echo "the LEF check missed the overlap outline or failed elsewhere"; exit 1; }
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.wide.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
+	  > $(HANDOFF_BAD)/lef.wide.txt; then echo "the LEF check passed a LEF with the keep-out opened too far"; exit 1; fi
+	@cat $(HANDOFF_BAD)/lef.wide.txt
+	@for layer in $(HANDOFF_KEEPOUT_ifu_top); do grep -q "^FAIL $$layer: the LEF opens more than the sensor keep-out" \
+	  $(HANDOFF_BAD)/lef.wide.txt || { echo "the LEF check missed the wider opening on $$layer"; exit 1; }; done
+	@grep -q '^FAIL M4: the sensor keep-out is not blocked' $(HANDOFF_BAD)/lef.wide.txt && \
+	  grep -q '^FAIL OVERLAP: the overlap outline is not the die without the keep-out' $(HANDOFF_BAD)/lef.wide.txt && \
+	  test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lef.wide.txt) -eq $(words $(HANDOFF_KEEPOUT_ifu_top) M4 OVERLAP) || \
+	  { echo "the LEF check missed M4 or the overlap outline, or failed elsewhere"; exit 1; }
+	cp $(HANDOFF_WORK)/ifu_top/ifu_top.raw.lef $(HANDOFF_BAD)/ifu_top.raw.lef
+	@if python3 scripts/handoff_lef.py $(HANDOFF_BAD)/ifu_top.raw.lef $(HANDOFF_BAD)/ifu_top.exact.lef \
+	  --def $(HANDOFF_WORK)/ifu_top/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_ifu_top)) \
+	  > $(HANDOFF_BAD)/keepout.txt 2>&1; then echo "the keep-out was opened over a wire"; exit 1; fi
+	@cat $(HANDOFF_BAD)/keepout.txt
+	@grep -q '^handoff_lef: metal of the block on M2 inside the keep-out' $(HANDOFF_BAD)/keepout.txt || \
+	  { echo "the keep-out's opening missed the wire in it"; exit 1; }
+	@if $(call handoff_liberty_check,$(HANDOFF_BAD)/ifu_top.slow.lib,$(HANDOFF_CHECK)/slow,func) \
 	  > $(HANDOFF_BAD)/liberty.txt; then echo "the Liberty check passed a faulty Liberty"; exit 1; fi
 	@grep '^redir_valid' $(HANDOFF_BAD)/liberty.txt; tail -1 $(HANDOFF_BAD)/liberty.txt
 	@grep -q '^redir_valid *setup rise .*FAIL' $(HANDOFF_BAD)/liberty.txt || \
 	  { echo "the Liberty check missed the raised setup of redir_valid"; exit 1; }
+
+# The check against the sign-off runs on a copy with one bit of the slice's GDS
+# and the master of one cell of the top's netlist changed. It must fail on
+# exactly these, and on the top's run, which read the slice's GDS too.
+SIGNED_BAD := $(HANDOFF_BAD)/signed
+.PHONY: handoff-signed-bad
+handoff-signed-bad: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v)
+	python3 scripts/handoff_signed_bad.py --handoff $(HANDOFF) --levels $(LEVELS) --out $(SIGNED_BAD) \
+	  --gds-level ifu_slice --netlist-level ifu_top --master INVx1_ASAP7_75t_L --new-master INVx2_ASAP7_75t_L
+	@if $(call handoff_signed_check,$(SIGNED_BAD)) > $(SIGNED_BAD).txt; then \
+	  echo "the sign-off check passed changed views"; exit 1; fi
+	@grep '^FAIL' $(SIGNED_BAD).txt; tail -1 $(SIGNED_BAD).txt
+	@grep -q '^FAIL ifu_slice gds: ' $(SIGNED_BAD).txt && grep -q '^FAIL ifu_top gds ifu_slice: ' $(SIGNED_BAD).txt && \
+	  grep -q '^FAIL ifu_top netlist: .*INVx2_ASAP7_75t_L against INVx1_ASAP7_75t_L' $(SIGNED_BAD).txt && \
+	  test $$(grep -c '^FAIL' $(SIGNED_BAD).txt) -eq 3 || { echo "the sign-off check missed a change or failed elsewhere"; exit 1; }

@@ -2,13 +2,21 @@
 """Copies of the top's LEF and Liberty with known faults, on which the view checks must fail.
 
 LEF: one pin moved by two tracks along its edge, and another pin put on the
-wrong layer. Liberty: one input's setup requirement raised by a few ps, more
-than the check's tolerance allows.
+wrong layer. A second LEF has the sensor keep-out closed again on its layers
+and no overlap outline, as the abstract was before it was opened, and a third
+has the opening grown on every side and carried up one layer. An exact
+abstract with a wire inside the keep-out must stop the keep-out's opening.
+Liberty: one input's setup requirement raised by a few ps, more than the
+check's tolerance allows.
 """
 import argparse
 import pathlib
 import re
 import sys
+
+import klayout.db as db
+
+DBU = 10000
 
 
 def move_pin(text, pin, step):
@@ -29,6 +37,81 @@ def relayer_pin(text, pin, layer):
         sys.exit(f"handoff_bad_views: no pin {pin} in the LEF")
     changed = re.sub(r"LAYER \S+ ;", f"LAYER {layer} ;", block.group(0))
     return text[:block.start()] + changed + text[block.end():]
+
+
+def close_keepout(text, layers):
+    """Each layer's obstructions made the whole die again, and the overlap outline taken out."""
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
+    obs = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if size is None or obs is None:
+        sys.exit("handoff_bad_views: the LEF has no size or no obstructions")
+    blocks = re.split(r"(?m)^(?=    LAYER )", obs.group(1))
+    found = set()
+    kept = []
+    for block in blocks:
+        layer = re.match(r"    LAYER (\S+) ;", block)
+        name = layer.group(1) if layer else None
+        if name == "OVERLAP":
+            found.add(name)
+            continue
+        if name in layers:
+            found.add(name)
+            block = f"    LAYER {name} ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n"
+        kept.append(block)
+    missing = (set(layers) | {"OVERLAP"}) - found
+    if missing:
+        sys.exit(f"handoff_bad_views: the LEF has no obstruction on {' '.join(sorted(missing))}")
+    return text[:obs.start(1)] + "".join(kept) + text[obs.end(1):]
+
+
+def widen_keepout(text, grow, layer):
+    """The hole of the overlap outline grown by grow um, on every layer that is open there, and cut from layer too."""
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
+    obs = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if size is None or obs is None:
+        sys.exit("handoff_bad_views: the LEF has no size or no obstructions")
+    die = db.Region(db.Box(0, 0, round(float(size.group(1)) * DBU), round(float(size.group(2)) * DBU)))
+    blocks = []
+    shapes = {}
+    for block in re.split(r"(?m)^(?=    LAYER )", obs.group(1)):
+        name = re.match(r"    LAYER (\S+) ;", block)
+        name = name.group(1) if name else None
+        blocks.append((name, block))
+        for rect in re.findall(r"RECT +(\S+) +(\S+) +(\S+) +(\S+) ;", block):
+            shapes.setdefault(name, db.Region()).insert(db.Box(*(round(float(value) * DBU) for value in rect)))
+    if "OVERLAP" not in shapes or layer not in shapes:
+        sys.exit(f"handoff_bad_views: the LEF has no overlap outline or no obstruction on {layer}")
+
+    # A layer is open at the hole where it covers the ring around it but not the hole.
+    hole = (die - shapes["OVERLAP"]).merged()
+    wide = hole.sized(round(grow * DBU))
+    ring = wide - hole
+    kept = []
+    for name, block in blocks:
+        region = shapes.get(name)
+        if region is not None and (name == layer or ((ring - region).is_empty() and (region & hole).is_empty())):
+            pieces = (region - wide).merged().decompose_trapezoids(db.Polygon.TD_htrapezoids)
+            block = f"    LAYER {name} ;\n" + "".join("     RECT  {:g} {:g} {:g} {:g} ;\n".format(
+                piece.bbox().left / DBU, piece.bbox().bottom / DBU, piece.bbox().right / DBU, piece.bbox().top / DBU)
+                for piece in pieces)
+        kept.append(block)
+    return text[:obs.start(1)] + "".join(kept) + text[obs.end(1):]
+
+
+def stray_wire(text, def_text, layer):
+    """A short wire on the layer at the centre of the DEF's routing blockage on it."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+    blockage = re.search(rf"^ *- LAYER {re.escape(layer)} RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                         def_text, re.M)
+    if blockage is None:
+        sys.exit(f"handoff_bad_views: the DEF has no routing blockage on {layer}")
+    x1, y1, x2, y2 = (int(value) / units for value in blockage.groups())
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    obs = re.search(rf"^  OBS\n(?:.*\n)*?^    LAYER {re.escape(layer)} ;\n", text, re.M)
+    if obs is None:
+        sys.exit(f"handoff_bad_views: the exact LEF has no obstruction on {layer}")
+    wire = f"     RECT  {x - 0.5:g} {y - 0.009:g} {x + 0.5:g} {y + 0.009:g} ;\n"
+    return text[:obs.end()] + wire + text[obs.end():], (x, y)
 
 
 def raise_setup(text, pin, delta):
@@ -55,7 +138,15 @@ def main():
     parser.add_argument("--layer", required=True)
     parser.add_argument("--setup-pin", required=True)
     parser.add_argument("--delta", type=float, default=10.0, help="ps")
+    parser.add_argument("--closed", action="append", default=[], help="a keep-out layer to close again")
+    parser.add_argument("--grow", type=float, default=0.1, help="um that the widened opening grows by")
+    parser.add_argument("--opened-above", help="a layer above the keep-out opened in the widened copy")
+    parser.add_argument("--exact", help="exact abstract to copy with a wire in the keep-out")
+    parser.add_argument("--def", dest="def_file", help="final DEF with the keep-out's routing blockages")
+    parser.add_argument("--stray-layer", help="layer of the wire in the keep-out")
     args = parser.parse_args()
+    if bool(args.exact) != bool(args.def_file and args.stray_layer):
+        parser.error("--exact, --def and --stray-layer go together")
 
     args.out.mkdir(parents=True, exist_ok=True)
     lef = pathlib.Path(args.lef).read_text()
@@ -65,6 +156,20 @@ def main():
     (args.out / pathlib.Path(args.lib).name).write_text(lib)
     print(f"handoff_bad_views: {args.moved_pin} moved by {args.step:g} um, {args.relayered_pin} on {args.layer}, "
           f"setup of {args.setup_pin} raised by {args.delta:g} ps, in {args.out}")
+
+    if args.closed:
+        closed = close_keepout(pathlib.Path(args.lef).read_text(), args.closed)
+        (args.out / pathlib.Path(args.lef).name.replace(".lef", ".closed.lef")).write_text(closed)
+        print(f"handoff_bad_views: keep-out closed on {' '.join(args.closed)} and no overlap outline")
+    if args.opened_above:
+        wide = widen_keepout(pathlib.Path(args.lef).read_text(), args.grow, args.opened_above)
+        (args.out / pathlib.Path(args.lef).name.replace(".lef", ".wide.lef")).write_text(wide)
+        print(f"handoff_bad_views: keep-out opening grown by {args.grow:g} um and opened on {args.opened_above}")
+    if args.exact:
+        exact, (x, y) = stray_wire(pathlib.Path(args.exact).read_text(), pathlib.Path(args.def_file).read_text(),
+                                   args.stray_layer)
+        (args.out / pathlib.Path(args.exact).name).write_text(exact)
+        print(f"handoff_bad_views: a wire on {args.stray_layer} at ({x:g}, {y:g}) um in the exact abstract")
 
 
 if __name__ == "__main__":

@@ -28,24 +28,22 @@ foreach {instance spef} $::env(FLAT_PARASITICS) {
   }
 }
 
-# constraints without port delays or drivers, then the ports under test
+# constraints without port delays or drivers, then the ports under test, each
+# against clk at its port, as the view's arcs are
 read_sdc $::env(FLAT_SDC)
+foreach port $::env(FLAT_FREE) {
+  unset_case_analysis [get_ports $port]
+}
 set_input_transition $::env(FLAT_SLEW) [all_inputs]
-foreach {port clock} $::env(FLAT_INPUTS) {
-  set_input_delay 0 -clock $clock [get_ports $port]
+foreach port $::env(FLAT_INPUTS) {
+  set_input_delay 0 -clock clk [get_ports $port]
 }
-foreach {port clock} $::env(FLAT_OUTPUTS) {
-  set_output_delay 0 -clock $clock [get_ports $port]
+foreach port $::env(FLAT_OUTPUTS) {
+  set_output_delay 0 -clock clk [get_ports $port]
 }
-
-set clocks [open [file join $out clocks.txt] w]
-foreach clock [all_clocks] {
-  puts $clocks "[get_name $clock] [get_property $clock period]"
-}
-close $clocks
 
 # each edge at the pin, outputs from the registers alone
-foreach {port clock} $::env(FLAT_INPUTS) {
+foreach port $::env(FLAT_INPUTS) {
   foreach {check side} {setup max hold min} {
     foreach edge {rise fall} {
       report_checks -${edge}_from [get_ports $port] -path_delay $side -format json \
@@ -54,7 +52,7 @@ foreach {port clock} $::env(FLAT_INPUTS) {
   }
 }
 set registers [all_registers -clock_pins]
-foreach {port clock} $::env(FLAT_OUTPUTS) {
+foreach port $::env(FLAT_OUTPUTS) {
   foreach side {max min} {
     foreach edge {rise fall} {
       report_checks -from $registers -${edge}_to [get_ports $port] -path_delay $side -format json \
@@ -62,4 +60,4 @@ foreach {port clock} $::env(FLAT_OUTPUTS) {
     }
   }
 }
-puts "flat ports: [expr {[llength $::env(FLAT_INPUTS)] / 2}] inputs, [expr {[llength $::env(FLAT_OUTPUTS)] / 2}] outputs"
+puts "flat ports: [llength $::env(FLAT_INPUTS)] inputs, [llength $::env(FLAT_OUTPUTS)] outputs"

@@ -11,7 +11,8 @@ files of the hand-off scripts themselves.
 The target fails, after writing the manifest, where the views are not of one
 current build: a copy of a database that the flow has since replaced, stage
 keys that no commit gives, or a top whose layout read other partition views
-than the hand-off's.
+than the hand-off's. Beside each GDS and netlist it records what the level's
+whole sign-off run read, which make handoff-checks holds the views to.
 """
 import argparse
 import datetime
@@ -21,6 +22,7 @@ import pathlib
 import shlex
 import subprocess
 import sys
+import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -38,11 +40,17 @@ SCRIPTS = {
 }
 
 NOTES = {
-    "gds": "The final DEF over the kit's cell layouts and the partitions' hand-off GDS. The SRAMs "
-           "(fakeram*) are empty cells, since the kit has no layout for them.",
+    "gds": "The final DEF over the kit's cell layouts. make handoff-checks holds it, byte for byte, to the "
+           "GDS that the level's whole sign-off run read. The SRAMs (fakeram*) are empty cells, since the kit "
+           "has no layout for them. The chip puts in its own SRAM layouts under the same cell names, with the "
+           "outlines and pins of the SRAM LEF.",
     "lef": "Abstract with every used layer blocked, opened along the pins' edges to the real metal "
            "of a 1.0 um band; supply pins as in the final DEF.",
-    "netlist": "Routed netlist without tap and fill cells; the top's holds the partitions as cells.",
+    "netlist": "Routed netlist without tap and fill cells, written from the hand-off copy of the final "
+               "database. Sign-off reads no routed netlist, only the synthesized one and the final DEF, so "
+               "the database's DEF must be the DEF that sign-off read, and make handoff-checks holds the "
+               "netlist equal to sign-off's own netlist of that DEF in every instance, master and connection. "
+               "The top's holds the partitions as cells.",
     "spef": "The kit's one extraction rule set (rcx_patterns.rules) has a single corner, so the "
             "three files hold the same parasitics, and the corners differ by the cells' Liberty alone.",
     "liberty": "Functional mode, from the SDC without drivers, one corner loaded. The SRAMs have "
@@ -51,9 +59,11 @@ NOTES = {
            "and port budgets as numbers, counted from the named register's clock arrival.",
 }
 
+SHIFT_NOTE = ("Shift mode, from its SDC without drivers, one corner loaded, with scan_en and test_mode free of "
+              "their case analysis so that the view holds their arcs.")
 
 TOP_NOTES = {
-    "gds": " The partitions are merged in from their hand-off GDS.",
+    "gds": " The partitions are merged in from their hand-off GDS, which the top's sign-off run read too.",
     "liberty": " The partitions enter as their hand-off Liberty at the same corner.",
     "lef": " M9 holds only the VDD and VSS straps, as pins, and is otherwise open for the chip.",
 }
@@ -170,6 +180,27 @@ def uncommitted(keys, build, hashes, commit):
     return [name for name in names if name not in blobs or hashes.blob(blobs[name]) != hashes.file(name)]
 
 
+def signed_off(level, runs, configs, hashes):
+    """The level's whole sign-off run: its verdict and the files that it read, by sign-off's names."""
+    path = pathlib.Path(runs) / level / "report.json"
+    record = {"report": str(path), "sha256": None, "version": None, "verdict": None, "release": None,
+              "whole_run": None, "read": {}}
+    try:
+        report = json.loads(path.read_text())
+        config = tomllib.loads((pathlib.Path(configs) / f"{level}.toml").read_text())
+    except (OSError, ValueError) as error:
+        record["error"] = str(error)
+        return record
+    record.update(sha256=hashes.file(path).hex(), version=report.get("version"), verdict=report.get("verdict"),
+                  release=report.get("release"), whole_run=report.get("not_run") == [])
+    names = {kind: config.get("files", {}).get(kind) for kind in ("synth", "def", "gds")}
+    names.update({f"{block['name']} gds": block.get("gds") for block in config.get("macro", []) if "report" in block})
+    names.update({f"{block['name']} report": block["report"] for block in config.get("macro", []) if "report" in block})
+    inputs = report.get("inputs", {})
+    record["read"] = {kind: {"file": name, "sha256": inputs.get(name)} for kind, name in names.items() if name}
+    return record
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True)
@@ -182,6 +213,9 @@ def main():
     parser.add_argument("--stages", required=True, help="a dry run of the flow up to each level's final stage")
     parser.add_argument("--stamp", required=True, help="the stamp command as the flow runs it")
     parser.add_argument("--router", required=True, help="the router's version")
+    parser.add_argument("--runs", required=True, help="the folder of the whole sign-off runs")
+    parser.add_argument("--configs", default="signoff", help="the folder of the sign-off configurations")
+    parser.add_argument("--shift-corners", nargs="*", default=[], help="corners of the shift-mode Liberty")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -194,7 +228,8 @@ def main():
     short = {commit: commit[:12] for commit in commits}
     keys = read_stages(args.stages, args.stamp, args.build)
     scripts = sorted({script for names in SCRIPTS.values() for script in names} |
-                     {"flow/common.tcl", "scripts/handoff.mk", "scripts/manifest.py", "scripts/check_handoff_lef.py"})
+                     {"flow/common.tcl", "scripts/handoff.mk", "scripts/manifest.py", "scripts/check_handoff_lef.py",
+                      "scripts/check_handoff_signed.py"})
     changed = [line[3:] for line in git("status", "--porcelain", "--", *scripts).splitlines()]
 
     layouts = {}
@@ -250,12 +285,61 @@ def main():
                                                             if level not in args.partitions else ""),
         })
 
+    # what each whole sign-off run read, beside the delivered GDS and netlist
+    runs = {level: signed_off(level, args.runs, args.configs, hashes) for level in args.levels}
+    unsigned = []
+
+    def hex_of(path):
+        digest = hashes.file(path)
+        return digest.hex() if digest else None
+
+    def read(level, kind):
+        entry = runs[level]["read"].get(kind, {})
+        return {"file": entry.get("file"), "sha256": entry.get("sha256")}
+
+    def same(signed, path):
+        return signed is not None and path is not None and signed == hex_of(path)
+
     for level in args.levels:
-        add(level, "gds", f"{level}.gds")
+        run = runs[level]
+        if run["verdict"] != "PASS" or not run["whole_run"]:
+            reason = run.get("error") or (run["verdict"] if run["verdict"] != "PASS" else "checks not run")
+            unsigned.append(f"{level}: {run['report']} is not of a whole run that passed ({reason})")
+
+        gds = {**read(level, "gds"), "blocks": {}}
+        gds["equal"] = same(gds["sha256"], handoff / level / f"{level}.gds")
+        if not gds["equal"]:
+            unsigned.append(f"{level}: the hand-off GDS is not the GDS that sign-off read")
+        for block in [kind.split()[0] for kind in run["read"] if kind.endswith(" gds")]:
+            entry = {**read(level, f"{block} gds"), "report": read(level, f"{block} report")}
+            entry["equal"] = same(entry["sha256"], handoff / block / f"{block}.gds")
+            entry["report_is_the_block_run"] = same(entry["report"]["sha256"], pathlib.Path(runs[block]["report"])
+                                                    if block in runs else None)
+            gds["blocks"][block] = entry
+            if not entry["equal"] or not entry["report_is_the_block_run"]:
+                unsigned.append(f"{level}: its run read another {block} GDS or report than the hand-off's")
+        add(level, "gds", f"{level}.gds", signed_off=gds)
+
         add(level, "lef", f"{level}.lef")
-        add(level, "netlist", f"{level}.v")
+
+        database_def = work / level / "final.def"
+        signoff_netlist = pathlib.Path(args.runs) / level / "layout" / "final.v"
+        netlist = {
+            "def": read(level, "def"),
+            "database_def": {"file": str(database_def), "sha256": hex_of(database_def)},
+            "signoff_netlist": {"file": str(signoff_netlist), "sha256": hex_of(signoff_netlist)},
+            "synth": read(level, "synth"),
+        }
+        netlist["def_equal"] = same(netlist["def"]["sha256"], database_def)
+        if not netlist["def_equal"]:
+            unsigned.append(f"{level}: the hand-off database's DEF is not the DEF that sign-off read")
+        add(level, "netlist", f"{level}.v", signed_off=netlist)
+
         for corner in args.corners:
             add(level, "liberty", f"{level}.{corner}.lib", corner=corner)
+        for corner in args.shift_corners:
+            add(level, "liberty", f"{level}.shift.{corner}.lib", corner=corner, mode="shift")
+            views[-1]["note"] = SHIFT_NOTE + views[-1]["note"][len(NOTES["liberty"]):]
         for corner in args.corners:
             add(level, "spef", f"{level}.{corner}.spef", corner=corner)
         for mode in args.modes:
@@ -267,9 +351,12 @@ def main():
         "handoff_scripts": {"commit": head, "changed_since_commit": changed},
         "router": args.router,
         "layouts": layouts,
+        "signoff_runs": runs,
         "views": views,
         "consistent": not problems,
         "problems": problems,
+        "signed_off": not unsigned,
+        "not_signed_off": unsigned,
     }
     pathlib.Path(args.out).write_text(json.dumps(manifest, indent=1) + "\n")
 
@@ -279,6 +366,11 @@ def main():
               f"commits {commits_text or 'none'}{'; working tree too' if layout['working_tree'] else ''}")
     print(f"{len(views)} views in {args.out}; hand-off scripts at {head}"
           f"{', changed: ' + ' '.join(changed) if changed else ''}")
+    for level, run in runs.items():
+        print(f"{level:<13} sign-off {run['version'] or '-'} {run['verdict'] or 'no report'}"
+              f"{'' if run['whole_run'] else ', not a whole run'}")
+    for text in unsigned:
+        print(f"not signed off: {text}")
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
