@@ -125,7 +125,7 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches signoff-quick equiv early reset-xcheck
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -162,5 +162,6 @@ help:
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"
 	@echo "make partition-benches             the slice's and dispatch's own testbenches in the simulator"
+	@echo "make parity-mutants                the top bench's parity test on the RTL and on seven mutants of it"
 	@echo "make scan-shift, reset-xcheck      scan shift of every chain, four-state reset simulation"
 	@echo "LEVEL: $(LEVELS); THREADS=$(THREADS)"

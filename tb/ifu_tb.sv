@@ -1335,6 +1335,51 @@ module ifu_tb;
     check_parity_log(next, 1'b1, 3'd0, since, int'(count), what, 2);
   endtask
 
+  // A bad tag on one line of a group whose other line is a plain miss: both lines take a miss entry at
+  // one compare, and only the bad one is counted and logged (interface specification, section Registers,
+  // PARITY_COUNT).
+  task automatic count_tag_beside_miss(input logic [63:0] line, input bit bad_next, input string what);
+    logic [63:0] next;
+    logic [63:0] bad;
+    logic [63:0] plain;
+    logic [31:0] count;
+    longint unsigned since;
+    int way_bad;
+    next = line + 64'h20;
+    bad = bad_next ? next : line;
+    plain = bad_next ? line : next;
+    if (u_l2.busy())
+      fail($sformatf("setup: %s: nothing may be outstanding", what));
+    if (bad_next)
+      plant_tag_alone(next);
+    else
+      plant_error(line, 1'b1, 3'd0);
+    way_bad = int'(u_l2.poisoned_way);
+    if (!u_l2.line_poisoned(bad[42:5]) || u_l2.find_way(plain[42:5]) >= 0)
+      fail($sformatf("setup: %s: line %011x must hold a tag fault and line %011x must be missing", what, bad,
+                     plain));
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+
+    u_l2.hold_new = 1;
+    redirect(line + 64'h14);
+    wait_request(line);
+    wait_request(next);
+    cycles(10);
+    reg_expect(REG_PARITY_COUNT, count + 1, 32'hFFFF_FFFF,
+               $sformatf("%s: the bad line counted at the compare, the plain miss not at all", what));
+    expect_parity_log(bad, 1'b1, 3'd0, way_bad, $sformatf("%s: only the bad line logged", what));
+    u_l2.release_all();
+    u_l2.hold_new = 0;
+    run_to(line + 64'h74, 2000);
+    park();
+    settle();
+    if (u_l2.requests_for(plain[42:5], since) != 1)
+      fail($sformatf("edge %0d: %s: %0d requests for line %011x, expected one (the plain miss)", edge_count, what,
+                     u_l2.requests_for(plain[42:5], since), plain));
+    check_parity_log(bad, 1'b1, 3'd0, since, int'(count), what);
+  endtask
+
   task automatic test_parity();
     longint unsigned since;
     logic [31:0] count;
@@ -1433,6 +1478,10 @@ module ifu_tb;
     count_tag_pair(64'h1_9400, 64'h0, 0, "bad tags on L and L+1, both entries free");
     count_tag_pair(64'h1_9800, 64'h1_9C00, 0, "bad tags on L and L+1, one entry free, other line refilled first");
     count_tag_pair(64'h1_A400, 64'h1_A800, 1, "bad tags on L and L+1, one entry free, line L refilled first");
+
+    // a bad tag on one line of a group whose other line is a plain miss
+    count_tag_beside_miss(64'h1_B600, 1'b0, "bad tag on L, L+1 a plain miss");
+    count_tag_beside_miss(64'h1_BA00, 1'b1, "L a plain miss, bad tag on L+1");
 
     // the count clears on a write
     reg_write(REG_PARITY_COUNT, 0);

@@ -63,3 +63,12 @@ partition-benches:
 	  test "$$(tail -1 $$log)" = "BENCH PASS" || status=1; \
 	done; \
 	test $$status -eq 0
+
+# parity mutants
+# The top-level testbench's parity test must pass on the RTL and fail on each
+# mutant of the parity count and log in tests/cases/parity_mutants.toml.
+.PHONY: parity-mutants
+parity-mutants:
+	@mkdir -p $(BUILD)
+	python3 tests/mutants/parity_mutants.py --out $(BUILD)/parity_mutants --seed $(TEST_SEED) \
+	  --sim '$(call sim_test,@FILES@,@TOP@,@SEED@)'
