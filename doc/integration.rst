@@ -38,19 +38,55 @@ the south edge. ``clk`` is on M5 at x 202.52 um of the north edge, next to ``rst
 x 202.58 um. The supply pins are the M9 straps (section Power).
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract blocks
-M1 to M8 over the whole die, so the chip can route over the block on M9 alone, beside the block's
-supply straps.
+M1 to M8 over the whole die but for the sensor keep-out, which is open on M1 to M3, so the chip can
+route over the block on M9 alone, beside the block's supply straps.
 
 Sensor keep-out
 ---------------
 
 The chip's thermal and process sensor stands inside the block, centered at 40% of the die's width
-and halfway up, at (130.46, 81.54) um. Its keep-out is 24 x 24 um, from (118.46, 69.54) to (142.46, 93.54) um. The
-block places no cells in the keep-out or in a 2 um halo around it, so its placement blockage runs
-from (116.46, 67.54) to (144.46, 95.54) um, and it routes nothing on M1 to M3 over the keep-out.
-The block's own buses cross the keep-out on M4 to M7 without a repeater in it. Note that the
-hand-off LEF blocks M1 to M3 over the whole die, the keep-out included, so a chip flow that places
-the sensor from the abstract must open the keep-out on those layers itself.
+and halfway up, at (130.46, 81.54) um. Its keep-out is 24 x 24 um, from (118.46, 69.54) to
+(142.46, 93.54) um. The block places no cells in the keep-out or in a 2 um halo around it, so its
+placement blockage runs from (116.46, 67.54) to (144.46, 95.54) um, and it routes nothing on M1 to
+M3 over the keep-out. The block's own buses cross the keep-out on M4 to M7 without a repeater in
+it, and its M8 and M9 supply straps run over it.
+
+The hand-off LEF leaves the keep-out open on M1 to M3 and on V1 and V2 between them, and blocks
+M1 to M3 everywhere else. M4 to M8 stay blocked over the keep-out, and M9 holds only the straps
+there, as over the rest of the block. The macro's outline for overlap checks, given as
+obstructions on the OVERLAP layer, is the die without the keep-out. The box is taken from the final
+DEF's routing blockages, and the LEF is written only if the block's exact abstract shows no metal
+of the block on M1 to M3 inside it. The LEF check holds the opening to the keep-out that the
+floorplan derives.
+
+The chip places the sensor inside the keep-out and wires it there on M1 to M3. The block's M2 and
+M3 wires end as close as 37 nm outside the keep-out, so the sensor's shapes must stay inside the
+24 x 24 um and keep the kit's spacing to its edge, which the LEF's obstructions give the chip's
+router. The overlap outline is read only where the chip's technology LEF defines a layer of type
+OVERLAP. The kit's technology LEF has that layer commented out, and OpenROAD then drops the outline
+with a warning (ODB-0176) and takes the whole die as the block. With the layer defined, a small
+test in OpenROAD 26Q2 placed standard cells inside the opening around a sensor macro, and
+``check_placement`` accepted the macro there but reported a padding fault (DPL-0011) on the block
+for every standard cell in the opening. A sensor delivered as one hard macro is therefore the
+simpler case.
+
+With this LEF the sensor's wires cannot leave the keep-out. Outside it M1 to M3 are blocked over
+the whole die, and over it M4 to M8 are blocked, so the chip's router finds no way to the block's
+edge or up to M9. The same holds for the sensor's supply.
+
+The routed top does leave gaps. The M8 straps over the keep-out are VSS at y 71.12 and 82.64 um and
+VDD at y 73.72 and 85.24 um, and the M9 straps are VDD at x 119.80 um and VSS at x 140.24 um, so M9
+is free over the keep-out from x 120.60 to 139.44 um. Between the bus wires on M4 to M7 there are
+places where a via stack from M3 to M9 fits, and the sensor's wires could then run on M9 between the
+straps to the block's north or south edge. None of these gaps is reserved, the abstract shows none
+of them, and a new route of the block may close them. A chip that must wire the sensor to this
+release can do so only against the block's real metal in its GDS, with DRC of the merged layout and
+its own check of the coupling into the block's buses, none of which the abstract flow covers.
+
+A later release should reserve the exit as routing blockages on M4 to M8 over a window in the
+keep-out, between the M8 straps at y 74.52 to 81.84 um and the M9 straps at x 120.60 to 139.44 um,
+sized for the sensor's wires, and open the LEF over that window. The sensor's wires then climb to M9
+and leave over the block.
 
 Clocks and ``axi_phase``
 ========================
@@ -342,8 +378,8 @@ counts it in the top's share.
      - top 560 with the wire, slice 616
      - 74.0
      - 329.6
-     - 529.9
-     - 242.5
+     - 529.9, estimate
+     - 242.5, estimate
    * - hit-way broadcast
      - top 810 with the wire, slice 366
      - 417.3
@@ -354,8 +390,8 @@ counts it in the top's share.
      - top 500 with the wire, slice 676
      - 79.6
      - 334.7
-     - 460.0
-     - 301.7
+     - 460.0, estimate
+     - 301.7, estimate
    * - column bus
      - slice 420, wire 260, dispatch 496
      - 226.0
@@ -481,6 +517,8 @@ LEF        ``LEVEL.lef``                                   The router's abstract
 Liberty    ``LEVEL.slow.lib``,          slow, typical,     The final database with the hand-off SPEF, in
            ``LEVEL.typical.lib``,       fast; ``func``     functional mode, one session a corner.
            ``LEVEL.fast.lib``
+Liberty    ``LEVEL.shift.slow.lib``,    slow, fast;        The same in shift mode, with ``scan_en`` and
+           ``LEVEL.shift.fast.lib``     ``shift``          ``test_mode`` free (see Liberty below).
 Netlist    ``LEVEL.v``                                     The final database, without tap and fill cells. The
                                                            top's is hierarchical, with the partitions and the
                                                            tag SRAMs as cells.
@@ -512,10 +550,30 @@ Wire resistance and capacitance do not follow the corner.
 GDS
 ---
 
-The GDS is written without time stamps, so the same layout always gives the same file. The SRAMs
-are empty cells in every level's GDS, because the kit has no layout for them. The chip's
-stream-out must put in the SRAM layouts under the same cell names (``fakeram_256x64`` and
-``fakeram7_256x32`` in each slice, ``fakeram7_128x64`` for the tags).
+The GDS is written without time stamps, so the same layout always gives the same file. Each
+level's hand-off GDS is the file that its whole sign-off run read, byte for byte, and the top's
+holds the partitions' hand-off GDS, which the top's run read too (section Checks).
+
+The SRAMs are empty cells in every level's GDS, because the kit has no layout for them. Each is a
+cell of the SRAM's name with no shapes, placed where the DEF places the macro. The outlines are
+those of the SRAM LEF files that the block was built with.
+
+======================  ===================  ================  ======================
+Cell                    Outline (um)         Placed in         Instances in the top
+======================  ===================  ================  ======================
+``fakeram7_128x64``     16.720 x 21.600      ``ifu_top``       4 (tags)
+``fakeram_256x64``      16.720 x 42.000      ``ifu_slice``     16 (4 a slice)
+``fakeram7_256x32``     8.360 x 42.000       ``ifu_slice``     8 (2 a slice)
+======================  ===================  ================  ======================
+
+The chip must put in its own SRAM layouts under these cell names before its DRC, LVS and
+tape-out, replacing the empty cells rather than adding renamed copies. Each layout must have the
+outline of its LEF macro with the origin at the lower-left corner, and its signal and supply pins
+(``VDD``, ``VSS``) on M4 at the places and sizes of the LEF pins. Its metal must stay on M1 to M4
+inside the outline, because the LEF blocks only those layers and the block's wires may cross the
+SRAMs on M5 and above. The SRAM must also meet the timing of the typical Liberty view that the
+block was timed with (section Views and how to build them). An SRAM that differs from its LEF or
+Liberty in any of these needs the block to be built again.
 
 LEF
 ---
@@ -527,25 +585,59 @@ on M1 to M7, so its band shows V1 to V7. The supply pins are those of the final 
 these are the VDD and VSS straps on M9 over the full height (section Power), and the ends of the
 lower straps at the die's edges. The top's M9 holds nothing but those straps, so M9 is taken out
 of the obstructions, and the chip's grid joins the straps there and may route beside them. M8
-stays blocked.
+stays blocked. In the top's LEF the sensor keep-out is cut out of the M1 to M3 obstructions and
+out of the overlap outline (section Sensor keep-out).
 
 Liberty
 -------
 
 Each corner is written in a session with only that corner's libraries loaded, since with several
 loaded a view takes the slow clock-to-output into the fast one. The session reads the hand-off
-SPEF and the functional-mode SDC without ``set_driving_cell``, because a driver on ``clk`` would be
-counted into every arc. Shift-mode views are not made.
+SPEF and the mode's SDC without ``set_driving_cell``, because a driver on ``clk`` would be counted
+into every arc. The functional views are made at the slow, typical and fast corners and the
+shift-mode views (``LEVEL.shift.slow.lib``, ``LEVEL.shift.fast.lib``) at the slow and fast corners,
+which chip scan timing uses.
 
-The top reads the partitions as their hand-off Liberty of the same corner. A flat session, with
-both partitions' netlists and each copy with its SPEF, would also write a view and would be exact
-inside the partitions. We take the partitions' views instead, because the top's database holds the
-partitions as blocks, as its layout and sign-off runs did, and because the check against flat
-timing then tests the partitions' views as well, which the flat assembly uses.
+The shift SDC holds ``scan_en`` and ``test_mode`` high by case analysis, which would leave them
+without arcs. The shift views are written with both free, so that they give the setup and hold of
+``scan_en`` at every scan flop and clock gate and of ``test_mode`` at the clock gates' test enables.
+Everything else in them is as in shift mode. ``axi_clk`` passes every ``clk`` pulse, and the scan
+ports have their arcs, which the functional views lack because ``scan_en`` is held low there.
+
+The top reads the partitions as their hand-off Liberty of the same corner and mode. A flat session,
+with both partitions' netlists and each copy with its SPEF, would also write a view and would be
+exact inside the partitions. The view takes the partitions' views instead, because the top's database
+holds the partitions as blocks, as its layout and sign-off runs did, and because the check against
+flat timing then tests the partitions' views as well, which the flat assembly uses.
 
 The view's delay arcs leave the block's on-chip variation to the user, as a cell's arcs do. The
 chip must apply a derate of 0.95 (early) and 1.05 (late) to the macro's cell delays, or its own
 where larger. The setup and hold tables already hold the block's derates.
+
+An output's delay table is indexed by the total capacitance on its net. The view gives the block's
+own wire from the last buffer to the pin as the pin's capacitance (4.29 fF on ``s_axi_rvalid``, for
+example), and a timer adds it to the chip's load, as it does for any cell.
+
+The AXI4-Lite ports
+~~~~~~~~~~~~~~~~~~~
+
+``axi_clk`` is made inside the block, so the view has no pin for it. Every arc of an AXI port is
+related to the rising edge at ``clk``, like every other arc, and counts the clock gate and the
+``axi_clk`` tree inside the block. An input's setup arc is the data delay from the pin to the
+register on ``axi_clk``, plus its setup time, less that register's clock arrival from the edge at
+``clk``. An output's arc is the delay from the edge at ``clk`` through the gate, the tree and the
+register to the pin. At the slow corner ``s_axi_arvalid`` must arrive 10.7 ps before the capturing
+edge at ``clk`` (rise) and stay 231.3 ps after it, and ``s_axi_rvalid`` is valid 543.5 ps after
+its launching edge into 4 fF, with the late derate.
+
+The view cannot say which edges of ``clk`` are ``axi_clk`` edges. These are the edges at which
+``axi_phase`` was high in the cycle before (section Clocks and ``axi_phase``). The chip's AXI4-Lite
+master runs on ``clk`` with ``axi_phase`` as its enable, so a transfer launched at one ``axi_clk``
+edge is captured at the next, two ``clk`` periods (2.352 ns) later. The chip should time the AXI
+ports against ``clk`` with a multicycle of 2 for setup and 1 for hold between its master's
+registers and the block, in both directions. That relation is the one the block was built to
+(1,180 ps each way of the 2,352 ps). Timed as single ``clk`` cycles instead, the paths get half the
+time they have, which is safe but may not close.
 
 SDC
 ---
@@ -571,6 +663,15 @@ level was built from files that no commit holds, if the flow has replaced a data
 copy was taken, or if the top's layout read partition views whose pins differ from the hand-off
 LEF.
 
+The manifest also records each level's whole sign-off run (``build/signoff_full/LEVEL``) with the
+report's SHA-256, the sign-off version, the verdict and whether every check ran. It gives the
+SHA-256 of the synthesized netlist, the final DEF and the GDS that the run read, under sign-off's
+own names (``build/LEVEL/final.def``, for example), and for the top also the partitions' GDS and
+reports that its run read. Beside each hand-off GDS it puts the signed-off GDS's hash. Beside each
+netlist it puts the hash of the signed-off DEF, of the hand-off database's DEF and of sign-off's
+own netlist of that DEF. A view that does not match is listed under ``not_signed_off`` and printed.
+``make handoff`` does not fail on it, because ``make handoff-checks`` does.
+
 Checks
 ------
 
@@ -578,91 +679,144 @@ Checks
 DEF, and reads each hand-off SDC alone with its level's final layout and hand-off SPEF at the slow
 corner, where a name that matches nothing stops the check. ``make handoff-checks-bad`` runs the
 Liberty and LEF checks on faulty copies of the top's slow Liberty and LEF, where each must fail on
-the faults put in.
+the faults put in: a pin moved, a pin put on another layer, the setup of ``redir_valid`` raised, the
+keep-out left closed, the opening widened by 0.1 um and opened on M4, and a wire of the block drawn
+into the keep-out of the exact abstract, which the LEF writer must refuse.
 
-The Liberty check times nine ports flat at each corner, from the hand-off netlists and SPEF, with
-a clock and data slew of 20 ps and a load of 4 fF. For an input it takes the setup and hold
-requirement at the port against ``clk``, and for an output the latest and earliest arrival, for
-each edge. It compares them with the view's tables at the same slews and load, the delays with the
-derates above. The tolerance is 3 ps plus 1% of the figure, because the view stands for the
-partitions by their own views, whose pin capacitances and tables replace the wires and cells that
-flat timing sees, and because its tables are interpolated in load.
+The Liberty check times a few of the top's ports flat, from the hand-off netlists and SPEF, with a
+clock and data slew of 20 ps and a load of 4 fF. In functional mode, at all three corners, these are
+``redir_valid``, ``refill_valid``, ``credit_int[0]``, ``rst_n`` and ``s_axi_arvalid`` in and
+``miss_valid``, ``disp_int_valid[0]``, ``axi_phase`` and ``s_axi_rvalid`` out. In shift mode, at the
+slow and fast corners, they are ``scan_in[0]``, ``scan_in[2]``, ``scan_en`` and ``test_mode`` in and
+``scan_out[0]`` and ``scan_out[10]`` out, with ``scan_en`` and ``test_mode`` freed as in the views.
+Every port is timed against ``clk``, the view's clock pin. For an input the check takes the setup
+and hold requirement at the port, that is the data delay from the port to the capturing register
+plus its setup time (less its hold time), less the register's clock arrival from its own edge, and
+the bound over the worst path of each clock's path group. For an output it takes the latest and
+earliest arrival. Each edge is compared on its own with the view's tables at the same slews, an
+output's at the load plus its pin capacitance, and the delays with the derates above. The tolerance
+is 3 ps plus 1% of the figure, because the view stands for the partitions by their own views, whose
+pin capacitances and tables replace the wires and cells that flat timing sees, and because its
+tables are interpolated in load.
 
 The LEF check compares the outline, the pin names, directions and uses, and every pin shape of the
 final DEF, placed by its location and orientation, in whole nanometres. Metal that the band adds
-to a pin must join the pin's own shapes and lie in the band.
+to a pin must join the pin's own shapes and lie in the band. For the top it also takes the sensor
+keep-out from the floorplan settings and checks that the final DEF blocks exactly that box on M1 to
+M3, that no LEF shape on M1 to M3, V1 or V2 lies inside it while those layers still cover the rest
+of the die, that M4 to M8 cover it, and that the overlap outline is the die without it.
 
-The views of release 1.0 were built by ``make handoff`` in the clean build of commit ``3f133b9``
-(run 12), on layouts equal to run 11's. The manifest found every stage key of the three levels given
-by committed files and the top's partition views equal to the hand-off LEF. All six SDC files read
-cleanly, and the LEF check passed all three levels, the top with 1,637 pins and 2,266 shapes. The
-Liberty check passed 28, 30 and 32 of its 36 figures at the slow, typical and fast corners: every
-``clk`` port and ``axi_phase``. It failed the other ``axi_clk`` ports. Its largest differences were
-as follows.
+The sign-off check holds each level's hand-off GDS and netlist to the level's whole sign-off run.
+It reads ``report.json`` of the run and fails when the report is missing, says other than PASS,
+lists checks that were not run, or lacks the file among the inputs that the run read. The GDS must
+have the SHA-256 that the run read. For the top, the partitions' GDS that its run read must be the
+hand-off GDS, and the partitions' reports that it read must be the ones checked here. The check
+writes one PASS or FAIL line a level and view, with both hashes, to
+``build/handoff_check/signed.txt``.
+
+Sign-off reads no routed netlist. It reads the synthesized netlist and the final DEF, and writes
+its own netlist of that DEF in the run's ``layout`` folder. The hand-off holds the netlist that the router
+writes from the hand-off copy of the final database, in the same session as the LEF and SPEF, so
+that the three agree in every name. The check ties that netlist to the run in two steps. The
+database's DEF must be byte for byte the DEF that the run read. The netlist must then equal
+sign-off's netlist of that DEF in every module, port, wire, assignment, instance, master and pin
+connection. They are compared as sets, because the two writers order the wires and the pins of a
+bus differently. Every DEF component that the netlist lacks must be a tap or fill cell of the
+floorplan settings, and no tap or fill cell may remain. The two netlists are never equal byte for
+byte, so their hashes differ, and the check prints both.
+
+``make handoff-checks-bad`` also runs ``make handoff-signed-bad``. It makes a copy of the hand-off
+folder with one bit of the slice's GDS flipped and one inverter of the top's netlist changed from
+``INVx1_ASAP7_75t_L`` to ``INVx2_ASAP7_75t_L``. The check must fail on exactly three lines, the
+slice's GDS, the same GDS as read by the top's run, and the top's netlist.
+
+The checks were run on the views of release 1.0.1 (run 14), built by ``make handoff`` in a clean
+build whose layouts equal run 11's. The manifest found every stage key of the three levels given by
+committed files and the top's partition views equal to the hand-off LEF. All six SDC files read
+cleanly. The LEF check passed all three levels, the top with 1,637 pins and 2,266 shapes and its
+keep-out open on M1 to M3. The Liberty check passed every figure, 36 at each corner in functional
+mode and 24 at each corner in shift mode. The largest differences from flat timing were as follows.
 
 =====================================  ========  ========  ========
-Ports                                  slow      typical   fast
+Ports, functional mode                 slow      typical   fast
 =====================================  ========  ========  ========
-``redir_valid``, ``refill_valid``      0.9 ps    1.3 ps    1.2 ps
+``redir_valid``, ``refill_valid``      0.9 ps    0.9 ps    1.0 ps
 ``credit_int``, ``rst_n``              1.8 ps    1.7 ps    1.4 ps
-``miss_valid``, ``disp_int_valid``     2.2 ps    1.9 ps    1.5 ps
-``axi_phase``                          5.8 ps    4.1 ps    3.3 ps
-``s_axi_rvalid``                       10.8 ps   7.7 ps    5.9 ps
-``s_axi_arvalid``, setup and hold      367 ps    286 ps    239 ps
+``s_axi_arvalid``                      0.8 ps    0.7 ps    1.1 ps
+``miss_valid``, ``disp_int_valid``     2.3 ps    2.1 ps    1.6 ps
+``axi_phase``, ``s_axi_rvalid``        0.6 ps    0.3 ps    0.3 ps
 =====================================  ========  ========  ========
 
-For ``s_axi_arvalid`` the view's setup requirement is lower and its hold requirement higher than
-flat timing's, each by about the clock latency of the capturing ``axi_clk`` register, as if the
-view counted that latency twice. The view's AXI input checks cannot be used as they stand, and its
-AXI outputs are up to 10.8 ps early, so ``make handoff-checks`` fails on them. On the faulty copies
-the LEF check reported ``redir_valid`` moved by 0.096 um and ``miss_valid`` put on M3, and the
-Liberty check reported the setup of ``redir_valid`` raised by 10 ps (230.3 ps against 220.4 ps
-flat).
+=====================================  ========  ========
+Ports, shift mode                      slow      fast
+=====================================  ========  ========
+``scan_in[0]``, ``scan_in[2]``         0.5 ps    0.4 ps
+``scan_en``, ``test_mode``             0.7 ps    0.6 ps
+``scan_out[0]``, ``scan_out[10]``      2.3 ps    1.7 ps
+=====================================  ========  ========
 
-That build also showed why run 11 was needed. With the partitions' wire parasitics in their views,
-its top missed its budgets by 29.2 ps of setup at the slow corner and 6.1 ps of hold at the fast
-corner, because the partitions' flow views had been written without their wires. The run-11 top
-was built against views that carry them.
+The sign-off check passed all 13 lines. Every GDS and every hand-off database's DEF had the hash
+that its run read, and each netlist equalled sign-off's.
+
+================  =========  =======  =====  =======
+Level             Instances  Masters  Taps   Fill
+================  =========  =======  =====  =======
+``ifu_slice``     10,162     116      1,316  45,615
+``ifu_dispatch``  15,753     90       668    82,056
+``ifu_top``       16,116     116      3,425  474,678
+================  =========  =======  =====  =======
+
+On the faulty copies the LEF check reported ``redir_valid`` moved by 0.096 um, ``miss_valid`` put
+on M3, the keep-out closed on M1 to M3 with no overlap outline, and the opening widened on M1 to M3
+and opened on M4. The LEF writer refused the exact abstract with a wire in the keep-out. The
+Liberty check reported the setup of ``redir_valid`` raised by 10 ps, and the sign-off check failed
+on the three lines expected and named the changed inverter (``_07817_``). The sign-off check was
+also seen to fail on a report that said FAIL, on a missing report, on a report with a check not run
+or without the final DEF among its inputs, on a DEF that differed by one line and on one pin moved
+to another net.
+
+In release 1.0 the Liberty check had failed the AXI ports by up to 367 ps. The view was right, and
+the check's flat run had launched the AXI inputs at ``axi_clk``'s arrival at its clock gate and
+read the outputs without their pin capacitance (run 13).
 
 What was run and what was not
 =============================
 
-The table gives the state of each check on the run-11 layouts.
+The table gives the state of each check in the release 1.0.1 build (run 14), whose layouts equal
+those of run 11 byte for byte.
 
 ====================================================  ==========================================================
-Check                                                 State in run 11
+Check                                                 State in release 1.0.1
 ====================================================  ==========================================================
-routing of the top                                    0 violations left after detailed routing, 0 antenna
-                                                      violations
-the top's own timing at its final stage               setup +71.2 ps at the slow corner, hold +29.9 ps slow and
-                                                      +6.4 ps fast
-flat timing of the assembled block                    read from ``build/flat``, every slack positive (section
-                                                      Partition budgets from flat timing)
-floorplan, keep-out, pin sides, scan chains           run on the final DEFs, every check passed
+whole sign-off run of every level                     SIGNOFF PASS at every level, the top's run taking in the
+                                                      partitions' runs
+``signoff run --release`` of every level              SIGNOFF PASS at every level
+flat timing of the assembled block                    every slack positive and every partition port inside its
+                                                      budget (section Partition budgets from flat timing)
+floorplan, keep-out, pin sides, scan chains, Vt       run on the final DEFs, every check passed
 bus plan                                              run on the routed top, the layout matches the plan
-whole sign-off run of the top                         not run on the run-11 top. The whole-run figures in the
-                                                      README are those of run 10.
-DRC                                                   sign-off's deck reads a random sample of windows of each
-                                                      die (116 of the top's 578 in run 10). Three draws of every
-                                                      level passed in run 10, and no run read a whole die.
+scan shift simulation                                 all 12 chains on the routed netlists
+four-state reset simulation                           every control output known after reset
+hand-off views and their checks                       every view built, ``make handoff-checks`` and ``make
+                                                      handoff-checks-bad`` passed (section Checks)
+DRC                                                   sign-off's deck reads a random sample of 10 um windows of
+                                                      each die, and no run read a whole die
 LVS                                                   the GDS's metal and vias traced to the cells' pins, with
                                                       no device extraction, since the kit has no LVS deck
-scan shift simulation                                 run on the routed netlists just before run 11, where all
-                                                      12 chains passed. Not run on the run-11 netlists.
-hand-off views and their checks                       built and checked before run 11 only (section Views and
-                                                      how to build them)
 the views in another tool or in the chip's flow       not run
-DRC or LVS of the hand-off GDS with SRAM layouts      not run
-shift-mode Liberty                                    not made
+DRC or LVS of the hand-off GDS with SRAM layouts      not run, since the kit has no SRAM layouts
+the sensor placed and wired in the keep-out           not run on the block's LEF in a chip flow; a small
+                                                      placement test outside the project only
 ====================================================  ==========================================================
 
 Several figures rest on estimates or carry known misses.
 
-* The SRAMs have typical timing and power views only. The slacks of paths into SRAM pins, the
-  46.4 mW of the macros and every IR figure that uses it are estimates.
+* The SRAMs have typical timing and power views only. The slacks of paths into or out of SRAM pins
+  are estimates, among them the fetch address and refill bus shares and slacks above. No worst
+  setup or hold path of a whole sign-off run touches an SRAM. The 46.4 mW of the macros and every
+  IR figure that uses it are estimates.
 * The hand-off SPEF of a level comes from one extraction rule file, so its three corners differ by
   the cells only. Wire resistance and capacitance are those of the one corner that the rules hold.
-* The top's hand-off Liberty disagrees with flat timing on the AXI ports by up to 246 ps, and
-  ``make handoff-checks`` fails on them. The chip must time the AXI4-Lite port from the netlist
-  and SPEF, or hold to the budgets above, until the view is mended.
-* The hand-off LEF blocks M1 to M3 over the sensor keep-out (section Sensor keep-out).
+* The Liberty views relate every arc to ``clk``, so the chip must set the two-cycle relation of the
+  AXI ports itself (section Liberty).
+* The sensor's wires cannot leave the keep-out through the block's LEF (section Sensor keep-out).

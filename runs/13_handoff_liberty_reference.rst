@@ -3,7 +3,7 @@ Run 13: the top's Liberty against flat timing, and shift-mode views
 
 Release 1.0 left ``make handoff-checks`` failing on the AXI ports of the top's hand-off Liberty
 (run 12): ``s_axi_arvalid`` by up to 367 ps and ``s_axi_rvalid`` by up to 10.8 ps at the slow
-corner. We read the arcs of one failing pin by hand against the flat paths at every corner before
+corner. The arcs of one failing pin were read by hand against the flat paths at every corner before
 changing anything. The run used the release 1.0 layouts and views, and no layout changed.
 
 Inputs on ``axi_clk``

@@ -343,3 +343,39 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,799.7
+   * - 13
+     - ``ifu_top``
+     - hand-off views of run 12, Liberty check against clk: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 14
+     - ``ifu_slice``
+     - release 1.0.1 build, sign-off PASS, --release PASS
+     - +42.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 1,892.9
+   * - 14
+     - ``ifu_dispatch``
+     - release 1.0.1 build, sign-off PASS, --release PASS
+     - +88.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 2,347.8
+   * - 14
+     - ``ifu_top``
+     - release 1.0.1 build, sign-off PASS, --release PASS
+     - +117.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1,799.7
