@@ -217,3 +217,84 @@ widths and layers, and the wire of every top-level bus against its share.
        states why the first slice outline was replaced. The RTL and the die's aspect stay.
      - sign-off's goals check, run 11
 
+Fourth review: the first-error parity log
+=========================================
+
+Release 1.1 changes ``PARITY_LOG`` to keep the first error, with an overflow bit and a clear by
+any write. Before the change was written, a review given only the interface specification and the
+requested change worked the cases where events meet through the specification: a hand-over at
+the edge of a clearing write, two errors handed over within one ``axi_clk`` period in either phase,
+each reset alone during a hand-over, and a read in the first cycle after each reset. The
+specification was then fixed as below, before the RTL, model and testbench changes were made.
+Each fix is stated in the interface specification, section Registers (``PARITY_LOG`` and Access
+rules), section Where requests meet, or section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The edge at which a write takes effect was not given. With address and data taken at edge A
+       and an error handed over at A, a clear at A leaves the error and a clear at A+1 wipes it.
+     - serious
+     - A write takes effect at the edge that presents its response, and a read returns the
+       register as it was before the edge that takes its address.
+     - ``+test=parity`` (clear aimed at a hand-over edge)
+   * - P2
+     - A read, a clearing write and a hand-over at one edge: three rows gave the old log, 0, or the
+       new error.
+     - serious
+     - The read returns the log before the edge, never the cleared or the new value.
+     - ``+test=parity``; model test of the clearing edge
+   * - P3
+     - The first ``clk`` edge that samples ``rst_n`` low can itself be a hand-over edge, since
+       ``axi_clk`` still rises there. Whether that error is logged was open.
+     - serious
+     - That edge is still an ``axi_clk`` edge, its transfers and hand-overs take place, and
+       ``axi_phase`` is low from the next cycle.
+     - ``+test=parity`` (core reset during a hand-over)
+   * - P4
+     - Bad tags on L and L+1 with a clear or an AXI reset between their hand-over edges: the pair
+       row gave L with overflow, the clear and reset rows L+1 alone.
+     - serious
+     - The log is updated at each edge in a stated order (AXI reset, clear, then the errors
+       handed over), and the pair row names the exception.
+     - ``+test=parity``; model tests of the order
+   * - P5
+     - "A read in the first cycle after the reset" did not say which edge takes the address, and
+       the outcome after an AXI reset depends on it.
+     - serious
+     - Both reset paragraphs are given by the edge that takes the address (h+1 after the AXI
+       reset, e+1 after the core reset).
+     - ``+test=parity`` (reads after each reset)
+   * - P6
+     - "Returns either 0 or that error" after the AXI reset read as a free order.
+     - moderate
+     - The outcome is given for each case: the error if one has hand-over edge h, else 0.
+     - ``+test=parity``
+   * - P7
+     - The register table, the pair row and the overflow sentence stated the new rule without a
+       release, and no register tells the releases apart.
+     - moderate
+     - Each such statement names release 1.1, and the text says that ``ID`` is the same in every
+       release, so software must know the release it runs on. No release field is added.
+     - none: a documentation fix
+   * - P8
+     - "Counted and logged in the cycle" conflicted with the hand-over edge, and "a later read sees
+       the error" is false after a clear.
+     - minor
+     - Counted in the cycle, logged at the hand-over edge; a later read returns the log as that
+       edge's updates left it.
+     - none: a documentation fix
+   * - P9
+     - The ``axi_clk`` period, on which "one ``axi_clk`` period apart" rests, was only implied.
+     - minor
+     - ``axi_clk`` rises at every second rising edge of ``clk``, and both phases of the pair are
+       spelled out.
+     - model test of both phases
+

@@ -566,8 +566,9 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
      - [0] arm an instruction fault, [3:1] its slot, [4] arm a tag fault
    * - 0x014
      - ``PARITY_LOG``
-     - RO
-     - last error: [0] valid, [1] kind (0 instruction, 1 tag), [4:2] slot, [6:5] way, [14:7] set
+     - RO, write clears (release 1.1), RO (1.0 and 1.0.1)
+     - first error (release 1.1), last error (1.0 and 1.0.1): [0] valid, [1] kind (0 instruction,
+       1 tag), [4:2] slot, [6:5] way, [14:7] set, [15] overflow (release 1.1, reads 0 before)
    * - 0x018
      - ``PARITY_COUNT``
      - RO, write clears
@@ -600,8 +601,8 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
 Access rules:
 
 * A read of any other offset returns 0 with SLVERR, and a write to one is answered SLVERR.
-* A write to a read-only register (``ID``, ``STATUS``, ``PARITY_LOG``) is ignored and answered
-  OKAY.
+* A write to a read-only register (``ID``, ``STATUS``, and ``PARITY_LOG`` before release 1.1) is
+  ignored and answered OKAY.
 * Every accepted write applies the whole word, whatever ``s_axi_wstrb`` holds. ``s_axi_awprot`` and
   ``s_axi_arprot`` are not used.
 * Address bits 1:0 are ignored.
@@ -610,6 +611,9 @@ Access rules:
 * A ready rises one ``axi_clk`` edge after the slave sees the valid, so every handshake takes two
   ``axi_clk`` edges. The read data is presented at the edge that takes the address, and the write
   response one edge after both address and data are taken.
+* A write takes effect at the edge that presents its response, one ``axi_clk`` edge after the later
+  of its address and data is taken. A read returns the register as it was before the edge that
+  takes its address.
 
 ``CTRL``
    A disabled way never hits and is never a victim. A write of 1111 is answered SLVERR, leaves the
@@ -628,10 +632,38 @@ Access rules:
    the tag error first, so the line is refetched and the instruction error is never seen.
 
 ``PARITY_LOG``
-   Each handled error overwrites the log. The slot field is defined for an instruction error only.
-   The set and way are those of the failing line and way. A tag error is handled and logged only
-   when the line being fetched misses, with the lowest bad way as the victim. While the line hits
-   in another way, the bad way is passed over and nothing is logged.
+   In release 1.1 the log holds the first error handled since the AXI reset or since the register
+   was last cleared. An error that finds bit 0 clear writes bits 14:0, with bit 0 set. An error that
+   finds bit 0 set leaves bits 14:0 as they are and sets bit 15 (overflow), so software can tell
+   whether the log names the only error since the clear. An accepted write of any value clears all
+   16 bits and is answered OKAY. ``PARITY_COUNT`` still counts every error, logged or not.
+
+   The slot field is defined for an instruction error only. The set and way are those of the
+   failing line and way. A tag error is handled and logged only when the line being fetched
+   misses, with the lowest bad way as the victim. While the line hits in another way, the bad way
+   is passed over and nothing is logged.
+
+   An error is counted in the ``clk`` cycle in which its line takes a miss entry. The log runs on
+   ``axi_clk``, which rises at every second rising edge of ``clk``, so the error reaches the log at
+   the first rising edge of ``axi_clk`` after the ``clk`` edge that ends that cycle. That is one or
+   two ``clk`` edges later, and it is called the error's hand-over edge below. Two errors counted in
+   consecutive cycles have one hand-over edge if the first cycle ends with an ``axi_clk`` edge, and
+   hand-over edges one ``axi_clk`` period apart if it does not.
+
+   At each rising edge of ``axi_clk`` the log is updated in this order:
+
+   #. If the edge samples ``s_axi_aresetn`` low, the log is cleared, and every error handed over at
+      the edge is dropped.
+   #. Otherwise a write to ``PARITY_LOG`` that takes effect at the edge clears the log.
+   #. The errors handed over at the edge (none, one or two) are then applied in the order in which
+      they were counted, each by the rule of the first paragraph.
+
+   The new value is read from the next edge on. Section Where requests meet gives the outcomes
+   that follow where a hand-over meets another error, a clear, a read or a reset.
+
+   Releases 1.0 and 1.0.1 keep the last error: each error overwrites bits 14:0 at its hand-over
+   edge, bit 15 reads 0, and a write to ``PARITY_LOG`` is ignored and answered OKAY, as one to ``ID``
+   is. No register tells the releases apart, since ``ID`` is the same in all of them.
 
 ``PARITY_COUNT``
    The count rises by one for every line that is requested again because of a parity error. The
@@ -658,7 +690,8 @@ Access rules:
    before the line's refill is written
    =====================================================  =========================================
 
-   When two errors are counted one cycle apart, the log ends with the second.
+   When two errors are counted one cycle apart and no clear or AXI reset acts between their
+   hand-over edges, the log keeps the first and sets overflow (release 1.1).
 
 Counters
    The counters are 32 bits and wrap. A write of any value clears the counter, and the clear may
@@ -730,6 +763,25 @@ accept every outcome listed.
      - The order is free. The read returns the old or the new value.
    * - Arming ``PARITY_INJECT`` while a refill is being written
      - Whether that refill or the next one takes the fault is free.
+   * - Two errors counted in consecutive ``clk`` cycles (bad tags on L and L+1 at one compare),
+       release 1.1
+     - Into a cleared log, L is logged in bits 14:0 and L+1 sets overflow, whether the two share a
+       hand-over edge or not. If L and L+1 share one, a read whose address is taken at it returns
+       the log before both. If they do not, such a read at L+1's edge returns L with overflow 0.
+       Into a log that holds an earlier error, bits 14:0 stay and overflow is set. A clear or an
+       AXI reset that acts after L's hand-over edge and at or before L+1's leaves L+1 logged alone,
+       with overflow 0. ``PARITY_COUNT`` rises by two in every case but the core reset.
+   * - An error whose hand-over edge is the edge at which a write to ``PARITY_LOG`` takes effect,
+       release 1.1
+     - The clear acts first, and the error is then logged into the cleared log: after that edge
+       the log reads the error with overflow 0, or with overflow 1 if a second error shares the
+       hand-over edge. An error handed over at an earlier edge is cleared by the write.
+   * - A read of ``PARITY_LOG`` whose address is taken at an error's hand-over edge, or at the edge
+       at which a write to it takes effect
+     - The read returns the log as it was before that edge, never the cleared or the new value.
+       A read taken at a later edge returns the log as that edge's updates left it.
+   * - A write to ``PARITY_COUNT`` and a handled error
+     - The count is cleared as described under Counters. The log is not cleared.
 
 Resets
 ======
@@ -765,6 +817,16 @@ sets the phase register, so ``axi_clk`` rises again one cycle later and the AXI 
 that edge on. An AXI transaction that was under way when ``rst_n`` fell continues from the state
 it stopped in.
 
+The first ``clk`` edge that samples ``rst_n`` low is still a rising edge of ``axi_clk`` if
+``axi_phase`` was high in the cycle that it ends, and every AXI transfer and hand-over at that edge
+takes place. ``axi_phase`` is low from the next cycle on. ``PARITY_LOG`` keeps its value through the
+core reset. An error counted in a cycle that ends at or before that first edge, whose hand-over edge
+would come after it, is lost: it is not logged, and the reset clears ``PARITY_COUNT``. A read whose
+address was taken before the reset returns the value captured then. A read whose address is taken
+at the first ``axi_clk`` edge after the reset, edge e+1 where e is the first ``clk`` edge that
+samples ``rst_n`` high, returns ``PARITY_LOG`` as the last edge before the reset left it and
+``PARITY_COUNT`` as 0, since the walk after the reset lets no error be counted that early.
+
 AXI reset alone
 ---------------
 
@@ -773,6 +835,13 @@ While ``s_axi_aresetn`` is low and ``rst_n`` is high, the AXI valid and ready ou
 fault armed, log cleared), and a transaction under way is abandoned. No walk is started. Fetch,
 misses, refills and dispatch go on, and the event counters keep counting. An access in the first
 ``axi_clk`` cycle after the reset is served normally.
+
+An error whose hand-over edge samples ``s_axi_aresetn`` low is counted in ``PARITY_COUNT`` and not
+logged. An error whose hand-over edge is the first edge that samples ``s_axi_aresetn`` high, edge h,
+is logged into the cleared log. The read ready is low in the cycle that ends at h, so the first
+read after the reset has its address taken at edge h+1 or later. A read at h+1 returns that error
+with overflow 0 if one has hand-over edge h, with overflow 1 if two share it, and 0 if none does.
+``PARITY_COUNT`` can therefore exceed the number of errors that the log has seen since the reset.
 
 Integration rules
 -----------------
