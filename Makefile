@@ -76,6 +76,7 @@ include tools/tools.mk
 -include scripts/hier.mk
 -include scripts/cell_kinds.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 # synthesis
 $(BUILD)/%/synth.key: FORCE
@@ -102,19 +103,27 @@ early: $(addprefix early-,$(LEVELS))
 # quick sign-off: lock, design description, testbench, coverage and mutants
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
-# whole sign-off, partitions before the top
+# whole sign-off of what is delivered: the partitions, then the ECO'd top of
+# eco/eco.mk on the released top's database
 # The own checks run after the sign-off runs, in a make of their own: flat
 # timing and the bus plan pick their inputs (the top's latest stage, sign-off's
 # extraction where it is newer) when make reads the makefiles, which must be
 # after the layouts and the runs exist.
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(PARTITIONS)) signoff-ifu_top_eco
 	$(MAKE) own-checks
-signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
+signoff-ifu_top signoff-ifu_top_eco: $(addprefix signoff-,$(PARTITIONS))
 
-# the project's own checks on the final layouts: floorplan and Vt targets, scan
-# shift, reset simulation, flat timing and the bus plan
+# the released top of release 1.0.1, signed off as it was
+.PHONY: signoff-released own-checks-released
+signoff-released: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) own-checks-released
+
+# the project's own checks on the delivered layouts: floorplan and Vt targets,
+# scan shift, reset simulation, flat timing and the bus plan (eco/eco.mk)
 .PHONY: own-checks
-own-checks: $(addprefix final-,$(LEVELS)) reset-xcheck
+own-checks: own-checks-eco
+
+own-checks-released: $(addprefix final-,$(LEVELS)) reset-xcheck
 	$(MAKE) flat-timing bus-plan
 	$(MAKE) scan-shift SCAN_STAGE=final
 
@@ -125,7 +134,7 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck eco-ci
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -157,7 +166,10 @@ help:
 	@echo "make equiv                         $(EQUIV_NETLIST) against the RTL"
 	@echo "make early, early-LEVEL            early sign-off on $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))"
 	@echo "make signoff-quick[-LEVEL]         lock, design description, testbench, coverage and mutants"
-	@echo "make signoff[-LEVEL]               whole sign-off"
+	@echo "make signoff                       whole sign-off of the partitions and the ECO'd top, and the own checks"
+	@echo "make signoff-LEVEL                 whole sign-off of one level (ifu_top: the released top)"
+	@echo "make signoff-released              the released levels and their own checks, as in release 1.0.1"
+	@echo "make eco-final, signoff-ifu_top_eco   the ECO on the released top, and its whole sign-off"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"

@@ -25,7 +25,23 @@ HANDOFF_OPEN_ifu_top := M9
 # layers that the final DEF blocks over it.
 HANDOFF_KEEPOUT_ifu_top := M1 M2 M3
 
-.PHONY: handoff handoff-checks handoff-checks-bad
+# The delivered top is the ECO'd one (eco/eco.mk): its views come from the ECO's last stage
+# and are held to the ECO'd top's whole sign-off run, through folders of links that give
+# each level's run and configuration under the level's name.
+HANDOFF_SOURCE_ifu_top := $(BUILD)/eco/ifu_top
+HANDOFF_STAGE_ifu_top := 3_final
+HANDOFF_RUN_ifu_top := ifu_top_eco
+handoff_source = $(or $(HANDOFF_SOURCE_$1),$(BUILD)/$1)
+handoff_stage = $(or $(HANDOFF_STAGE_$1),$(FINAL_STAGE))
+handoff_run = $(or $(HANDOFF_RUN_$1),$1)
+HANDOFF_RUNS := $(HANDOFF)/runs
+HANDOFF_CONFIGS := $(HANDOFF)/configs
+
+.PHONY: handoff handoff-checks handoff-checks-bad handoff-runs
+handoff-runs:
+	@rm -rf $(HANDOFF_RUNS) $(HANDOFF_CONFIGS) && mkdir -p $(HANDOFF_RUNS) $(HANDOFF_CONFIGS)
+	@$(foreach level,$(LEVELS),ln -s $(abspath $(SIGNOFF_RUNS)/$(call handoff_run,$(level))) $(HANDOFF_RUNS)/$(level) && \
+	  ln -s $(abspath signoff/$(call handoff_run,$(level)).toml) $(HANDOFF_CONFIGS)/$(level).toml &&) true
 
 handoff_block_libs = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(block).$2.lib)
 handoff_block_lefs = $(foreach block,$(BLACKBOXES_$1),$(HANDOFF)/$(block)/$(block).lef)
@@ -44,14 +60,17 @@ define handoff_level_rules
 # copy of the final database, taken only while it equals the last stage's
 $(HANDOFF_WORK)/$1/final.key: FORCE
 	@mkdir -p $(HANDOFF_WORK)/$1 $(HANDOFF)/$1
-	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.odb $(BUILD)/$1/final.def $(BUILD)/$1/floorplan.tcl)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(call handoff_source,$1)/final.odb $(call handoff_source,$1)/final.def \
+	  $(BUILD)/$1/floorplan.tcl)
 
 $(HANDOFF_WORK)/$1/final.odb: $(HANDOFF_WORK)/$1/final.key
-	@cmp -s $(BUILD)/$1/final.odb $(BUILD)/$1/$(FINAL_STAGE).odb && cmp -s $(BUILD)/$1/final.def $(BUILD)/$1/$(FINAL_STAGE).def || \
-	  { echo "$1: final.odb or final.def differs from $(FINAL_STAGE), so the layout is being written"; exit 1; }
-	cp $(BUILD)/$1/final.def $(BUILD)/$1/floorplan.tcl $(HANDOFF_WORK)/$1/
-	cp $(BUILD)/$1/final.odb $$@.new
-	@cmp -s $$@.new $(BUILD)/$1/final.odb && cmp -s $(HANDOFF_WORK)/$1/final.def $(BUILD)/$1/final.def || \
+	@cmp -s $(call handoff_source,$1)/final.odb $(call handoff_source,$1)/$(call handoff_stage,$1).odb && \
+	  cmp -s $(call handoff_source,$1)/final.def $(call handoff_source,$1)/$(call handoff_stage,$1).def || \
+	  { echo "$1: final.odb or final.def differs from $(call handoff_stage,$1), so the layout is being written"; exit 1; }
+	cp $(call handoff_source,$1)/final.def $(BUILD)/$1/floorplan.tcl $(HANDOFF_WORK)/$1/
+	cp $(call handoff_source,$1)/final.odb $$@.new
+	@cmp -s $$@.new $(call handoff_source,$1)/final.odb && \
+	  cmp -s $(HANDOFF_WORK)/$1/final.def $(call handoff_source,$1)/final.def || \
 	  { rm -f $$@.new; echo "$1: the final database changed while it was copied"; exit 1; }
 	@mv $$@.new $$@
 $(HANDOFF_WORK)/$1/final.def $(HANDOFF_WORK)/$1/floorplan.tcl: $(HANDOFF_WORK)/$1/final.odb
@@ -172,12 +191,15 @@ $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(eval $(cal
 # The manifest takes the stage keys behind each final database from a dry run
 # of the flow, which prints their stamp commands, and fails the target where
 # the views are not of one current build.
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	$(MAKE) --no-print-directory -n $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).key) \
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) handoff-runs
+	$(MAKE) --no-print-directory -n \
+	  $(foreach level,$(LEVELS),$(call handoff_source,$(level))/$(call handoff_stage,$(level)).key) \
 	  > $(HANDOFF_WORK)/stages.txt
 	python3 scripts/manifest.py --handoff $(HANDOFF) --build $(BUILD) --levels $(LEVELS) \
 	  --partitions $(PARTITIONS) --corners $(HANDOFF_CORNERS) --modes $(MODES) --final-stage $(FINAL_STAGE) \
-	  --stages $(HANDOFF_WORK)/stages.txt --stamp '$(STAMP)' --router '$(ROUTER_VERSION)' --runs $(SIGNOFF_RUNS) \
+	  $(foreach level,$(LEVELS),$(if $(HANDOFF_SOURCE_$(level)),--source \
+	    $(level)=$(HANDOFF_SOURCE_$(level)):$(call handoff_stage,$(level)))) --configs $(HANDOFF_CONFIGS) \
+	  --stages $(HANDOFF_WORK)/stages.txt --stamp '$(STAMP)' --router '$(ROUTER_VERSION)' --runs $(HANDOFF_RUNS) \
 	  --shift-corners $(HANDOFF_SHIFT_CORNERS) --out $(HANDOFF)/manifest.json
 
 # Checks of the views: each SDC read alone, the top's Liberty against flat
@@ -254,11 +276,12 @@ handoff_liberty_check = python3 scripts/check_handoff_liberty.py $1 $2 --inputs 
   --outputs $(HANDOFF_CHECK_OUTPUTS_$3) --slew $(HANDOFF_CHECK_SLEW) --load $(HANDOFF_CHECK_LOAD) \
   --sdc $(HANDOFF_WORK)/ifu_top/ifu_top.$3.bare.sdc --tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
 handoff_lef_check = python3 scripts/check_handoff_lef.py $1 $2 --band $(ABSTRACT_BAND) --floorplan $(dir $2)floorplan.tcl
-handoff_signed_check = python3 scripts/check_handoff_signed.py --levels $(LEVELS) --handoff $1 --runs $(SIGNOFF_RUNS)
+handoff_signed_check = python3 scripts/check_handoff_signed.py --levels $(LEVELS) --handoff $1 --runs $(HANDOFF_RUNS) \
+  --configs $(HANDOFF_CONFIGS)
 
 # The Liberty and LEF checks and the one against the sign-off runs all run,
 # and the target fails if any does.
-handoff-checks: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_CHECK)/$(level).$(mode).sdc.log)) \
+handoff-checks: handoff-runs $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_CHECK)/$(level).$(mode).sdc.log)) \
   $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS_$(mode)), \
     $(call handoff_check_dir,$(mode),$(corner))/ports.log $(call handoff_top_lib,$(mode),$(corner)))) \
   $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef) \
@@ -323,7 +346,7 @@ handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)
 # exactly these, and on the top's run, which read the slice's GDS too.
 SIGNED_BAD := $(HANDOFF_BAD)/signed
 .PHONY: handoff-signed-bad
-handoff-signed-bad: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v)
+handoff-signed-bad: handoff-runs $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v)
 	python3 scripts/handoff_signed_bad.py --handoff $(HANDOFF) --levels $(LEVELS) --out $(SIGNED_BAD) \
 	  --gds-level ifu_slice --netlist-level ifu_top --master INVx1_ASAP7_75t_L --new-master INVx2_ASAP7_75t_L
 	@if $(call handoff_signed_check,$(SIGNED_BAD)) > $(SIGNED_BAD).txt; then \

@@ -4,6 +4,11 @@
 FLAT := $(BUILD)/flat
 BUSPLAN := $(BUILD)/busplan
 SIGNOFF_RUNS ?= $(BUILD)/signoff_full
+# The top's layout and whole sign-off run; own-checks points them at the ECO'd top
+# (eco/eco.mk), which also names its stage, since it has no placement of its own.
+TOP_RESULTS ?= $(BUILD)/ifu_top
+TOP_RUN ?= $(SIGNOFF_RUNS)/ifu_top
+FLAT_TOP_STAGE ?=
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(MODES),$(corner).$(mode)))
 FLAT_INSTANCES_ifu_slice := u_slice0 u_slice1 u_slice2 u_slice3
@@ -27,8 +32,8 @@ TOP_ESTIMATE_10_global_route := global_routing
 TOP_ESTIMATE_9_clock := placement
 TOP_ESTIMATE_$(TOP_PLACED_STAGE) := placement
 not_older = $(shell test -f $1 && test -f $2 && test ! $1 -ot $2 && echo $3)
-flat_top_stage := $(or $(firstword $(foreach stage,$(TOP_STAGES), \
-  $(call not_older,$(BUILD)/ifu_top/$(stage).odb,$(BUILD)/ifu_top/$(TOP_PLACED_STAGE).odb,$(stage)))), \
+flat_top_stage := $(or $(FLAT_TOP_STAGE),$(firstword $(foreach stage,$(TOP_STAGES), \
+  $(call not_older,$(TOP_RESULTS)/$(stage).odb,$(TOP_RESULTS)/$(TOP_PLACED_STAGE).odb,$(stage)))), \
   $(TOP_PLACED_STAGE))
 flat_top_estimate = $(TOP_ESTIMATE_$(flat_top_stage))
 flat_top_state = $(if $(filter final,$(flat_top_stage)),routed,placed)
@@ -41,10 +46,10 @@ flat_spef = $(or $(call newer_than,$(SIGNOFF_RUNS)/$1/parasitics/$(EXTRACTION_$2
   $(call newer_than,$(BUILD)/$1/abstract/$1.spef,$(BUILD)/$1/final.def), \
   $(error no parasitics of the final layout of $1: run make views-$1 or sign-off))
 flat_top_spef = $(or $(strip $(if $(filter routed,$(flat_top_state)), \
-  $(call newer_than,$(SIGNOFF_RUNS)/ifu_top/parasitics/$(EXTRACTION_$1).spef,$(BUILD)/ifu_top/final.def))), \
+  $(call newer_than,$(TOP_RUN)/parasitics/$(EXTRACTION_$1).spef,$(TOP_RESULTS)/final.def))), \
   $(FLAT)/ifu_top.$(flat_top_stage).spef)
 
-flat_netlists = $(BUILD)/ifu_slice/final.v $(BUILD)/ifu_dispatch/final.v $(BUILD)/ifu_top/$(flat_top_stage).v
+flat_netlists = $(BUILD)/ifu_slice/final.v $(BUILD)/ifu_dispatch/final.v $(TOP_RESULTS)/$(flat_top_stage).v
 flat_parasitics = $(foreach level,$(PARTITIONS),$(foreach instance,$(FLAT_INSTANCES_$(level)), \
   $(instance) $(call flat_spef,$(level),$1))) top $(call flat_top_spef,$1)
 flat_data = ifu_top $(flat_top_state) ($(flat_top_stage)), parasitics $(call flat_top_spef,$1) \
@@ -54,14 +59,14 @@ flat_data = ifu_top $(flat_top_state) ($(flat_top_stage)), parasitics $(call fla
 # the top's own parasitics
 $(FLAT)/ifu_top.$(flat_top_stage).key: FORCE
 	@mkdir -p $(FLAT)
-	@$(STAMP) $@ $(addprefix --file ,$(BUILD)/ifu_top/$(flat_top_stage).odb scripts/top_parasitics.tcl \
+	@$(STAMP) $@ $(addprefix --file ,$(TOP_RESULTS)/$(flat_top_stage).odb scripts/top_parasitics.tcl \
 	  $(FLAT_LIBS_slow) $(BUILD)/ifu_slice/abstract/ifu_slice.slow.lib \
 	  $(BUILD)/ifu_dispatch/abstract/ifu_dispatch.slow.lib) --text '$(ROUTER_VERSION) $(flat_top_estimate)'
 
 $(FLAT)/ifu_top.$(flat_top_stage).spef: $(FLAT)/ifu_top.$(flat_top_stage).key
 	@echo "top parasitics from $(flat_top_stage), $(subst _, ,$(flat_top_estimate)): $(FLAT)/ifu_top.$(flat_top_stage).log"
 	@TOP_LIBS="$(FLAT_LIBS_slow) $(BUILD)/ifu_slice/abstract/ifu_slice.slow.lib \
-	  $(BUILD)/ifu_dispatch/abstract/ifu_dispatch.slow.lib" TOP_DB=$(BUILD)/ifu_top/$(flat_top_stage).odb \
+	  $(BUILD)/ifu_dispatch/abstract/ifu_dispatch.slow.lib" TOP_DB=$(TOP_RESULTS)/$(flat_top_stage).odb \
 	  TOP_ESTIMATE=$(flat_top_estimate) TOP_SPEF=$@ PLATFORM_DIR=$(ASAP7) \
 	  $(ROUTER_RUN) scripts/top_parasitics.tcl > $(FLAT)/ifu_top.$(flat_top_stage).log 2>&1 || \
 	  { tail -20 $(FLAT)/ifu_top.$(flat_top_stage).log; exit 1; }
@@ -101,6 +106,6 @@ bus_plan_lefs = $(TECH_LEF) $(SC_LEF) $(sort $(foreach level,$(LEVELS),$(call ma
 
 bus-plan:
 	@mkdir -p $(BUSPLAN)
-	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --top $(BUILD)/ifu_top/$(flat_top_stage).def \
+	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --top $(TOP_RESULTS)/$(flat_top_stage).def \
 	  $(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/final.def) \
 	  --lef $(bus_plan_lefs) --out $(BUSPLAN)/bus_plan.txt

@@ -102,8 +102,10 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
 
 
-def read_stages(path, stamp_command, build):
-    """{level: [(key, files, texts)]} from the stamp commands of a dry run of the flow."""
+def read_stages(path, stamp_command, folders):
+    """{level: [(key, files, texts)]} from the stamp commands of a dry run of the flow, for the keys
+    in each level's folder."""
+    levels_of = {pathlib.PurePosixPath(folder): level for level, folder in folders.items()}
     levels = {}
     head = shlex.split(stamp_command)
     for line in pathlib.Path(path).read_text().split("\n"):
@@ -111,12 +113,12 @@ def read_stages(path, stamp_command, build):
         if len(words) <= len(head):
             continue
         key = pathlib.PurePosixPath(words[len(head)])
-        if key.parent.parent != pathlib.PurePosixPath(build) or key.name == "final.gds.key":
+        if key.parent not in levels_of or key.name == "final.gds.key":
             continue
         files, texts = [], []
         for option, value in zip(words[len(head) + 1::2], words[len(head) + 2::2]):
             (files if option == "--file" else texts).append(value)
-        levels.setdefault(key.parent.name, []).append((str(key), files, texts))
+        levels.setdefault(levels_of[key.parent], []).append((str(key), files, texts))
     return levels
 
 
@@ -210,6 +212,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--final-stage", required=True)
+    parser.add_argument("--source", action="append", default=[],
+                        help="LEVEL=FOLDER:STAGE for a level whose final database is not the flow's own")
     parser.add_argument("--stages", required=True, help="a dry run of the flow up to each level's final stage")
     parser.add_argument("--stamp", required=True, help="the stamp command as the flow runs it")
     parser.add_argument("--router", required=True, help="the router's version")
@@ -226,7 +230,12 @@ def main():
     head = git("rev-parse", "--short=12", "HEAD").strip()
     commits = git("rev-list", f"--max-count={COMMITS_SEARCHED}", "HEAD").split()
     short = {commit: commit[:12] for commit in commits}
-    keys = read_stages(args.stages, args.stamp, args.build)
+    folders = {level: f"{args.build}/{level}" for level in args.levels}
+    stages = {level: args.final_stage for level in args.levels}
+    for item in args.source:
+        level, place = item.split("=", 1)
+        folders[level], stages[level] = place.rsplit(":", 1)
+    keys = read_stages(args.stages, args.stamp, folders)
     scripts = sorted({script for names in SCRIPTS.values() for script in names} |
                      {"flow/common.tcl", "scripts/handoff.mk", "scripts/manifest.py", "scripts/check_handoff_lef.py",
                       "scripts/check_handoff_signed.py"})
@@ -235,7 +244,7 @@ def main():
     layouts = {}
     for level in args.levels:
         database = work / level / "final.odb"
-        final = pathlib.Path(args.build) / level / f"{args.final_stage}.odb"
+        final = pathlib.Path(folders[level]) / f"{stages[level]}.odb"
         current = hashes.file(database) is not None and hashes.file(database) == hashes.file(final)
         if not current:
             problems.append(f"{level}: {final} has changed since the hand-off copy was taken")
@@ -250,7 +259,7 @@ def main():
                             f"does ({' '.join(uncommitted(keys.get(level, []), args.build, hashes, head)) or '?'})")
         layouts[level] = {
             "database": str(database),
-            "copy_of": f"{args.build}/{level}/final.odb ({args.final_stage})",
+            "copy_of": f"{folders[level]}/final.odb ({stages[level]})",
             "sha256": hashes.file(database).hex() if hashes.file(database) else None,
             "current": current,
             "commits": [short[commit] for commit in found],
@@ -279,7 +288,7 @@ def main():
             "level": level, "view": kind, "file": str(path), **extra,
             "bytes": path.stat().st_size if path.is_file() else None,
             "sha256": digest.hex() if digest else None,
-            "database": layouts[level]["database"], "stage": args.final_stage,
+            "database": layouts[level]["database"], "stage": stages[level],
             "layout_commits": layouts[level]["commits"],
             "made_by": SCRIPTS[kind], "note": NOTES[kind] + (TOP_NOTES.get(kind, "")
                                                             if level not in args.partitions else ""),
@@ -362,7 +371,7 @@ def main():
 
     for level, layout in layouts.items():
         commits_text = " ".join(layout["commits"][:6]) + (" ..." if len(layout["commits"]) > 6 else "")
-        print(f"{level:<13} {args.final_stage} {layout['sha256'][:12] if layout['sha256'] else '-'}  "
+        print(f"{level:<13} {stages[level]} {layout['sha256'][:12] if layout['sha256'] else '-'}  "
               f"commits {commits_text or 'none'}{'; working tree too' if layout['working_tree'] else ''}")
     print(f"{len(views)} views in {args.out}; hand-off scripts at {head}"
           f"{', changed: ' + ' '.join(changed) if changed else ''}")
