@@ -57,7 +57,7 @@ eco_previous_1_insert := $(ECO_START)
 eco_previous_2_repair := $(ECO_TOP)/1_insert.odb
 eco_previous_3_final := $(ECO_TOP)/2_repair.odb
 eco_env = $(call flow_env,ifu_top) RESULTS_DIR=$(ECO_TOP) REPORTS_DIR=$(ECO_TOP)/reports \
-  ECO_PLAN=$(ECO_TOP)/plan.tcl ECO_START_DEF=$(BUILD)/ifu_top/final.def
+  ECO_PLAN=$(ECO_TOP)/plan.tcl
 
 define eco_stage_rules
 $(ECO_TOP)/$1.key: FORCE | $(eco_previous_$1) $(ECO_TOP)/plan.json
@@ -124,3 +124,12 @@ own-checks-eco: final-ifu_slice final-ifu_dispatch eco-final $(ECO_PHYS)/ifu_top
 eco-ci: $(ECO)/src.done
 	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(SIGNOFF) run signoff/ifu_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(ECO)/quick
+
+# the picture of the ECO'd top around the AXI block's fence, committed under doc/images
+.PHONY: eco-image
+eco-image: $(ECO_TOP)/final.def
+	@mkdir -p $(ECO_PHYS)
+	@$(call flow_env,ifu_top) IMAGE_DEF=$(ECO_TOP)/final.def IMAGE_PNG=doc/images/ifu_top_eco_cells.png IMAGE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco_image.tcl < /dev/null \
+	  > $(ECO_PHYS)/eco_image.log 2>&1 || { tail -20 $(ECO_PHYS)/eco_image.log; exit 1; }
+	test -s doc/images/ifu_top_eco_cells.png

@@ -38,7 +38,6 @@ foreach pin $endpoints {
     set buffer_name eco_hold_[incr added]
     insert_buffer -buffer_cell $delay_cell -load_pins [list $name] -buffer_name $buffer_name \
       -net_name ${buffer_name}_net
-    lappend eco_cells [list $buffer_name $delay_cell {} {}]
     puts [format "eco: %s ahead of %s, hold slack was %.1f ps" $buffer_name $name $slack]
   }
 }
@@ -62,12 +61,12 @@ if {$added} {
   }
   global_connect
 }
-foreach net [eco_nets] {
-  if {[string match eco_hold_* [$net getName]] || [llength [$net getITerms]] && \
-      [lsearch -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] eco_hold_*] >= 0} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# the nets on both sides of each delay cell
+for {set index 1} {$index <= $added} {incr index} {
+  foreach iterm [[eco_inst eco_hold_$index] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
