@@ -170,6 +170,8 @@ help:
 	@echo "make signoff-LEVEL                 whole sign-off of one level (ifu_top: the released top)"
 	@echo "make signoff-released              the released levels and their own checks, as in release 1.0.1"
 	@echo "make eco-final, signoff-ifu_top_eco   the ECO on the released top, and its whole sign-off"
+	@echo "make eco-plan                      the ECO's plan and estimate, in $(BUILD)/eco/ifu_top/estimate.txt"
+	@echo "make eco-ci, eco-image             the patched copy's model tests and bench; the ECO'd top's picture"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"
