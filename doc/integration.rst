@@ -506,6 +506,26 @@ the final databases and writes them to ``build/handoff/``, one folder a level, w
 None of it is committed. Each file is named after its level (``ifu_slice``, ``ifu_dispatch``,
 ``ifu_top``).
 
+From release 1.1 the delivered top is the ECO'd top, ``build/eco/ifu_top``, which ``make signoff``
+builds from the released top's routed database (``runs/15_eco_parity_log.rst``). Its
+``PARITY_LOG`` keeps the first error, with overflow in bit 15 and a clear by any write (interface
+specification, section Registers). The slices and the dispatch partition are the released ones,
+byte for byte. The ECO'd top has the released outline, pins and pin order, and every released cell
+stands where it stood, so a chip that placed the top of release 1.0.1 takes the new views without
+a change to its floorplan. The top's netlist, GDS, SPEF and timing views change, and its LEF keeps
+the outline and the pins.
+
+=================  =====================================  ======================================
+Release            Top delivered                          ``PARITY_LOG``
+=================  =====================================  ======================================
+1.0, 1.0.1         ``build/ifu_top`` (run 11's layout)    last error, read-only
+1.1                ``build/eco/ifu_top`` (the ECO'd top)  first error, overflow, write clears
+=================  =====================================  ======================================
+
+``make handoff`` takes the ECO'd top and holds its views to the ECO'd top's whole sign-off run
+(``build/signoff_full/ifu_top_eco``). The released top and its own sign-off stay available as
+``make signoff-released``.
+
 =========  ===========================  =================  ===================================================
 View       File                         Corner or mode     Made from, and how
 =========  ===========================  =================  ===================================================

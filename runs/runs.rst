@@ -379,3 +379,12 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,799.7
+   * - 15
+     - ``ifu_top`` (ECO)
+     - ECO of release 1.1 on run 14's top, sign-off PASS (development build)
+     - +115.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,802.8

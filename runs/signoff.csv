@@ -50,3 +50,20 @@ ifu_top,setup_slack_ns,0.117188
 ifu_top,synth_cells,6493
 ifu_top,timed_endpoints,12526
 ifu_top,wire_length_um,203985
+ifu_top_eco,bench_dispatch_per_kcycle,6000
+ifu_top_eco,bench_fetch_per_kcycle,8000
+ifu_top_eco,bench_fill_write_cycles,14
+ifu_top_eco,bench_redirect_cycles,7
+ifu_top_eco,bench_refill_after_redirect,2
+ifu_top_eco,cell_area_um2,1802.8
+ifu_top_eco,core_area_um2,53190.2
+ifu_top_eco,die_area_um2,53190.2
+ifu_top_eco,excepted_endpoints,0
+ifu_top_eco,exceptions,4
+ifu_top_eco,hold_slack_ns,0.007945
+ifu_top_eco,period_ns,1.176
+ifu_top_eco,power_mw,124.47
+ifu_top_eco,setup_slack_ns,0.115892
+ifu_top_eco,synth_cells,6583
+ifu_top_eco,timed_endpoints,12534
+ifu_top_eco,wire_length_um,204303
