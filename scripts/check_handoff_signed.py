@@ -33,7 +33,7 @@ def sha256(path):
         return None
 
 
-def read_report(path, level):
+def read_report(path, name):
     try:
         report = json.loads(pathlib.Path(path).read_text())
     except OSError:
@@ -43,8 +43,8 @@ def read_report(path, level):
     for key in ("version", "name", "verdict", "not_run", "inputs"):
         if key not in report:
             raise Failure(f"{path} has no \"{key}\"")
-    if report["name"] != level:
-        raise Failure(f"{path} is the report of {report['name']}")
+    if report["name"] != name:
+        raise Failure(f"{path} is the report of {report['name']}, not of {name}")
     return report
 
 
@@ -262,13 +262,19 @@ def main():
         plan = tomllib.loads(pathlib.Path(args.plan).read_text())
         return plan["grid"]["tap_cell"], plan["fill"]["fill_cells"]
 
+    # A level's run is named after its configuration, which may be another level's (the
+    # ECO'd top's for the top): the configuration's own name, else its file's.
+    def run_name(level):
+        path = pathlib.Path(args.configs, f"{level}.toml")
+        return tomllib.loads(path.read_text()).get("name") or path.resolve().stem
+
     reports = {}
     unusable = {}
     for level in args.levels:
         def report_check(level=level):
             path = runs / level / "report.json"
             unusable[level] = "its sign-off report fails"
-            report = read_report(path, level)
+            report = read_report(path, run_name(level))
             if report["verdict"] != "PASS":
                 raise Failure(f"sign-off {report['version']} says {report['verdict']} in {path}")
             if report["not_run"]:
