@@ -388,3 +388,12 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 16
+     - ``ifu_top`` (ECO)
+     - release 1.1 build, sign-off PASS, --release PASS
+     - +115.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,802.8
