@@ -803,7 +803,10 @@ What was run and what was not
 =============================
 
 The table gives the state of each check in the release 1.0.1 build (run 14), whose layouts equal
-those of run 11 byte for byte.
+those of run 11 byte for byte. The release 1.1 build (run 16) ran every check of the table again,
+with the same states, on the partitions of run 11 and on the ECO'd top, whose views ``make
+handoff-checks`` held to the ECO'd top's whole run (13 of 13 lines of the sign-off check, and every
+Liberty figure within 3 ps and 1% of flat timing).
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1
