@@ -104,3 +104,13 @@ window-check-bad: $(ECO_TOP)/final.def
 # checks of every landing: the configuration of the top of release 1.2 and its design
 window-ci: $(ECO)/src.done
 	$(SIGNOFF) run signoff/ifu_top_window.toml -j $(THREADS) --only lock,design --out $(WINDOW)/quick
+
+# the picture of the top of release 1.2 around the window, committed under doc/images
+.PHONY: window-image
+window-image: $(WINDOW_TOP)/final.def $(WINDOW_PLAN)/window.tcl
+	@mkdir -p $(WINDOW_PHYS)
+	@$(call flow_env,ifu_top) IMAGE_DEF=$(WINDOW_TOP)/final.def IMAGE_PNG=doc/images/ifu_top_window.png IMAGE_WIDTH=600 \
+	  WINDOW_TCL=$(WINDOW_PLAN)/window.tcl WINDOW_NETS=$(WINDOW_PLAN)/window_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/window_image.tcl < /dev/null \
+	  > $(WINDOW_PHYS)/window_image.log 2>&1 || { tail -20 $(WINDOW_PHYS)/window_image.log; exit 1; }
+	test -s doc/images/ifu_top_window.png

@@ -233,6 +233,7 @@ def main():
         f.write(f"set window_blocked_cuts {{{' '.join(window['blocked_cuts'])}}}\n")
         f.write(f"set window_clear_layers {{{' '.join(window['clear_layers'])}}}\n")
         f.write(f"set window_estimate {len(chosen)}\n")
+    (out / "window_nets.txt").write_text("".join(f"{n}\n" for n in sorted(chosen)))
     distinct = {}
     for candidate, nets, setup, hold in rows:
         distinct.setdefault(frozenset(nets), (candidate, setup, hold))
