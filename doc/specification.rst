@@ -538,6 +538,59 @@ bus carries 80 data bits to each slice, 320 in all, and the valid, set and way t
 Layers and repeater spacing for each bus are given in the bus plan, measured from the top's
 layout.
 
+Sensor exit window
+------------------
+
+From release 1.2 the sensor's wires leave the keep-out through a window over it, in which the
+block has no metal on M1 to M8. The sensor wires up through a via stack for each wire, from M3
+inside the keep-out to M9, and each wire then leaves on M9, north or south, between the block's
+M9 straps. The window is sized for 16 signal wires at the kit's least M9 width and one supply
+pair at twice that width.
+
+M9 runs north and south, so the wires stand side by side across the window's width. Each stack
+needs an M8 landing of the least M8 area, 0.188 um long at the least width, which is longer than
+the 0.08 um between two stacks. Each stack therefore takes an M8 track of its own, and the
+tracks stand side by side across the window's height. Between the wires, and between the
+outermost wire and the block's metal at the window's edge, lies the least spacing of the layer.
+
+=================================  ==========  ===============================================
+Figure                             Value       From
+=================================  ==========  ===============================================
+M9 and M8 least width w            0.040 um    the kit's technology LEF
+M9 and M8 spacing s                0.040 um    pitch 0.080 um less w
+Signal wires n                     16          at width w
+Supply wires p                     2           at width 2w
+Width and height                   1.560 um    n w + 2 p w + (n + p - 1) s + 2 s
+=================================  ==========  ===============================================
+
+So the window is 1.56 x 1.56 um, and no larger. With the stacks of neighbouring wires one track
+apart, their V8 cuts would stand 0.0566 um apart corner to corner, under the least V8 spacing of
+0.057 um. The stacks therefore take the tracks in the order 0, 2, 4 and so on, then 1, 3, 5, which
+puts neighbouring cuts at least 0.12 um apart.
+
+The window must lie inside the keep-out, clear of the supply straps on M5 to M8 and between the
+M9 straps. On the routed top of release 1.1 the straps leave these spans free over the keep-out.
+
+=====  ==========  =========================================================
+Layer  Direction   Free spans over the keep-out (um)
+=====  ==========  =========================================================
+M5     vertical    x 121.51 to 126.96, 127.27 to 132.72, 133.03 to 138.48
+M6     horizontal  y 70.15 to 75.24, 75.91 to 81.00, 81.67 to 86.76,
+                   87.43 to 92.52
+M7     vertical    x 122.90 to 127.45, 128.66 to 133.21, 134.42 to 138.97
+M8     horizontal  y 74.52 to 81.84, 86.04 to 93.36
+M9     vertical    x 120.60 to 139.44
+=====  ==========  =========================================================
+
+Each box of the window's size that fits these spans, in steps of 0.048 um, was counted on the
+routed top of release 1.1: the block's nets with wires on M4 to M7 across it, and the worst setup
+and hold slack through them. The window takes the box with the fewest such nets, and among those
+the most setup slack. It stands at (124.992, 89.220) to (126.552, 90.780) um, where 5 nets cross
+(3 on M4, 1 on M5, 2 on M6 and 1 on M7) with at least 180.3 ps of setup and 26.8 ps of hold
+slack. The box is set in the ECO's settings (``eco/sensor_window.toml``), from which the ECO, its
+checks and the hand-off LEF read it. The sensor's wires enter the window from any place in the
+keep-out on M1 to M3.
+
 Cell counts
 -----------
 
