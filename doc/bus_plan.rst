@@ -151,6 +151,39 @@ another slice's signal, and the four copies need no pins beyond their own. The c
 every input of the slice and of the dispatch partition through repeaters and finds no output at
 the end, and it finds no top net that joins two pins of the same partition.
 
+Sensor exit window
+==================
+
+Release 1.2 opens an exit window for the sensor's wires inside the keep-out: a routing blockage
+on M4 to M8 and the cuts between them over a small box, made as a metal-only ECO on the routed
+top of release 1.1 (Pauraque-IFU specification, section Sensor exit window). The plan's
+``[window]`` table names the window's settings, ``eco/sensor_window.toml``, which alone give the
+box and the layers. No wire of any bus may run inside the window on the blocked layers.
+
+The ECO routed seven nets again: the five that crossed the window and two beside it. One of them
+is a net of the redirect bus, whose M6 wire ran along the window's south edge and now steps down
+to M4 for the window's width. The other six belong to no bus. A bus whose nets the ECO routed
+again gives its detour in the plan: the layers of its new wires, and the wire length that they
+add at most, set a little above the length measured on the top of release 1.2. Every other bus
+must be unchanged.
+
+=========  ======================  =============  ==========  ======================
+Bus        Nets routed again       New wires on   Added       Planned at most
+=========  ======================  =============  ==========  ======================
+redirect   1                       M4, M5, M6     0.33 um     0.4 um
+=========  ======================  =============  ==========  ======================
+
+``make bus-plan`` holds the top to the window when it is given the window's settings and the
+top's DEF before the ECO (``BUSPLAN_WINDOW`` and ``BUSPLAN_BEFORE``, which
+``make own-checks-window`` sets). A net counts as routed again when its wiring differs between
+the two DEFs. The check then also fails when a bus wire lies in the window, when a bus's rerouted
+nets take a layer outside its detour or add more wire than the detour allows, when a bus without
+a detour changed, or when a bus with a detour did not. On a copy of the plan whose redirect detour
+allows 0.3 um, it reported::
+
+   FAIL redirect detour: 1 net rerouted (net1196), new wires on M4, M5, M6, 0.33 um added;
+        planned M4, M5, M6, at most 0.30 um
+
 Checking the plan
 =================
 

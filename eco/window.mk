@@ -12,6 +12,9 @@ WINDOW_START_DB := $(ECO_TOP)/final.odb
 WINDOW_START_DEF := $(ECO_TOP)/final.def
 WINDOW_RUN := $(BUILD)/signoff_full/ifu_top_window
 
+# the database of release 1.1 is copied beside its DEF
+$(WINDOW_START_DB): $(WINDOW_START_DEF) ;
+
 window_plan = python3 scripts/window_plan.py --settings $(WINDOW_SETTINGS) --def $(WINDOW_START_DEF) \
   --tech-lef $(TECH_LEF)
 window_env = $(call flow_env,ifu_top) RESULTS_DIR=$(WINDOW_TOP) REPORTS_DIR=$(WINDOW_TOP)/reports \
@@ -93,13 +96,16 @@ own-checks-window: final-ifu_slice final-ifu_dispatch window-final $(WINDOW_PHYS
 	$(MAKE) flat-timing bus-plan $(WINDOW_TOP_CHECKS)
 	$(MAKE) scan-shift SCAN_STAGE=final SCAN_NETLIST_ifu_top=$(WINDOW_TOP)/final.v SCAN_OUT=$(WINDOW)/scan
 
-# The floorplan check must fail on the top of release 1.1, which has no window.
+# The floorplan check must fail on the top of release 1.1, which has no window. A failure
+# that names no part of the window, such as an unreadable file, does not count.
 window-check-bad: $(ECO_TOP)/final.def
 	@mkdir -p $(WINDOW_PHYS)
-	@if $(call flow_checks,ifu_top,$(ECO_TOP)/final.def,$(WINDOW_PHYS)/ifu_top_1_1.final,--routed --window $(WINDOW_SETTINGS)) \
+	@if ( $(call flow_checks,ifu_top,$(ECO_TOP)/final.def,$(WINDOW_PHYS)/ifu_top_1_1.final,--routed --window $(WINDOW_SETTINGS)) ) \
 	    > $(WINDOW_PHYS)/check_bad.log 2>&1; then \
 	  cat $(WINDOW_PHYS)/check_bad.log; echo "window: the floorplan check passed the top of release 1.1"; exit 1; \
-	else grep -E 'window' $(WINDOW_PHYS)/check_bad.log; echo "window: the floorplan check fails on the top of release 1.1, as it must"; fi
+	elif grep -E '^FAIL window' $(WINDOW_PHYS)/check_bad.log; then \
+	  echo "window: the floorplan check fails on the top of release 1.1, as it must"; \
+	else cat $(WINDOW_PHYS)/check_bad.log; echo "window: the floorplan check fails on the top of release 1.1, but not on the window"; exit 1; fi
 
 # checks of every landing: the configuration of the top of release 1.2 and its design
 window-ci: $(ECO)/src.done

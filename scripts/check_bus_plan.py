@@ -9,7 +9,7 @@ import statistics
 import sys
 import tomllib
 
-from layout_files import read_def, read_lefs
+from layout_files import read_def, read_lefs, read_metal, read_tech, read_window
 
 PARTITIONS = ("ifu_slice", "ifu_dispatch")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -427,7 +427,8 @@ def check_bus(report, top, partitions, bus, keepout, routes):
         report.check(not outside, f"{name} pin layers", f"pins on {', '.join(sorted(layers, key=LAYERS.index))}"
                      + (f", outside the plan: {', '.join(outside)}" if outside else "")
                      + "; the wires' layers wait for the routed top")
-    return {"name": name, "bits": bits, "repeaters": len(repeaters), "longest": longest, "mean": mean}
+    return {"name": name, "bits": bits, "repeaters": len(repeaters), "longest": longest, "mean": mean, "bus": bus,
+            "nets": nets}
 
 
 def overlaps(a, b, touching=False):
@@ -460,6 +461,94 @@ def check_feedthroughs(report, top, partitions, levels):
         report.check(not looped, f"{level} pins joined at the top", "none" if not looped else short(looped))
 
 
+def read_wiring(path):
+    """Each net's routing as written, to tell the nets that were routed again."""
+    text = open(path).read()
+    body = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
+    if not body:
+        fail(f"{path} has no NETS section")
+    wiring = {}
+    for chunk in re.split(r";\s*\n", body.group(1)):
+        words = chunk.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        routed = re.search(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b.*", chunk, re.S)
+        wiring[words[1].replace("\\", "")] = " ".join(routed.group(0).split()) if routed else ""
+    return wiring
+
+
+def wire_length(wires):
+    return sum(x2 - x1 + y2 - y1 for _, x1, y1, x2, y2 in wires)
+
+
+def plan_window(plan, args):
+    """The window's settings, which must be the ones that the plan names."""
+    planned = plan.get("window", {}).get("settings")
+    if not planned:
+        fail(f"{args.plan} names no window settings, and the check was given {args.window}")
+    if pathlib.Path(planned).resolve() != args.window.resolve():
+        fail(f"{args.plan} holds the window of {planned}, and the check was given {args.window}")
+    window, error = read_window(args.window)
+    if window is None:
+        fail(error)
+    return window
+
+
+def check_window(report, figures, window, args, routes):
+    """Buses around the sensor's exit window: none inside it, and each rerouted bus on its planned detour."""
+    box, blocked = window["box"], window["blocked_layers"]
+    before = read_routes(args.before)
+    if not before:
+        fail(f"{args.before} holds no routed wires")
+    old, new = read_wiring(args.before), read_wiring(args.top)
+    rerouted = {net for net in old.keys() | new.keys() if old.get(net) != new.get(net)}
+
+    metal = read_metal(args.top, box, read_tech(args.lef))
+    if metal.problems:
+        fail(f"{args.top}: the window's shapes cannot be read: {'; '.join(metal.problems[:3])}")
+    inside = {}
+    for owner, _, layer, _ in metal.shapes:
+        if layer in blocked:
+            inside.setdefault(owner.replace("\\", ""), set()).add(layer)
+    span = f"{blocked[0]} to {blocked[-1]}" if len(blocked) > 1 else blocked[0]
+    stray = sorted(rerouted - set().union(*(figure["nets"] for figure in figures)))
+    report.note(f"window {args.window}: {len(rerouted)} nets rerouted against {args.before}"
+                + (f", {len(stray)} on no bus ({short(stray, 8)})" if stray else ""))
+
+    rows = []
+    for figure in figures:
+        name, bus, nets = figure["name"], figure["bus"], figure["nets"]
+        hits = sorted(f"{net} ({', '.join(sorted(inside[net], key=LAYERS.index))})" for net in nets if net in inside)
+        report.check(not hits, f"{name} window", f"no wire in the window on {span}" if not hits
+                     else f"wires in the window: {short(hits)}")
+
+        moved = sorted(nets & rerouted)
+        layers = set()
+        added = 0.0
+        for net in moved:
+            after, earlier = routes.get(net, []), before.get(net, [])
+            layers.update(w[0] for w in set(after) - set(earlier) if w[3] - w[1] + w[4] - w[2] > 0)
+            added += wire_length(after) - wire_length(earlier)
+        layers = sorted(layers, key=LAYERS.index)
+        found = (f"{len(moved)} {'net' if len(moved) == 1 else 'nets'} rerouted ({short(moved)}), new wires on "
+                 f"{', '.join(layers) or 'no layer'}, {added:.2f} um added")
+        detour = bus.get("detour")
+        if detour is None:
+            report.check(not moved, f"{name} detour", "unchanged" if not moved else f"{found}; the plan has no detour")
+        else:
+            try:
+                allowed, limit = list(detour["layers"]), float(detour["added_um"])
+            except (KeyError, TypeError, ValueError):
+                fail(f"{args.plan}: the detour of {name} needs layers and added_um")
+            outside = [layer for layer in layers if layer not in allowed]
+            report.check(bool(moved) and not outside and added <= limit, f"{name} detour",
+                         (found if moved else "no net rerouted, though the plan gives a detour")
+                         + f"; planned {', '.join(allowed)}, at most {limit:.2f} um"
+                         + (f", outside the plan: {', '.join(outside)}" if outside else ""))
+        rows.append((name, len(moved), layers, added, detour))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", type=pathlib.Path, required=True)
@@ -467,12 +556,18 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="LEVEL=DEF of a partition")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", type=pathlib.Path)
+    parser.add_argument("--window", type=pathlib.Path, help="settings of the sensor's exit window")
+    parser.add_argument("--before", type=pathlib.Path, help="the top's routed DEF before the window's ECO")
     args = parser.parse_args()
 
-    for path in [args.plan, args.top] + [pathlib.Path(p) for p in args.lef]:
+    if bool(args.window) != bool(args.before):
+        fail("--window and --before go together")
+    window_files = [p for p in (args.window, args.before) if p]
+    for path in [args.plan, args.top] + [pathlib.Path(p) for p in args.lef] + window_files:
         if not path.is_file():
             fail(f"missing {path}")
     plan = tomllib.loads(args.plan.read_text())
+    window = plan_window(plan, args) if args.window else None
     masters = read_lefs(args.lef)
     shapes = read_pin_shapes(args.lef)
     top = Design(args.top, masters, shapes)
@@ -491,12 +586,19 @@ def main():
     for bus in plan["bus"]:
         figures.append(check_bus(report, top, partitions, bus, plan["keepout"], routes))
     check_feedthroughs(report, top, partitions, plan["feedthroughs"]["none_in"])
+    detours = check_window(report, figures, window, args, routes) if window else []
 
     report.note("")
     report.note(f"{'bus':28} {'bits':>5} {'repeaters':>9} {'mean segment':>12} {'longest':>8}  (um)")
     for figure in figures:
         report.note(f"{figure['name']:28} {figure['bits']:5d} {figure['repeaters']:9d} {figure['mean']:12.1f} "
                     f"{figure['longest']:8.1f}")
+    if detours:
+        report.note("")
+        report.note(f"{'detour':28} {'nets':>5} {'new wires on':>16} {'added':>8} {'planned':>8}  (um)")
+        for name, moved, layers, added, detour in detours:
+            report.note(f"{name:28} {moved:5d} {' '.join(layers) or '-':>16} {added:8.2f} "
+                        f"{detour['added_um'] if detour else '-':>8}")
     report.note("")
     report.note(f"{report.failures} checks failed" if report.failures else "the layout matches the bus plan")
     text = "\n".join(report.lines) + "\n"

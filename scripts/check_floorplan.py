@@ -8,7 +8,7 @@ import re
 import sys
 import tomllib
 
-from layout_files import component_box, overlaps, pin_edge, read_def, read_lefs
+from layout_files import component_box, overlaps, pin_edge, read_def, read_lefs, read_metal, read_tech, read_window
 from utilization import utilization
 
 LAYER_ORDER = [f"M{n}" for n in range(1, 10)]
@@ -418,6 +418,49 @@ def check_top_chains(checks, netlist, targets):
                   + (f", wrong {wrong[:4]}" if wrong else ""))
 
 
+def check_window(checks, layout, masters, def_path, settings, lefs):
+    window, error = read_window(settings)
+    if window is None:
+        checks.report(False, "window settings", error)
+        return
+    box = window["box"]
+    grid = tuple(round(v * layout.units) for v in box)
+    label = f"({box[0]:.3f}, {box[1]:.3f})-({box[2]:.3f}, {box[3]:.3f})"
+    checks.report(True, "window settings", f"{settings}: window {label}")
+
+    # blockages over the window
+    for name in window["blocked_layers"] + window["blocked_cuts"]:
+        found = [b for kind, layer, b in layout.blockages if kind == "LAYER" and layer == name]
+        exact = [b for b in found if tuple(round(v * layout.units) for v in b) == grid]
+        others = ", ".join(f"({b[0]:.3f}, {b[1]:.3f})-({b[2]:.3f}, {b[3]:.3f})" for b in found if b not in exact)
+        if len(found) == 1 and exact:
+            detail = f"one over the window {label}"
+        elif not found:
+            detail = f"none, the window {label} needs one"
+        else:
+            detail = f"{len(found)} blockages, {len(exact)} over the window {label}" \
+                + (f", others {others}" if others else "")
+        checks.report(len(found) == 1 and len(exact) == 1, f"window blockage {name}", detail)
+
+    # metal inside the window
+    metal = read_metal(def_path, box, read_tech(lefs))
+    checks.report(not metal.problems, "window shapes read",
+                  f"{metal.nets} nets, {metal.supplies} supply nets and {metal.pins} pins"
+                  + (f", unreadable: {'; '.join(metal.problems[:3])}" if metal.problems else ""))
+    for layer in window["clear_layers"]:
+        inside = {}
+        for owner, kind, shape_layer, _ in metal.shapes:
+            if shape_layer == layer:
+                inside.setdefault(owner, set()).add(kind)
+        owners = [f"{owner} ({', '.join(sorted(kinds))})" for owner, kinds in sorted(inside.items())]
+        checks.report(not inside, f"window clear {layer}", "no wire, via, strap or pin inside" if not inside
+                      else f"{len(owners)} inside: {', '.join(owners[:6])}"
+                      + (f" and {len(owners) - 6} more" if len(owners) > 6 else ""))
+    cells = sorted(c.name for c in layout.components.values() if overlaps(component_box(c, masters), box))
+    checks.report(not cells, "window clear of cells", "no cell or block inside" if not cells
+                  else f"{len(cells)} inside, first {cells[:5]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["ifu_slice", "ifu_dispatch", "ifu_top"])
@@ -428,6 +471,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="the list of open misses; rows without a colon are the project's")
     parser.add_argument("--routed", action="store_true", help="the level is routed, so utilization is final")
+    parser.add_argument("--window", help="settings of the sensor's exit window, which the level must hold")
     args = parser.parse_args()
 
     targets = tomllib.load(open(args.targets, "rb"))
@@ -461,6 +505,8 @@ def main():
     else:
         check_top(checks, layout, masters, targets, plan, outline)
         check_pins(checks, layout, level, targets)
+    if args.window:
+        check_window(checks, layout, masters, args.def_file, args.window, args.lef)
 
     netlist = check_chains(checks, layout, masters, level, targets)
     if level == "ifu_top":

@@ -18,6 +18,10 @@ FLAT_LIBS_fast = $(FAST_LIB_FILES) $(sort $(foreach level,$(LEVELS),$(call macro
 EXTRACTION_slow := SS
 EXTRACTION_fast := FF
 BUS_PLAN := doc/bus_plan.toml
+# The sensor window's settings and the top's DEF before the window's ECO; with both, the bus
+# plan also holds the top to the window and to each bus's detour.
+BUSPLAN_WINDOW ?=
+BUSPLAN_BEFORE ?=
 
 .PHONY: flat-timing flat-budgets bus-plan
 
@@ -103,9 +107,10 @@ flat-budgets: $(FLAT)/slow.func/summary.txt
 # bus plan against the top's placed or routed DEF and the partitions' final ones
 bus_plan_lefs = $(TECH_LEF) $(SC_LEF) $(sort $(foreach level,$(LEVELS),$(call macro_lefs,$(level)))) \
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+bus_plan_window = $(if $(BUSPLAN_WINDOW), --window $(BUSPLAN_WINDOW))$(if $(BUSPLAN_BEFORE), --before $(BUSPLAN_BEFORE))
 
 bus-plan:
 	@mkdir -p $(BUSPLAN)
 	python3 scripts/check_bus_plan.py --plan $(BUS_PLAN) --top $(TOP_RESULTS)/$(flat_top_stage).def \
 	  $(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/final.def) \
-	  --lef $(bus_plan_lefs) --out $(BUSPLAN)/bus_plan.txt
+	  --lef $(bus_plan_lefs) --out $(BUSPLAN)/bus_plan.txt$(bus_plan_window)
