@@ -67,3 +67,20 @@ ifu_top_eco,setup_slack_ns,0.115892
 ifu_top_eco,synth_cells,6583
 ifu_top_eco,timed_endpoints,12534
 ifu_top_eco,wire_length_um,204303
+ifu_top_window,bench_dispatch_per_kcycle,6000
+ifu_top_window,bench_fetch_per_kcycle,8000
+ifu_top_window,bench_fill_write_cycles,14
+ifu_top_window,bench_redirect_cycles,7
+ifu_top_window,bench_refill_after_redirect,2
+ifu_top_window,cell_area_um2,1802.8
+ifu_top_window,core_area_um2,53190.2
+ifu_top_window,die_area_um2,53190.2
+ifu_top_window,excepted_endpoints,0
+ifu_top_window,exceptions,4
+ifu_top_window,hold_slack_ns,0.008077
+ifu_top_window,period_ns,1.176
+ifu_top_window,power_mw,124.47
+ifu_top_window,setup_slack_ns,0.115892
+ifu_top_window,synth_cells,6583
+ifu_top_window,timed_endpoints,12534
+ifu_top_window,wire_length_um,204310
