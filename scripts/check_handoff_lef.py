@@ -13,11 +13,19 @@ then leave the keep-out free on those layers and on the cut layers between
 them, and keep every other part of the die blocked there. Every metal layer
 above them, up to the highest one that the LEF obstructs, must cover the
 keep-out, and the overlap outline must be the die without it.
+
+Where the level has an exit window over the keep-out, its box and layers are
+read from the window's settings. The DEF must block that box, exactly, on the
+layers and cuts that the settings name, and the LEF must leave it free on the
+layers that the settings open; above the keep-out those layers stay blocked
+everywhere else over it. Without the window's settings, a DEF that blocks any
+layer but the keep-out's fails.
 """
 import argparse
 import os
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 
@@ -203,24 +211,42 @@ def read_blockages(path):
     return blockages
 
 
+def read_window(path):
+    """The window's box in nm, the layers and cuts that the DEF blocks over it, and the layers that the LEF opens."""
+    try:
+        with open(path, "rb") as handle:
+            window = tomllib.load(handle).get("window", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"check_handoff_lef: the window's settings are not read ({error})")
+    for key in ("box", "blocked_layers", "blocked_cuts", "lef_open"):
+        if not window.get(key):
+            sys.exit(f"check_handoff_lef: {path} gives no [window] {key}")
+    box = window["box"]
+    if len(box) != 4 or not (box[0] < box[2] and box[1] < box[3]):
+        sys.exit(f"check_handoff_lef: the window's box {box} in {path} is not [x1, y1, x2, y2]")
+    return [nm(str(value)) for value in box], window["blocked_layers"] + window["blocked_cuts"], window["lef_open"]
+
+
 def near(shapes):
     box = shapes.bbox()
     return f"near ({box.left / 1000:g}, {box.bottom / 1000:g}) um"
 
 
-def check_keepout(lef_path, def_path, floorplan_path, macro):
-    """Problems of the LEF at the floorplan's sensor keep-out, and a line that sums up the keep-out."""
+def check_keepout(lef_path, def_path, floorplan_path, macro, window_path=None):
+    """Problems of the LEF at the floorplan's sensor keep-out and the window over it, and lines that sum them up."""
     settings = read_floorplan(floorplan_path)
     x0, y0, x1, y1 = (nm(word) for word in settings["floorplan(die)"])
     die = db.Region(db.Box(0, 0, x1 - x0, y1 - y0))
     obstructions = read_obstructions(lef_path, macro)
     outline = region(obstructions.get("OVERLAP", []))
     if "floorplan(sensor)" not in settings:
+        if window_path:
+            return [f"window: the floorplan has no sensor keep-out for the window of {window_path}"], []
         if "OVERLAP" in obstructions and not (outline ^ die).is_empty():
-            return ["OVERLAP: the overlap outline is not the die, and the floorplan has no keep-out"], None
-        return [], "the floorplan has no sensor keep-out"
+            return ["OVERLAP: the overlap outline is not the die, and the floorplan has no keep-out"], []
+        return [], ["the floorplan has no sensor keep-out"]
     if "plan(sensor_route_layers)" not in settings:
-        return [f"keep-out: {floorplan_path} gives no layers for the keep-out"], None
+        return [f"keep-out: {floorplan_path} gives no layers for the keep-out"], []
 
     problems = []
     sx1, sy1, sx2, sy2 = (nm(word) for word in settings["floorplan(sensor)"])
@@ -231,8 +257,20 @@ def check_keepout(lef_path, def_path, floorplan_path, macro):
     for layer in layers:
         match = re.fullmatch(r"M(\d+)", layer)
         if match is None:
-            return [f"keep-out: {layer} is no metal layer"], None
+            return [f"keep-out: {layer} is no metal layer"], []
         numbers.append(int(match.group(1)))
+
+    window = db.Region()
+    window_name = None
+    window_blocked, window_open = [], []
+    if window_path:
+        (wx1, wy1, wx2, wy2), window_blocked, window_open = read_window(window_path)
+        window = db.Region(db.Box(wx1 - x0, wy1 - y0, wx2 - x0, wy2 - y0))
+        window_name = (f"({(wx1 - x0) / 1000:g}, {(wy1 - y0) / 1000:g}) ({(wx2 - x0) / 1000:g}, "
+                       f"{(wy2 - y0) / 1000:g}) um")
+        if not (window - keepout).is_empty():
+            problems.append(f"window: the sensor window {window_name} of {window_path} is not inside the "
+                            f"sensor keep-out {name}")
 
     # The layout blocks the same box on the keep-out's layers.
     die_def, _ = read_def(def_path)
@@ -242,9 +280,26 @@ def check_keepout(lef_path, def_path, floorplan_path, macro):
                          for bx1, by1, bx2, by2 in blockages.get(layer, []))
         if not (blocked ^ keepout).is_empty():
             problems.append(f"keep-out: the DEF's routing blockage on {layer} is not the floorplan's keep-out {name}")
+    for layer in window_blocked:
+        blocked = region((bx1 - die_def[0], by1 - die_def[1], bx2 - die_def[0], by2 - die_def[1])
+                         for bx1, by1, bx2, by2 in blockages.get(layer, []))
+        if not (blocked ^ window).is_empty():
+            problems.append(f"window: the DEF's routing blockage on {layer} is not the sensor window {window_name}")
+    for layer in sorted(set(blockages) - set(layers) - set(window_blocked)):
+        problems.append(f"keep-out: the DEF blocks {layer}, which the keep-out does not name, "
+                        f"{'nor the window' if window_path else 'and no window is given'}")
+
+    # Open over the window on the layers that its settings name
+    _, pins = read_lef(lef_path, macro)
+    for layer in window_open:
+        shapes = region(obstructions.get(layer, []))
+        for pin in pins.values():
+            shapes += region(pin["layers"].get(layer, []))
+        inside = shapes & window
+        if not inside.is_empty():
+            problems.append(f"{layer}: LEF shapes inside the sensor window {window_name}, {near(inside)}")
 
     # Open on the keep-out's layers and the cuts between them, blocked around it
-    _, pins = read_lef(lef_path, macro)
     cuts = [f"V{number}" for number in numbers if number + 1 in numbers]
     for layer in layers + cuts:
         shapes = region(obstructions.get(layer, []))
@@ -258,13 +313,15 @@ def check_keepout(lef_path, def_path, floorplan_path, macro):
         if not open_area.is_empty():
             problems.append(f"{layer}: the LEF opens more than the sensor keep-out, {near(open_area)}")
 
-    # Blocked above, up to the highest obstructed metal layer
+    # Blocked above, up to the highest obstructed metal layer, but for the window
     highest = max((int(layer[1:]) for layer in obstructions if re.fullmatch(r"M\d+", layer)), default=0)
     above = [f"M{number}" for number in range(max(numbers) + 1, highest + 1)]
     for layer in above:
-        uncovered = keepout - region(obstructions.get(layer, []))
+        opened = window if layer in window_open else db.Region()
+        uncovered = keepout - opened - region(obstructions.get(layer, []))
         if not uncovered.is_empty():
-            problems.append(f"{layer}: the sensor keep-out is not blocked, {near(uncovered)}")
+            problems.append(f"{layer}: the sensor keep-out is not blocked"
+                            f"{' outside the sensor window' if layer in window_open else ''}, {near(uncovered)}")
     if not above:
         problems.append("keep-out: no layer above the keep-out's layers is blocked")
 
@@ -274,8 +331,11 @@ def check_keepout(lef_path, def_path, floorplan_path, macro):
     elif not (outline ^ (die - keepout)).is_empty():
         problems.append(f"OVERLAP: the overlap outline is not the die without the keep-out, "
                         f"{near(outline ^ (die - keepout))}")
-    summary = (f"keep-out {name} open on {' '.join(layers + cuts)}, blocked on {above[0]} to {above[-1]} "
-               f"and left out of the overlap outline" if above else None)
+    summary = [f"keep-out {name} open on {' '.join(layers + cuts)}, blocked on {above[0]} to {above[-1]} "
+               f"{'outside the window ' if window_path else ''}and left out of the overlap outline"] if above else []
+    if window_path:
+        summary.append(f"window {window_name} open on {' '.join(window_open)}, "
+                       f"as blocked in the DEF on {' '.join(window_blocked)}")
     return problems, summary
 
 
@@ -336,10 +396,11 @@ def main():
     parser.add_argument("--macro", help="the macro to check; default the first in the LEF")
     parser.add_argument("--band", type=float, default=1.0, help="width in um of the band along the edges")
     parser.add_argument("--floorplan", required=True, help="the level's floorplan.tcl, for the sensor keep-out")
+    parser.add_argument("--window", help="the settings of the level's exit window over the keep-out")
     args = parser.parse_args()
 
     problems, pins, shapes = compare(args.lef, args.def_file, args.macro, args.band)
-    keepout_problems, keepout = check_keepout(args.lef, args.def_file, args.floorplan, args.macro)
+    keepout_problems, keepout = check_keepout(args.lef, args.def_file, args.floorplan, args.macro, args.window)
     problems += keepout_problems
     for problem in problems[:50]:
         print(f"FAIL {problem}")
@@ -348,7 +409,8 @@ def main():
     if problems:
         print(f"{args.lef}: {len(problems)} differences from {args.def_file}")
         return 1
-    print(f"PASS {args.lef}: {keepout}")
+    for line in keepout:
+        print(f"PASS {args.lef}: {line}")
     print(f"PASS {args.lef}: {pins} pins and {shapes} DEF pin shapes match {args.def_file} exactly")
     return 0
 

@@ -25,12 +25,17 @@ HANDOFF_OPEN_ifu_top := M9
 # layers that the final DEF blocks over it.
 HANDOFF_KEEPOUT_ifu_top := M1 M2 M3
 
-# The delivered top is the ECO'd one (eco/eco.mk): its views come from the ECO's last stage
-# and are held to the ECO'd top's whole sign-off run, through folders of links that give
-# each level's run and configuration under the level's name.
-HANDOFF_SOURCE_ifu_top := $(BUILD)/eco/ifu_top
-HANDOFF_STAGE_ifu_top := 3_final
-HANDOFF_RUN_ifu_top := ifu_top_eco
+# The sensor's wires leave the keep-out through the exit window, which is open
+# on the layers that the window's settings list for the LEF.
+HANDOFF_WINDOW_ifu_top := eco/sensor_window.toml
+
+# The delivered top is the one of release 1.2 (eco/window.mk): its views come from the
+# window's ECO stage and are held to that top's whole sign-off run, through folders of
+# links that give each level's run and configuration under the level's name.
+# eco/window.mk is included after this file, so the folder is spelled out here.
+HANDOFF_SOURCE_ifu_top := $(BUILD)/window/ifu_top
+HANDOFF_STAGE_ifu_top := 1_route
+HANDOFF_RUN_ifu_top := ifu_top_window
 handoff_source = $(or $(HANDOFF_SOURCE_$1),$(BUILD)/$1)
 handoff_stage = $(or $(HANDOFF_STAGE_$1),$(FINAL_STAGE))
 handoff_run = $(or $(HANDOFF_RUN_$1),$1)
@@ -55,6 +60,12 @@ handoff_env = $(call flow_env,$1) RESULTS_DIR=$(HANDOFF_WORK)/$1 REPORTS_DIR=$(H
   FLOORPLAN_TCL=$(HANDOFF_WORK)/$1/floorplan.tcl STAGE_INPUT=$(HANDOFF_WORK)/$1/final.odb \
   BLOCK_LIBS_SLOW="$(call handoff_block_libs,$1,slow)" BLOCK_LIBS_TYPICAL="$(call handoff_block_libs,$1,typical)" \
   BLOCK_LIBS_FAST="$(call handoff_block_libs,$1,fast)"
+
+# The opening of a level's abstract $2 from its exact abstract $3, with the
+# window's settings $4 where the level has a window
+handoff_lef = $(if $(HANDOFF_OPEN_$1)$(HANDOFF_KEEPOUT_$1),python3 scripts/handoff_lef.py $2 $3 \
+  $(addprefix --open ,$(HANDOFF_OPEN_$1)) $(if $(HANDOFF_KEEPOUT_$1),--def $(HANDOFF_WORK)/$1/final.def \
+  $(addprefix --keepout ,$(HANDOFF_KEEPOUT_$1))) $(addprefix --window ,$4))
 
 define handoff_level_rules
 # copy of the final database, taken only while it equals the last stage's
@@ -104,21 +115,19 @@ $(HANDOFF)/$1/$1.gds: $(HANDOFF_WORK)/$1/gds.key
 	  > $(HANDOFF_WORK)/$1/gds.log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$1/gds.log; exit 1; }
 	@grep '^gds:' $(HANDOFF_WORK)/$1/gds.log
 
-# LEF: the band along the pins' edges opened, the supply layer for the chip
-# and the keep-out on its layers
+# LEF: the band along the pins' edges opened, the supply layer for the chip,
+# the keep-out on its layers and the exit window on its own
 $(HANDOFF_WORK)/$1/lef.key: FORCE | $(HANDOFF)/$1/$1.slow.spef $(HANDOFF)/$1/$1.gds
 	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/$1.raw.lef $(HANDOFF_WORK)/$1/$1.exact.lef \
 	  $(HANDOFF)/$1/$1.gds flow/abstract_pins.py scripts/handoff_lef.py \
-	  $(if $(HANDOFF_KEEPOUT_$1),$(HANDOFF_WORK)/$1/final.def)) \
+	  $(if $(HANDOFF_KEEPOUT_$1),$(HANDOFF_WORK)/$1/final.def) $(HANDOFF_WINDOW_$1)) \
 	  --text 'band=$(ABSTRACT_BAND) cuts=$(HANDOFF_CUTS_$1) open=$(HANDOFF_OPEN_$1)$(if $(HANDOFF_KEEPOUT_$1), keepout=$(HANDOFF_KEEPOUT_$1))'
 
 $(HANDOFF)/$1/$1.lef: $(HANDOFF_WORK)/$1/lef.key
 	cp $(HANDOFF_WORK)/$1/$1.raw.lef $$@.new
 	python3 flow/abstract_pins.py $$@.new $(HANDOFF_WORK)/$1/$1.exact.lef --band $(ABSTRACT_BAND) \
 	  --gds $(HANDOFF)/$1/$1.gds $(addprefix --cut ,$(HANDOFF_CUTS_$1))
-	$(if $(HANDOFF_OPEN_$1)$(HANDOFF_KEEPOUT_$1),python3 scripts/handoff_lef.py $$@.new \
-	  $(HANDOFF_WORK)/$1/$1.exact.lef $(addprefix --open ,$(HANDOFF_OPEN_$1)) $(if $(HANDOFF_KEEPOUT_$1),--def \
-	  $(HANDOFF_WORK)/$1/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_$1))))
+	$(call handoff_lef,$1,$$@.new,$(HANDOFF_WORK)/$1/$1.exact.lef,$(HANDOFF_WINDOW_$1))
 	@mv $$@.new $$@
 endef
 
@@ -275,7 +284,8 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_chec
 handoff_liberty_check = python3 scripts/check_handoff_liberty.py $1 $2 --inputs $(HANDOFF_CHECK_INPUTS_$3) \
   --outputs $(HANDOFF_CHECK_OUTPUTS_$3) --slew $(HANDOFF_CHECK_SLEW) --load $(HANDOFF_CHECK_LOAD) \
   --sdc $(HANDOFF_WORK)/ifu_top/ifu_top.$3.bare.sdc --tolerance $(HANDOFF_TOLERANCE) --share $(HANDOFF_SHARE)
-handoff_lef_check = python3 scripts/check_handoff_lef.py $1 $2 --band $(ABSTRACT_BAND) --floorplan $(dir $2)floorplan.tcl
+handoff_lef_check = python3 scripts/check_handoff_lef.py $1 $2 --band $(ABSTRACT_BAND) --floorplan $(dir $2)floorplan.tcl \
+  $(addprefix --window ,$(HANDOFF_WINDOW_$3))
 handoff_signed_check = python3 scripts/check_handoff_signed.py --levels $(LEVELS) --handoff $1 --runs $(HANDOFF_RUNS) \
   --configs $(HANDOFF_CONFIGS)
 
@@ -290,28 +300,26 @@ handoff-checks: handoff-runs $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS_$(mode)), \
 	$(call handoff_liberty_check,$(call handoff_top_lib,$(mode),$(corner)),$(call handoff_check_dir,$(mode),$(corner)),$(mode)) \
 	  | tee $(HANDOFF_CHECK)/liberty.$(mode).$(corner).txt || status=1;)) \
-	for level in $(LEVELS); do \
-	  $(call handoff_lef_check,$(HANDOFF)/$$level/$$level.lef,$(HANDOFF_WORK)/$$level/final.def) \
-	    | tee $(HANDOFF_CHECK)/lef.$$level.txt || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),$(call handoff_lef_check,$(HANDOFF)/$(level)/$(level).lef,$(HANDOFF_WORK)/$(level)/final.def,$(level)) \
+	  | tee $(HANDOFF_CHECK)/lef.$(level).txt || status=1;) \
 	$(call handoff_signed_check,$(HANDOFF)) | tee $(HANDOFF_CHECK)/signed.txt || status=1; \
 	test $$status -eq 0
 
 # The checks on faulty copies of the top's LEF and slow Liberty, and the
-# keep-out's opening on a faulty exact abstract: each must fail, and on the
-# faults put in
+# openings of the keep-out and the window on faulty exact abstracts: each must
+# fail, and on the faults put in
 handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)/ifu_top/ifu_top.slow.lib \
   $(HANDOFF_CHECK)/slow/ports.log
 	python3 scripts/handoff_bad_views.py --lef $(HANDOFF)/ifu_top/ifu_top.lef --lib $(HANDOFF)/ifu_top/ifu_top.slow.lib \
 	  --out $(HANDOFF_BAD) --moved-pin redir_valid --relayered-pin miss_valid --layer M3 --setup-pin redir_valid \
 	  $(addprefix --closed ,$(HANDOFF_KEEPOUT_ifu_top)) --opened-above M4 --exact $(HANDOFF_WORK)/ifu_top/ifu_top.exact.lef \
-	  --def $(HANDOFF_WORK)/ifu_top/final.def --stray-layer M2
-	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
+	  --def $(HANDOFF_WORK)/ifu_top/final.def --stray-layer M2 --window $(HANDOFF_WINDOW_ifu_top) --window-layer M6
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.lef,$(HANDOFF_WORK)/ifu_top/final.def,ifu_top) \
 	  > $(HANDOFF_BAD)/lef.txt; then echo "the LEF check passed a faulty LEF"; exit 1; fi
 	@cat $(HANDOFF_BAD)/lef.txt
 	@grep -q '^FAIL redir_valid' $(HANDOFF_BAD)/lef.txt && grep -q '^FAIL miss_valid' $(HANDOFF_BAD)/lef.txt || \
 	  { echo "the LEF check missed a fault"; exit 1; }
-	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.closed.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.closed.lef,$(HANDOFF_WORK)/ifu_top/final.def,ifu_top) \
 	  > $(HANDOFF_BAD)/lef.closed.txt; then echo "the LEF check passed a LEF with the keep-out closed"; exit 1; fi
 	@cat $(HANDOFF_BAD)/lef.closed.txt
 	@for layer in $(HANDOFF_KEEPOUT_ifu_top); do grep -q "^FAIL $$layer: LEF shapes inside the sensor keep-out" \
@@ -319,7 +327,7 @@ handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)
 	@grep -q '^FAIL OVERLAP: no overlap outline' $(HANDOFF_BAD)/lef.closed.txt && \
 	  test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lef.closed.txt) -eq $(words $(HANDOFF_KEEPOUT_ifu_top) OVERLAP) || \
 	  { echo "the LEF check missed the overlap outline or failed elsewhere"; exit 1; }
-	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.wide.lef,$(HANDOFF_WORK)/ifu_top/final.def) \
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.wide.lef,$(HANDOFF_WORK)/ifu_top/final.def,ifu_top) \
 	  > $(HANDOFF_BAD)/lef.wide.txt; then echo "the LEF check passed a LEF with the keep-out opened too far"; exit 1; fi
 	@cat $(HANDOFF_BAD)/lef.wide.txt
 	@for layer in $(HANDOFF_KEEPOUT_ifu_top); do grep -q "^FAIL $$layer: the LEF opens more than the sensor keep-out" \
@@ -328,6 +336,14 @@ handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)
 	  grep -q '^FAIL OVERLAP: the overlap outline is not the die without the keep-out' $(HANDOFF_BAD)/lef.wide.txt && \
 	  test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lef.wide.txt) -eq $(words $(HANDOFF_KEEPOUT_ifu_top) M4 OVERLAP) || \
 	  { echo "the LEF check missed M4 or the overlap outline, or failed elsewhere"; exit 1; }
+	@if $(call handoff_lef_check,$(HANDOFF_BAD)/ifu_top.window.lef,$(HANDOFF_WORK)/ifu_top/final.def,ifu_top) \
+	  > $(HANDOFF_BAD)/lef.window.txt; then echo "the LEF check passed a LEF with the window closed"; exit 1; fi
+	@cat $(HANDOFF_BAD)/lef.window.txt
+	@layers="$$(cat $(HANDOFF_BAD)/window.layers)"; for layer in $$layers; do \
+	  grep -q "^FAIL $$layer: LEF shapes inside the sensor window" $(HANDOFF_BAD)/lef.window.txt || \
+	  { echo "the LEF check missed the window closed on $$layer"; exit 1; }; done; \
+	  test -n "$$layers" && test $$(grep -c '^FAIL' $(HANDOFF_BAD)/lef.window.txt) -eq $$(echo $$layers | wc -w) || \
+	  { echo "the LEF check missed the window closed or failed elsewhere"; exit 1; }
 	cp $(HANDOFF_WORK)/ifu_top/ifu_top.raw.lef $(HANDOFF_BAD)/ifu_top.raw.lef
 	@if python3 scripts/handoff_lef.py $(HANDOFF_BAD)/ifu_top.raw.lef $(HANDOFF_BAD)/ifu_top.exact.lef \
 	  --def $(HANDOFF_WORK)/ifu_top/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_ifu_top)) \
@@ -335,6 +351,13 @@ handoff-checks-bad: handoff-signed-bad $(HANDOFF)/ifu_top/ifu_top.lef $(HANDOFF)
 	@cat $(HANDOFF_BAD)/keepout.txt
 	@grep -q '^handoff_lef: metal of the block on M2 inside the keep-out' $(HANDOFF_BAD)/keepout.txt || \
 	  { echo "the keep-out's opening missed the wire in it"; exit 1; }
+	@if python3 scripts/handoff_lef.py $(HANDOFF_BAD)/ifu_top.raw.lef $(HANDOFF_BAD)/ifu_top.exact.window.lef \
+	  --def $(HANDOFF_WORK)/ifu_top/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_ifu_top)) \
+	  --window $(HANDOFF_WINDOW_ifu_top) > $(HANDOFF_BAD)/window.txt 2>&1; then \
+	  echo "the window was opened over a wire"; exit 1; fi
+	@cat $(HANDOFF_BAD)/window.txt
+	@grep -q '^handoff_lef: metal of the block on M6 inside the window' $(HANDOFF_BAD)/window.txt || \
+	  { echo "the window's opening missed the wire in it"; exit 1; }
 	@if $(call handoff_liberty_check,$(HANDOFF_BAD)/ifu_top.slow.lib,$(HANDOFF_CHECK)/slow,func) \
 	  > $(HANDOFF_BAD)/liberty.txt; then echo "the Liberty check passed a faulty Liberty"; exit 1; fi
 	@grep '^redir_valid' $(HANDOFF_BAD)/liberty.txt; tail -1 $(HANDOFF_BAD)/liberty.txt

@@ -4,15 +4,18 @@
 LEF: one pin moved by two tracks along its edge, and another pin put on the
 wrong layer. A second LEF has the sensor keep-out closed again on its layers
 and no overlap outline, as the abstract was before it was opened, and a third
-has the opening grown on every side and carried up one layer. An exact
-abstract with a wire inside the keep-out must stop the keep-out's opening.
-Liberty: one input's setup requirement raised by a few ps, more than the
-check's tolerance allows.
+has the opening grown on every side and carried up one layer. A fourth has
+the exit window closed again, as the LEF of release 1.1 had it, with the
+keep-out open on its own layers only. An exact abstract with a wire inside the
+keep-out must stop the keep-out's opening, and one with a wire inside the
+window the window's. Liberty: one input's setup requirement raised by a few
+ps, more than the check's tolerance allows.
 """
 import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 
@@ -98,6 +101,37 @@ def widen_keepout(text, grow, layer):
     return text[:obs.start(1)] + "".join(kept) + text[obs.end(1):]
 
 
+def close_window(text, settings, def_text, grow):
+    """The window's box given back to every layer that is blocked in a ring of grow um around it; the layers."""
+    window = tomllib.loads(pathlib.Path(settings).read_text()).get("window", {}).get("box")
+    if not window or len(window) != 4:
+        sys.exit(f"handoff_bad_views: {settings} gives no [window] box")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+    x0, y0 = (int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \)", def_text, re.M).groups())
+    hole = db.Region(db.Box(round((window[0] - x0) * DBU), round((window[1] - y0) * DBU),
+                            round((window[2] - x0) * DBU), round((window[3] - y0) * DBU)))
+    ring = hole.sized(round(grow * DBU)) - hole
+    obs = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if obs is None:
+        sys.exit("handoff_bad_views: the LEF has no obstructions")
+
+    kept = []
+    closed = []
+    for block in re.split(r"(?m)^(?=    LAYER )", obs.group(1)):
+        name = re.match(r"    LAYER (\S+) ;", block)
+        region = db.Region([db.Box(*(round(float(value) * DBU) for value in rect))
+                            for rect in re.findall(r"RECT +(\S+) +(\S+) +(\S+) +(\S+) ;", block)])
+        if name and name.group(1) != "OVERLAP" and (ring - region).is_empty() and not (hole - region).is_empty():
+            closed.append(name.group(1))
+            block = f"    LAYER {name.group(1)} ;\n" + "".join("     RECT  {:g} {:g} {:g} {:g} ;\n".format(
+                piece.bbox().left / DBU, piece.bbox().bottom / DBU, piece.bbox().right / DBU, piece.bbox().top / DBU)
+                for piece in (region + hole).merged().decompose_trapezoids(db.Polygon.TD_htrapezoids))
+        kept.append(block)
+    if not closed:
+        sys.exit("handoff_bad_views: no layer of the LEF is open at the window")
+    return text[:obs.start(1)] + "".join(kept) + text[obs.end(1):], closed
+
+
 def stray_wire(text, def_text, layer):
     """A short wire on the layer at the centre of the DEF's routing blockage on it."""
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
@@ -144,9 +178,13 @@ def main():
     parser.add_argument("--exact", help="exact abstract to copy with a wire in the keep-out")
     parser.add_argument("--def", dest="def_file", help="final DEF with the keep-out's routing blockages")
     parser.add_argument("--stray-layer", help="layer of the wire in the keep-out")
+    parser.add_argument("--window", help="the exit window's settings, for a copy with the window closed")
+    parser.add_argument("--window-layer", help="layer of the wire in the window")
     args = parser.parse_args()
     if bool(args.exact) != bool(args.def_file and args.stray_layer):
         parser.error("--exact, --def and --stray-layer go together")
+    if args.window and not args.def_file or args.window_layer and not (args.window and args.exact):
+        parser.error("--window needs --def, and --window-layer needs --window and --exact")
 
     args.out.mkdir(parents=True, exist_ok=True)
     lef = pathlib.Path(args.lef).read_text()
@@ -170,6 +208,18 @@ def main():
                                    args.stray_layer)
         (args.out / pathlib.Path(args.exact).name).write_text(exact)
         print(f"handoff_bad_views: a wire on {args.stray_layer} at ({x:g}, {y:g}) um in the exact abstract")
+    if args.window:
+        shut, layers = close_window(pathlib.Path(args.lef).read_text(), args.window,
+                                    pathlib.Path(args.def_file).read_text(), args.grow)
+        (args.out / pathlib.Path(args.lef).name.replace(".lef", ".window.lef")).write_text(shut)
+        (args.out / "window.layers").write_text(" ".join(layers) + "\n")
+        print(f"handoff_bad_views: window closed again on {' '.join(layers)}, as in release 1.1")
+    if args.window_layer:
+        exact, (x, y) = stray_wire(pathlib.Path(args.exact).read_text(), pathlib.Path(args.def_file).read_text(),
+                                   args.window_layer)
+        (args.out / pathlib.Path(args.exact).name.replace(".lef", ".window.lef")).write_text(exact)
+        print(f"handoff_bad_views: a wire on {args.window_layer} at ({x:g}, {y:g}) um, in the window, "
+              f"in a second exact abstract")
 
 
 if __name__ == "__main__":

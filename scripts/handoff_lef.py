@@ -11,10 +11,16 @@ keep-out layers, the same on each. It is cut from their obstructions, and the
 macro's outline for overlap checks (OBS on the OVERLAP layer) becomes the die
 without it, so that the chip can place into it and route on those layers
 there. The layers above stay blocked.
+
+An exit window over the keep-out is a box of the window's settings, which the
+final DEF must block, exactly, on the layers and cuts that the settings name.
+It is cut from the obstructions of the layers that the settings open in the
+LEF, so that the chip's wires can climb from the keep-out through the block.
 """
 import argparse
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 
@@ -92,7 +98,7 @@ def read_lef(path):
 
 
 def read_blockages(path):
-    """Routing blockages of a DEF by layer, as boxes from the die's origin, in the LEF's units."""
+    """Routing blockages of a DEF by layer, as boxes from the die's origin, and that origin, in the LEF's units."""
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -100,10 +106,11 @@ def read_blockages(path):
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if units is None or die is None:
         sys.exit(f"handoff_lef: {path} has no units or die area")
-    if section is None:
-        return {}
     scale = DBU / int(units.group(1))
     x0, y0 = int(die.group(1)), int(die.group(2))
+    origin = (round(x0 * scale), round(y0 * scale))
+    if section is None:
+        return {}, origin
     blockages = {}
     for statement in section.group(1).split(";"):
         words = statement.replace("(", " ").replace(")", " ").split()
@@ -120,12 +127,12 @@ def read_blockages(path):
         box = db.Box(round((x1 - x0) * scale), round((y1 - y0) * scale),
                      round((x2 - x0) * scale), round((y2 - y0) * scale))
         blockages.setdefault(words[2], []).append(box)
-    return blockages
+    return blockages, origin
 
 
 def keepout_region(def_path, layers, exact_boxes, exact_pins):
     """The keep-out that the DEF blocks on every given layer, once the exact abstract shows no metal in it."""
-    blockages = read_blockages(def_path)
+    blockages, _ = read_blockages(def_path)
     regions = {}
     for layer in layers:
         if layer not in blockages:
@@ -149,6 +156,56 @@ def keepout_region(def_path, layers, exact_boxes, exact_pins):
     return keepout
 
 
+def read_window(path):
+    """The window's box in the LEF's units, the layers and cuts that the DEF blocks, and the layers to open."""
+    try:
+        with open(path, "rb") as handle:
+            window = tomllib.load(handle).get("window", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"handoff_lef: the window's settings are not read ({error})")
+    for key in ("box", "blocked_layers", "blocked_cuts", "lef_open"):
+        if not window.get(key):
+            sys.exit(f"handoff_lef: {path} gives no [window] {key}")
+    box = window["box"]
+    if len(box) != 4 or not (box[0] < box[2] and box[1] < box[3]):
+        sys.exit(f"handoff_lef: the window's box {box} in {path} is not [x1, y1, x2, y2]")
+    return to_box(box), window["blocked_layers"] + window["blocked_cuts"], window["lef_open"]
+
+
+def window_region(path, def_path, keepout, keepout_layers, exact_boxes, exact_pins):
+    """The window of the settings, once the DEF blocks it and the exact abstract shows no metal in it."""
+    box, blocked, opened = read_window(path)
+    blockages, (x0, y0) = read_blockages(def_path)
+    box = box.moved(-x0, -y0)
+    window = db.Region(box)
+    if not (window - keepout).is_empty():
+        sys.exit(f"handoff_lef: the window ({um(box.left)}, {um(box.bottom)}) ({um(box.right)}, {um(box.top)}) um "
+                 f"is not inside the keep-out")
+    for layer in blocked:
+        if not (db.Region(blockages.get(layer, [])).merged() ^ window).is_empty():
+            sys.exit(f"handoff_lef: the routing blockage of {def_path} on {layer} is not the window of {path}")
+
+    # The exact abstract has no cuts. A via needs metal on the layers on both
+    # sides, so a cut is clear where one of them is.
+    metals = [layer for layer in opened if re.fullmatch(r"M\d+", layer)]
+    clear = set(metals) | set(keepout_layers)
+    for layer in opened:
+        cut = re.fullmatch(r"V(\d+)", layer)
+        if cut is None and layer not in metals:
+            sys.exit(f"handoff_lef: {layer} of the window's lef_open is no metal or cut layer")
+        if cut and not {f"M{cut.group(1)}", f"M{int(cut.group(1)) + 1}"} & clear:
+            sys.exit(f"handoff_lef: no metal layer beside {layer} is checked for the window")
+    for layer in metals:
+        metal = db.Region([shape for shape in exact_boxes.get(layer, []) if shape not in blockages.get(layer, [])])
+        metal += exact_pins.get(layer, db.Region())
+        inside = metal & window
+        if not inside.is_empty():
+            near = inside.bbox()
+            sys.exit(f"handoff_lef: metal of the block on {layer} inside the window, "
+                     f"near ({um(near.left)}, {um(near.bottom)}) um")
+    return window, blocked, opened
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract with occupied layers, rewritten in place")
@@ -156,11 +213,14 @@ def main():
     parser.add_argument("--open", action="append", default=[], help="a supply layer to open")
     parser.add_argument("--keepout", action="append", default=[], help="a layer to open over the keep-out")
     parser.add_argument("--def", dest="def_file", help="final DEF whose routing blockages give the keep-out")
+    parser.add_argument("--window", help="the exit window's settings, a box over the keep-out and its layers")
     args = parser.parse_args()
     if not args.open and not args.keepout:
         parser.error("nothing to open")
     if args.keepout and not args.def_file:
         parser.error("--keepout needs --def")
+    if args.window and not args.keepout:
+        parser.error("--window needs --keepout")
 
     lines, (start, end), die, supplies, _, obstructions, _ = read_lef(args.lef)
     _, _, _, _, exact_pins, exact, exact_boxes = read_lef(args.exact)
@@ -182,6 +242,18 @@ def main():
             if layer in replaced or layer not in obstructions:
                 sys.exit(f"handoff_lef: {layer} is opened twice or has no obstruction")
             replaced[layer] = (obstructions[layer] - keepout).merged()
+
+    # Cut layers are obstructed only at the band's vias, and may have none.
+    window = None
+    if args.window:
+        window, blocked, opened = window_region(args.window, args.def_file, keepout, args.keepout,
+                                                exact_boxes, exact_pins)
+        for layer in opened:
+            if layer in replaced:
+                sys.exit(f"handoff_lef: {layer} is opened twice")
+            if layer.startswith("M") and layer not in obstructions:
+                sys.exit(f"handoff_lef: {layer} has no obstruction")
+            replaced[layer] = (obstructions.get(layer, db.Region()) - window).merged()
 
     # Obstructions, each replaced layer by its new shapes
     output = lines[:start + 1]
@@ -212,6 +284,10 @@ def main():
         box = keepout.bbox()
         print(f"handoff_lef: keep-out ({um(box.left)}, {um(box.bottom)}) ({um(box.right)}, {um(box.top)}) um "
               f"open on {' '.join(args.keepout)}, no metal of the block in it; the overlap outline leaves it out")
+    if window is not None:
+        box = window.bbox()
+        print(f"handoff_lef: window ({um(box.left)}, {um(box.bottom)}) ({um(box.right)}, {um(box.top)}) um "
+              f"open on {' '.join(opened)}, blocked in the DEF on {' '.join(blocked)}, no metal of the block in it")
 
 
 if __name__ == "__main__":
