@@ -38,8 +38,9 @@ the south edge. ``clk`` is on M5 at x 202.52 um of the north edge, next to ``rst
 x 202.58 um. The supply pins are the M9 straps (section Power).
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract blocks
-M1 to M8 over the whole die but for the sensor keep-out, which is open on M1 to M3, so the chip can
-route over the block on M9 alone, beside the block's supply straps.
+M1 to M8 over the whole die but for the sensor keep-out, which is open on M1 to M3, and, from
+release 1.2, the sensor's exit window inside it, which is open on M4 to M8. The chip can route
+over the block on M9 alone, beside the block's supply straps.
 
 Sensor keep-out
 ---------------
@@ -52,12 +53,10 @@ M3 over the keep-out. The block's own buses cross the keep-out on M4 to M7 witho
 it, and its M8 and M9 supply straps run over it.
 
 The hand-off LEF leaves the keep-out open on M1 to M3 and on V1 and V2 between them, and blocks
-M1 to M3 everywhere else. M4 to M8 stay blocked over the keep-out, and M9 holds only the straps
-there, as over the rest of the block. The macro's outline for overlap checks, given as
-obstructions on the OVERLAP layer, is the die without the keep-out. The box is taken from the final
-DEF's routing blockages, and the LEF is written only if the block's exact abstract shows no metal
-of the block on M1 to M3 inside it. The LEF check holds the opening to the keep-out that the
-floorplan derives.
+M1 to M3 everywhere else. The macro's outline for overlap checks, given as obstructions on the
+OVERLAP layer, is the die without the keep-out. The box is taken from the final DEF's routing
+blockages, and the LEF is written only if the block's exact abstract shows no metal of the block
+on M1 to M3 inside it. The LEF check holds the opening to the keep-out that the floorplan derives.
 
 The chip places the sensor inside the keep-out and wires it there on M1 to M3. The block's M2 and
 M3 wires end as close as 37 nm outside the keep-out, so the sensor's shapes must stay inside the
@@ -70,23 +69,40 @@ test in OpenROAD 26Q2 placed standard cells inside the opening around a sensor m
 for every standard cell in the opening. A sensor delivered as one hard macro is therefore the
 simpler case.
 
-With this LEF the sensor's wires cannot leave the keep-out. Outside it M1 to M3 are blocked over
-the whole die, and over it M4 to M8 are blocked, so the chip's router finds no way to the block's
-edge or up to M9. The same holds for the sensor's supply.
+Sensor exit window
+------------------
 
-The routed top does leave gaps. The M8 straps over the keep-out are VSS at y 71.12 and 82.64 um and
-VDD at y 73.72 and 85.24 um, and the M9 straps are VDD at x 119.80 um and VSS at x 140.24 um, so M9
-is free over the keep-out from x 120.60 to 139.44 um. Between the bus wires on M4 to M7 there are
-places where a via stack from M3 to M9 fits, and the sensor's wires could then run on M9 between the
-straps to the block's north or south edge. None of these gaps is reserved, the abstract shows none
-of them, and a new route of the block may close them. A chip that must wire the sensor to this
-release can do so only against the block's real metal in its GDS, with DRC of the merged layout and
-its own check of the coupling into the block's buses, none of which the abstract flow covers.
+Up to release 1.1 the sensor's wires could not leave the keep-out. Outside it M1 to M3 are blocked
+over the whole die, and over it M4 to M8 were blocked, so the chip's router found no way to the
+block's edge or up to M9. Release 1.2 reserves an exit window inside the keep-out, in which the
+block has no metal on M1 to M8. Its box is (124.992, 89.220) to (126.552, 90.780) um, 1.56 x
+1.56 um. The final DEF blocks it for routing on M4 to M8 and on V4 to V7, and the hand-off LEF
+opens it on M4 to M8 and on V3 to V8, beside the keep-out's opening on M1 to M3.
 
-A later release should reserve the exit as routing blockages on M4 to M8 over a window in the
-keep-out, between the M8 straps at y 74.52 to 81.84 um and the M9 straps at x 120.60 to 139.44 um,
-sized for the sensor's wires, and open the LEF over that window. The sensor's wires then climb to M9
-and leave over the block.
+The sensor's wires climb through the window from M3 to M9, each in a via stack of its own, and
+leave on M9, north or south, between the block's M9 straps. M9 holds nothing but the straps over
+the block, so the wires can run on M9 over the block to its north or south edge. Over the window
+the nearest straps are VDD at x 119.80 um and VSS at x 140.24 um on M9, VDD at y 85.24 um and VSS
+at y 94.16 um on M8. Below them the nearest straps are an M5 pair 0.41 um east of the box, an M7
+pair 0.90 um east of it and M6 pairs 1.74 um north and 1.79 um south of it. The chip joins the
+sensor's supply from these straps or brings it with the signals.
+
+The window holds 16 signal wires at the kit's least M9 width (0.040 um) and one supply pair at
+twice that width (0.080 um). The stacks stand side by side across the window's width, each wire
+on its own M9 track, and take the M8 tracks across its height in the order 0, 2, 4 and so on, then
+1, 3, 5, so that no two V8 cuts come closer than the kit's spacing. The specification derives the
+size (section Sensor exit window). A sensor with more wires needs a larger window, 0.08 um more in
+width and height for each signal wire. The straps on M5 to M8 leave a clear span of at most 4.06
+um across and 5.09 um up over the keep-out, so up to 47 signal wires with the supply pair fit
+between them. More than that would need the top's supply grid changed, which is more than a
+metal-only change of the routed top.
+
+The window was made as a metal-only ECO on the routed top of release 1.1 (``runs/17_sensor_window.rst``).
+Five of the block's nets crossed the box there, and they and two neighbours were routed again around
+it. No cell moved, and the M8 and M9 straps are those of release 1.1. The window has not been
+tried with a sensor in a chip flow. The chip must run its own DRC of the merged layout at the
+window's edges, since the block's wires may end at the kit's least spacing from the box, and its own
+check of the coupling from the sensor's wires into the block's wires next to the window.
 
 Clocks and ``axi_phase``
 ========================
@@ -318,8 +334,10 @@ Bus plan
 Nine buses cross the top. Each runs from the register of one pipeline stage, or from a port, to
 the registers of the next stage with repeaters alone in between. None passes through a partition,
 no repeater stands in the sensor keep-out, and no bus wire runs below M4 there. ``make bus-plan``
-holds the layout to the plan, and the routed top of run 11 matches it. The bus plan (sections Buses and Layers and
-repeaters) gives every bus with its registers, layers and repeaters. Four of the buses reach the
+holds the layout to the plan, and the routed top of run 11 matches it. On the top of release 1.2 no
+bus wire lies in the sensor's exit window, and the one bus net that the window's ECO routed again,
+a redirect net beside the window, adds 0.33 um on M4 to M6 (bus plan, section Sensor exit window).
+The bus plan (sections Buses and Layers and repeaters) gives every bus with its registers, layers and repeaters. Four of the buses reach the
 block's ports, so that the chip's wires continue them.
 
 =================  =====  =====  ============================================  =========  ===============
@@ -515,16 +533,23 @@ stands where it stood, so a chip that placed the top of release 1.0.1 takes the 
 a change to its floorplan. The top's netlist, GDS, SPEF and timing views change, and its LEF keeps
 the outline and the pins.
 
-=================  =====================================  ======================================
-Release            Top delivered                          ``PARITY_LOG``
-=================  =====================================  ======================================
-1.0, 1.0.1         ``build/ifu_top`` (run 11's layout)    last error, read-only
-1.1                ``build/eco/ifu_top`` (the ECO'd top)  first error, overflow, write clears
-=================  =====================================  ======================================
+From release 1.2 the delivered top is the top of release 1.1 with the sensor's exit window,
+``build/window/ifu_top``, which a metal-only ECO makes from the routed database of release 1.1
+(``runs/17_sensor_window.rst``). Its cells, their places, its netlist, pins and supply straps are
+those of release 1.1. Only the wires of seven nets differ, and the LEF opens the window (section
+Sensor exit window).
 
-``make handoff`` takes the ECO'd top and holds its views to the ECO'd top's whole sign-off run
-(``build/signoff_full/ifu_top_eco``). The released top and its own sign-off stay available as
-``make signoff-released``.
+=================  ==========================================  ======================================  ===============
+Release            Top delivered                               ``PARITY_LOG``                          Exit window
+=================  ==========================================  ======================================  ===============
+1.0, 1.0.1         ``build/ifu_top`` (run 11's layout)         last error, read-only                   none
+1.1                ``build/eco/ifu_top`` (the ECO'd top)       first error, overflow, write clears     none
+1.2                ``build/window/ifu_top`` (1.1 and window)   first error, overflow, write clears     M4 to M8
+=================  ==========================================  ======================================  ===============
+
+``make handoff`` takes the top of release 1.2 and holds its views to that top's whole sign-off run
+(``build/signoff_full/ifu_top_window``). The earlier tops and their own sign-off stay available
+as ``make signoff-release-1.1`` and ``make signoff-released``.
 
 =========  ===========================  =================  ===================================================
 View       File                         Corner or mode     Made from, and how
@@ -606,7 +631,12 @@ these are the VDD and VSS straps on M9 over the full height (section Power), and
 lower straps at the die's edges. The top's M9 holds nothing but those straps, so M9 is taken out
 of the obstructions, and the chip's grid joins the straps there and may route beside them. M8
 stays blocked. In the top's LEF the sensor keep-out is cut out of the M1 to M3 obstructions and
-out of the overlap outline (section Sensor keep-out).
+out of the overlap outline (section Sensor keep-out). From release 1.2 the sensor's exit window is
+cut out of the obstructions on M4 to M8 and on V3 to V8 as well, and M4 to M8 stay blocked over the
+rest of the keep-out (section Sensor exit window). The window's box and layers are read from the
+ECO's settings. The LEF is written only if the final DEF blocks exactly that box on M4 to M8 and
+V4 to V7 and the block's exact abstract shows no metal in it on the opened metal layers. The exact
+abstract holds no cut layers, so a cut counts as clear when a metal layer beside it is clear.
 
 Liberty
 -------
@@ -700,8 +730,10 @@ DEF, and reads each hand-off SDC alone with its level's final layout and hand-of
 corner, where a name that matches nothing stops the check. ``make handoff-checks-bad`` runs the
 Liberty and LEF checks on faulty copies of the top's slow Liberty and LEF, where each must fail on
 the faults put in: a pin moved, a pin put on another layer, the setup of ``redir_valid`` raised, the
-keep-out left closed, the opening widened by 0.1 um and opened on M4, and a wire of the block drawn
-into the keep-out of the exact abstract, which the LEF writer must refuse.
+keep-out left closed, the opening widened by 0.1 um and opened on M4, a wire of the block drawn
+into the keep-out of the exact abstract, which the LEF writer must refuse, the exit window left
+closed as the rule of release 1.1 writes it, and a wire drawn into the window of the exact
+abstract, which the writer must refuse as well.
 
 The Liberty check times a few of the top's ports flat, from the hand-off netlists and SPEF, with a
 clock and data slew of 20 ps and a load of 4 fF. In functional mode, at all three corners, these are
@@ -724,7 +756,11 @@ final DEF, placed by its location and orientation, in whole nanometres. Metal th
 to a pin must join the pin's own shapes and lie in the band. For the top it also takes the sensor
 keep-out from the floorplan settings and checks that the final DEF blocks exactly that box on M1 to
 M3, that no LEF shape on M1 to M3, V1 or V2 lies inside it while those layers still cover the rest
-of the die, that M4 to M8 cover it, and that the overlap outline is the die without it.
+of the die, that M4 to M8 cover it, and that the overlap outline is the die without it. From
+release 1.2 it reads the window's box from the ECO's settings, checks that the final DEF blocks
+exactly that box on M4 to M8 and V4 to V7 inside the keep-out, that no LEF shape on M4 to M8 or V3
+to V8 lies inside it, and that M4 to M8 still cover the rest of the keep-out. Without the settings
+the check fails on the DEF of release 1.2, whose blockages then match no opening.
 
 The sign-off check holds each level's hand-off GDS and netlist to the level's whole sign-off run.
 It reads ``report.json`` of the run and fails when the report is missing, says other than PASS,
@@ -842,4 +878,6 @@ Several figures rest on estimates or carry known misses.
   the cells only. Wire resistance and capacitance are those of the one corner that the rules hold.
 * The Liberty views relate every arc to ``clk``, so the chip must set the two-cycle relation of the
   AXI ports itself (section Liberty).
-* The sensor's wires cannot leave the keep-out through the block's LEF (section Sensor keep-out).
+* The sensor's exit window of release 1.2 has not been tried with a sensor in a chip flow, and its
+  size rests on the specification's derivation for 16 signal wires and a supply pair (section
+  Sensor exit window). Up to release 1.1 the sensor's wires cannot leave the keep-out.
