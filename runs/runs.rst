@@ -397,3 +397,12 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 17
+     - ``ifu_top`` (window)
+     - metal-only window ECO on run 16's top, sign-off PASS (development build)
+     - +115.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,802.8
