@@ -94,7 +94,8 @@ include tools/eco.mk
 
 # whole sign-off of the ECO'd top
 .PHONY: signoff-ifu_top_eco own-checks-eco
-signoff-ifu_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO)/src.done
+signoff-ifu_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO)/src.done \
+  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).typical.lib)
 	$(SIGNOFF) run signoff/ifu_top_eco.toml -j $(THREADS) --out $(BUILD)/signoff_full/ifu_top_eco
 
 # the own checks on the ECO'd top: floorplan and Vt targets, the reset simulation

@@ -71,7 +71,8 @@ $(WINDOW_TOP)/final.gds: $(WINDOW_TOP)/final.gds.key
 	@grep '^gds:' $(WINDOW_TOP)/gds.log
 
 # whole sign-off of the top of release 1.2
-signoff-ifu_top_window: $(WINDOW_TOP)/final.def $(WINDOW_TOP)/final.gds $(ECO)/src.done
+signoff-ifu_top_window: $(WINDOW_TOP)/final.def $(WINDOW_TOP)/final.gds $(ECO)/src.done \
+  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).typical.lib)
 	$(SIGNOFF) run signoff/ifu_top_window.toml -j $(THREADS) --out $(WINDOW_RUN)
 
 # the own checks on the top of release 1.2: floorplan and Vt targets with the window, the
