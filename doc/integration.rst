@@ -842,7 +842,10 @@ The table gives the state of each check in the release 1.0.1 build (run 14), who
 those of run 11 byte for byte. The release 1.1 build (run 16) ran every check of the table again,
 with the same states, on the partitions of run 11 and on the ECO'd top, whose views ``make
 handoff-checks`` held to the ECO'd top's whole run (13 of 13 lines of the sign-off check, and every
-Liberty figure within 3 ps and 1% of flat timing).
+Liberty figure within 3 ps and 1% of flat timing). The release 1.2 build (run 18) ran them again on
+the partitions of run 11 and on the top with the sensor's exit window, with the same states, the
+window's floorplan and LEF checks among them. Flat timing met there with setup +62.5 ps and hold
++3.8 ps. The partitions' release runs were not repeated, since their layouts are those of run 16.
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1

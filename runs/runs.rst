@@ -406,3 +406,12 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 18
+     - ``ifu_top`` (window)
+     - release 1.2 build, sign-off PASS, --release PASS
+     - +115.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,802.8
