@@ -19,7 +19,7 @@ stack_layer = "M8"
 [window]
 # [x1, y1, x2, y2]: chosen by make window-plan (scripts/window_plan.py) on the routed
 # top of release 1.1 as the candidate that the fewest nets of the block cross
-box = [124.992, 89.220, 126.552, 90.780]
+box = [125.040, 89.220, 126.600, 90.780]
 # the routing blockage of the ECO'd top: these layers and the cuts between them
 blocked_layers = ["M4", "M5", "M6", "M7", "M8"]
 blocked_cuts = ["V4", "V5", "V6", "V7"]

@@ -57,9 +57,94 @@ def tech_layers(path):
             layers[layer] = {}
         elif words[0] == "END" and len(words) > 1 and words[1] == layer:
             layer = None
-        elif layer and words[0] in ("WIDTH", "PITCH", "DIRECTION") and words[0] not in layers[layer]:
+        elif layer and words[0] in ("WIDTH", "PITCH", "DIRECTION", "AREA") and words[0] not in layers[layer]:
             layers[layer][words[0]] = words[1]
     return layers
+
+
+def tech_vias(path):
+    """Each fixed via's rectangles by layer: {via: {layer: (x1, y1, x2, y2)}}."""
+    vias, via, layer = {}, None, None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "VIA" and len(words) > 1 and line.startswith("VIA "):
+            via, layer = words[1], None
+            vias[via] = {}
+        elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+            via = None
+        elif via and words[0] == "LAYER":
+            layer = words[1]
+        elif via and layer and words[0] == "RECT":
+            vias[via][layer] = tuple(float(v) for v in words[1:5])
+    return vias
+
+
+def def_tracks(path, units):
+    """X tracks of each layer in the DEF: {layer: (start, step, count)} in um."""
+    tracks = {}
+    for match in re.finditer(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", open(path).read(), re.M):
+        start, count, step, layer = match.groups()
+        tracks.setdefault(layer, (int(start) / units, int(step) / units, int(count)))
+    return tracks
+
+
+class Landings:
+    """Where the router joins a V7 and a V8 on one landing of the stack layer.
+
+    Where an M9 track stands within half the stack layer's width of an M7 track, the
+    router stacks the two cuts on one landing and pads it to the layer's least area,
+    eastward from its west end. Such a landing that the window admits must end the
+    stack layer's spacing inside the window's east edge, or its pad meets the block.
+    """
+
+    def __init__(self, layers, vias, tracks, settings):
+        sensor = settings["sensor"]
+        self.stack, self.exit = sensor["stack_layer"], sensor["exit_layer"]
+        self.below = f"M{int(self.stack[1:]) - 1}"
+        lower = [v for v in vias.values() if self.below in v and self.stack in v]
+        upper = [v for v in vias.values() if self.stack in v and self.exit in v]
+        for name in (self.below, self.exit):
+            if name not in tracks:
+                fail(f"the DEF has no X tracks on {name}")
+        if not lower or not upper:
+            fail(f"the technology LEF has no via from {self.below} to {self.stack} or from {self.stack} to {self.exit}")
+        self.lower, self.upper = lower[0], upper[0]
+        stack = layers[self.stack]
+        if "AREA" not in stack:
+            fail(f"the technology LEF gives no AREA for {self.stack}")
+        self.width = float(stack["WIDTH"])
+        self.spacing = float(stack["PITCH"]) - self.width
+        self.below_spacing = float(layers[self.below]["PITCH"]) - float(layers[self.below]["WIDTH"])
+        self.length = float(stack["AREA"]) / self.width
+        self.tracks = tracks
+
+    def positions(self, layer, x1, x2):
+        start, step, count = self.tracks[layer]
+        first = max(0, int((x1 - start) / step))
+        return [start + i * step for i in range(first, count) if start + i * step <= x2]
+
+    def admits(self, via, layer, x, box, spacing):
+        rect = via[layer]
+        return x + rect[0] - spacing >= box[0] - EPSILON and x + rect[2] + spacing <= box[2] + EPSILON
+
+    def faults(self, box):
+        """Padded landings that the box admits and whose pad reaches past its east edge."""
+        found = []
+        for x9 in self.positions(self.exit, box[0], box[2]):
+            if not self.admits(self.upper, self.stack, x9, box, self.spacing):
+                continue
+            for x7 in self.positions(self.below, x9 - self.width, x9 + self.width):
+                if abs(x7 - x9) >= self.width / 2 - EPSILON:
+                    continue
+                if not (self.admits(self.lower, self.below, x7, box, self.below_spacing)
+                        and self.admits(self.lower, self.stack, x7, box, self.spacing)):
+                    continue
+                west = min(x7 + self.lower[self.stack][0], x9 + self.upper[self.stack][0])
+                if west + self.length + self.spacing > box[2] + EPSILON:
+                    found.append((round(x7, 4), round(x9, 4), round(west + self.length, 4)))
+        return found
 
 
 def derive_size(settings, layers):
@@ -126,7 +211,7 @@ def wire_shapes(routes, layers, area):
     return shapes
 
 
-def candidates(settings, ko, straps, size):
+def candidates(settings, ko, straps, size, landings):
     width, height = size
     step = settings["search"]["step"]
     blocked = settings["window"]["blocked_layers"]
@@ -145,6 +230,8 @@ def candidates(settings, ko, straps, size):
             west = [s for s in exit_straps if s[2] <= box[0] + EPSILON]
             east = [s for s in exit_straps if s[0] >= box[2] - EPSILON]
             if not west or not east or any(overlaps((box[0], ko[1], box[2], ko[3]), s) for s in exit_straps):
+                continue
+            if landings.faults(box):
                 continue
             found.append(box)
     return found
@@ -184,12 +271,17 @@ def main():
     if not routes:
         fail(f"{args.def_path} holds no routed wires")
     shapes = wire_shapes(routes, layers, ko)
-    boxes = candidates(settings, ko, straps, (width, height))
+    landings = Landings(layers, tech_vias(args.tech_lef), def_tracks(args.def_path, layout.units), settings)
+    boxes = candidates(settings, ko, straps, (width, height), landings)
     if not boxes:
-        fail("no candidate box is clear of the straps")
+        fail("no candidate box is clear of the straps and of padded landings at its east edge")
+    for x7, x9, end in landings.faults(box):
+        print(f"window plan: in the window's box, the landing of the cuts at x {x7:.3f} ({landings.below}) and "
+              f"{x9:.3f} ({landings.exit}) is padded to {end:.3f} um, within {landings.spacing:.3f} um of the "
+              f"east edge {box[2]:.3f}", file=sys.stderr)
     if not any(all(abs(a - b) < EPSILON for a, b in zip(box, c)) for c in boxes):
         fail(f"the window's box {list(box)} is not among the candidates: it is off the search grid, "
-             "over a strap or not between the exit layer's straps")
+             "over a strap, not between the exit layer's straps or too near a padded landing")
 
     slack = {}
     if args.slack:
