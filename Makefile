@@ -78,6 +78,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include eco/window.mk
+-include tests/sensor_trial.mk
 
 # synthesis
 $(BUILD)/%/synth.key: FORCE
@@ -111,8 +112,10 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 # timing and the bus plan pick their inputs (the top's latest stage, sign-off's
 # extraction where it is newer) when make reads the makefiles, which must be
 # after the layouts and the runs exist.
+# The sensor trial routes on the top's hand-off LEF, so it follows them.
 signoff: $(addprefix signoff-,$(PARTITIONS)) signoff-ifu_top_window
 	$(MAKE) own-checks
+	$(MAKE) sensor-trial
 signoff-ifu_top signoff-ifu_top_eco signoff-ifu_top_window: $(addprefix signoff-,$(PARTITIONS))
 
 # the top of release 1.1, signed off as it was
@@ -173,7 +176,7 @@ help:
 	@echo "make equiv                         $(EQUIV_NETLIST) against the RTL"
 	@echo "make early, early-LEVEL            early sign-off on $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))"
 	@echo "make signoff-quick[-LEVEL]         lock, design description, testbench, coverage and mutants"
-	@echo "make signoff                       whole sign-off of the partitions and the top of release 1.2, and the own checks"
+	@echo "make signoff                       whole sign-off of the partitions and the delivered top, the own checks and the sensor trial"
 	@echo "make signoff-LEVEL                 whole sign-off of one level (ifu_top: the released top)"
 	@echo "make signoff-released              the released levels and their own checks, as in release 1.0.1"
 	@echo "make signoff-release-1.1           the partitions and the ECO'd top of release 1.1, and its own checks"
@@ -181,8 +184,9 @@ help:
 	@echo "make eco-plan                      the ECO's plan and estimate, in $(BUILD)/eco/ifu_top/estimate.txt"
 	@echo "make eco-ci, eco-image             the patched copy's model tests and bench; the ECO'd top's picture"
 	@echo "make window-plan, window-final     the sensor window's plan and the metal-only ECO on the top of release 1.1"
-	@echo "make signoff-ifu_top_window        whole sign-off of the top of release 1.2"
+	@echo "make signoff-ifu_top_window        whole sign-off of the delivered top with the sensor window"
 	@echo "make window-check-bad, window-ci   the floorplan check on the top of release 1.1; the configuration's quick checks"
+	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"

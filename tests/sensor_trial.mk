@@ -1,0 +1,112 @@
+# The chip's side of the sensor's exit window: a small die with the top placed from its
+# hand-off LEF, the stand-in sensor in the keep-out and the sensor's nets routed out to
+# the die's north edge on M9 (integration notes, section Sensor trial). The trial must
+# pass on the delivered LEF and fail on the LEF of release 1.1, whose keep-out has no
+# window, and its check must fail on a routed trial with a wire through the keep-out.
+
+TRIAL := $(BUILD)/sensor_trial
+TRIAL_STANDIN := tests/cases/sensor_standin.lef
+TRIAL_CASES := delivered release_1.1
+TRIAL_LEF_delivered := $(HANDOFF)/ifu_top/ifu_top.lef
+TRIAL_LEF_release_1.1 := $(TRIAL)/release_1.1/lef/ifu_top.lef
+
+# The router takes a wider rule for the supply pair, but it narrows such a wire to the
+# least width where it enters the die's pin, which breaks M9's least step, so the pair is
+# routed at the least width. SENSOR_TRIAL_SUPPLY_FACTOR=2 routes it at twice that.
+SENSOR_TRIAL_SUPPLY_FACTOR ?= 1
+
+sensor_trial = python3 scripts/sensor_trial.py $1 --tech-lef $(TECH_LEF) --plan flow/plan.toml \
+  --window $(WINDOW_SETTINGS)
+sensor_trial_check = openroad -python -no_splash -exit scripts/check_sensor_trial.py --tech-lef $(TECH_LEF) \
+  --block-lef $1 --standin $(TRIAL_STANDIN) --def $2 --drc $3 --plan flow/plan.toml --window $(WINDOW_SETTINGS) \
+  --out $4
+TRIAL_SCRIPTS := scripts/sensor_trial.py scripts/check_sensor_trial.py flow/sensor_trial.tcl flow/plan.toml \
+  $(WINDOW_SETTINGS) $(TECH_LEF) $(TRIAL_STANDIN) $(ASAP7)/openRoad/make_tracks.tcl
+
+.PHONY: sensor-trial sensor-standin
+sensor-trial: sensor-standin $(TRIAL)/delivered/trial.pass $(TRIAL)/release_1.1/trial.fail $(TRIAL)/planted.fail
+
+# the committed stand-in equals what its generator writes from the delivered LEF
+sensor-standin: $(TRIAL_LEF_delivered)
+	@mkdir -p $(TRIAL)
+	$(call sensor_trial,standin) --block-lef $(TRIAL_LEF_delivered) --out $(TRIAL)/sensor_standin.lef
+	@cmp $(TRIAL)/sensor_standin.lef $(TRIAL_STANDIN) || \
+	  { echo "$(TRIAL_STANDIN) differs from what scripts/sensor_trial.py writes: renew it"; exit 1; }
+
+# The LEF of release 1.1: the top of release 1.1 through the hand-off's abstracts and
+# the LEF writer without the window's settings, as release 1.1 delivered it.
+$(TRIAL)/release_1.1/lef/lef.key: FORCE | $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+	@mkdir -p $(TRIAL)/release_1.1/lef
+	@$(STAMP) $@ $(addprefix --file ,$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds \
+	  $(BUILD)/ifu_top/floorplan.tcl flow/handoff.tcl flow/common.tcl flow/abstract_pins.py scripts/handoff_lef.py \
+	  $(SLOW_LIB_FILES)) --text '$(ROUTER_VERSION) band=$(ABSTRACT_BAND) cuts=$(HANDOFF_CUTS_ifu_top)'
+
+$(TRIAL_LEF_release_1.1): $(TRIAL)/release_1.1/lef/lef.key
+	@echo "LEF of release 1.1: $(TRIAL)/release_1.1/lef/physical.log"
+	@$(call flow_env,ifu_top) RESULTS_DIR=$(TRIAL)/release_1.1/lef REPORTS_DIR=$(TRIAL)/release_1.1/lef \
+	  FLOORPLAN_TCL=$(BUILD)/ifu_top/floorplan.tcl STAGE_INPUT=$(ECO_TOP)/final.odb BLOCK_LIBS_SLOW= \
+	  HANDOFF_LEF=$(TRIAL)/release_1.1/lef/ifu_top.raw.lef HANDOFF_EXACT_LEF=$(TRIAL)/release_1.1/lef/ifu_top.exact.lef \
+	  HANDOFF_NETLIST=$(TRIAL)/release_1.1/lef/ifu_top.v HANDOFF_SPEF=$(TRIAL)/release_1.1/lef/ifu_top.spef \
+	  $(ROUTER_RUN) flow/handoff.tcl > $(TRIAL)/release_1.1/lef/physical.log 2>&1 || \
+	  { tail -20 $(TRIAL)/release_1.1/lef/physical.log; exit 1; }
+	cp $(TRIAL)/release_1.1/lef/ifu_top.raw.lef $@.new
+	python3 flow/abstract_pins.py $@.new $(TRIAL)/release_1.1/lef/ifu_top.exact.lef --band $(ABSTRACT_BAND) \
+	  --gds $(ECO_TOP)/final.gds $(addprefix --cut ,$(HANDOFF_CUTS_ifu_top))
+	python3 scripts/handoff_lef.py $@.new $(TRIAL)/release_1.1/lef/ifu_top.exact.lef \
+	  $(addprefix --open ,$(HANDOFF_OPEN_ifu_top)) --def $(ECO_TOP)/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_ifu_top))
+	@mv $@.new $@
+
+# the trial on each LEF: its DEF, the route and the check
+define trial_rules
+$(TRIAL)/$1/route.key: FORCE | $(TRIAL_LEF_$1)
+	@mkdir -p $(TRIAL)/$1
+	@$$(STAMP) $$@ $$(addprefix --file ,$(TRIAL_LEF_$1) $(TRIAL_SCRIPTS)) \
+	  --text '$$(ROUTER_VERSION) supply=$(SENSOR_TRIAL_SUPPLY_FACTOR) threads=$(THREADS)'
+
+$(TRIAL)/$1/routed.def: $(TRIAL)/$1/route.key
+	$(call sensor_trial,design) --block-lef $(TRIAL_LEF_$1) --standin $(TRIAL_STANDIN) \
+	  --supply-factor $(SENSOR_TRIAL_SUPPLY_FACTOR) --out $(TRIAL)/$1/trial.def
+	@echo "sensor trial $1: $(TRIAL)/$1/route.log"
+	@TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(ASAP7) TRIAL_BLOCK_LEF=$(TRIAL_LEF_$1) TRIAL_STANDIN_LEF=$(TRIAL_STANDIN) \
+	  TRIAL_DEF=$(TRIAL)/$1/trial.def TRIAL_SUPPLY_FACTOR=$(SENSOR_TRIAL_SUPPLY_FACTOR) \
+	  TRIAL_SUPPLY_NETS="sensor_vdd sensor_vss" TRIAL_CONGESTION=$(TRIAL)/$1/congestion.rpt \
+	  TRIAL_GUIDES=$(TRIAL)/$1/guides.txt TRIAL_DRC=$(TRIAL)/$1/drc.rpt TRIAL_TIMES=$(TRIAL)/$1/times.txt \
+	  TRIAL_ROUTED_DEF=$$@.new $$(ROUTER_RUN) flow/sensor_trial.tcl > $(TRIAL)/$1/route.log 2>&1 || \
+	  { tail -20 $(TRIAL)/$1/route.log; exit 1; }
+	@mv $$@.new $$@
+	@cat $(TRIAL)/$1/times.txt
+
+$(TRIAL)/$1/check.txt: $(TRIAL)/$1/routed.def
+	@$(call sensor_trial_check,$(TRIAL_LEF_$1),$$<,$(TRIAL)/$1/drc.rpt,$$@.new) > $(TRIAL)/$1/check.log 2>&1; \
+	  status=$$$$?; test -s $$@.new || { tail -20 $(TRIAL)/$1/check.log; exit 1; }; \
+	  echo $$$$status > $(TRIAL)/$1/check.status; mv $$@.new $$@
+endef
+$(foreach case,$(TRIAL_CASES),$(eval $(call trial_rules,$(case))))
+
+$(TRIAL)/delivered/trial.pass: $(TRIAL)/delivered/check.txt
+	@rm -f $@
+	@cat $<
+	@grep -qx 0 $(TRIAL)/delivered/check.status && grep -qx 'sensor trial: PASS' $< || \
+	  { echo "the sensor trial fails on the delivered LEF"; exit 1; }
+	@touch $@
+
+# On the LEF of release 1.1 the nets must be left open or with violations.
+$(TRIAL)/release_1.1/trial.fail: $(TRIAL)/release_1.1/check.txt
+	@rm -f $@
+	@cat $<
+	@grep -qx 1 $(TRIAL)/release_1.1/check.status && grep -qx 'sensor trial: FAIL' $< && \
+	  grep -Eq '^FAIL (routed |router violations)' $< || \
+	  { echo "the sensor trial does not fail on the LEF of release 1.1 by open nets or violations"; exit 1; }
+	@touch $@
+
+# the delivered trial with one wire through the keep-out outside the window
+$(TRIAL)/planted.fail: $(TRIAL)/delivered/trial.pass
+	@rm -f $@
+	$(call sensor_trial,plant) --block-lef $(TRIAL_LEF_delivered) --routed $(TRIAL)/delivered/routed.def \
+	  --out $(TRIAL)/planted.def
+	@if $(call sensor_trial_check,$(TRIAL_LEF_delivered),$(TRIAL)/planted.def,$(TRIAL)/delivered/drc.rpt, \
+	  $(TRIAL)/planted.txt) > $(TRIAL)/planted.log 2>&1; then echo "the trial's check passed a planted wire"; exit 1; fi
+	@grep -v '^PASS routed' $(TRIAL)/planted.txt
+	@grep -q '^FAIL window' $(TRIAL)/planted.txt && test $$(grep -c '^FAIL' $(TRIAL)/planted.txt) -eq 1 || \
+	  { echo "the trial's check missed the planted wire or failed elsewhere"; exit 1; }
+	@touch $@
