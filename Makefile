@@ -46,6 +46,9 @@ rtl_files = $(shell python3 scripts/rtl_files.py $1 $(addprefix --stop ,$(BLACKB
 
 # constraints
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
+# the registers that the budgets count from in flat timing and the hand-off SDC
+# (make budget-registers, scripts/handoff.mk)
+BUDGET_REGISTERS := constraints/budget_registers.txt
 sdc_mode = constraints/$1.$2.sdc
 sdc_files = constraints/$1.$2.sdc constraints/$1.sdc
 

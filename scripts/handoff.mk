@@ -42,7 +42,7 @@ handoff_run = $(or $(HANDOFF_RUN_$1),$1)
 HANDOFF_RUNS := $(HANDOFF)/runs
 HANDOFF_CONFIGS := $(HANDOFF)/configs
 
-.PHONY: handoff handoff-checks handoff-checks-bad handoff-runs
+.PHONY: handoff handoff-checks handoff-checks-bad handoff-runs budget-registers
 handoff-runs:
 	@rm -rf $(HANDOFF_RUNS) $(HANDOFF_CONFIGS) && mkdir -p $(HANDOFF_RUNS) $(HANDOFF_CONFIGS)
 	@$(foreach level,$(LEVELS),ln -s $(abspath $(SIGNOFF_RUNS)/$(call handoff_run,$(level))) $(HANDOFF_RUNS)/$(level) && \
@@ -134,19 +134,36 @@ endef
 # SDC of a mode: the registers that its budgets count from, then the
 # hand-off copy, one without drivers for the timing views and one without
 # port delays for the checks
+handoff_session_files = $(HANDOFF_WORK)/$1/final.odb $(HANDOFF_WORK)/$1/floorplan.tcl $(HANDOFF)/$1/$1.slow.spef \
+  flow/common.tcl $(call sdc_files,$1,$2) $(SIGNOFF_SDC) $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) \
+  $(call macro_libs,$1) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$1,$(corner)))
+
 define handoff_mode_rules
 $(HANDOFF_WORK)/$1/$2.references.key: FORCE | $(HANDOFF)/$1/$1.slow.spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$1,$(corner)))
-	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/final.odb $(HANDOFF_WORK)/$1/floorplan.tcl \
-	  $(HANDOFF)/$1/$1.slow.spef flow/handoff_reference.tcl flow/common.tcl $(call sdc_files,$1,$2) $(SIGNOFF_SDC) \
-	  $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(call macro_libs,$1) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$1,$(corner)))) --text '$$(ROUTER_VERSION)'
+	@$$(STAMP) $$@ $$(addprefix --file ,$(call handoff_session_files,$1,$2) flow/handoff_reference.tcl \
+	  $(BUDGET_REGISTERS) scripts/budget_registers.tcl) --text '$$(ROUTER_VERSION)'
 
 $(HANDOFF_WORK)/$1/$2.references: $(HANDOFF_WORK)/$1/$2.references.key
 	@echo "hand-off $1 $2 budget registers: $(HANDOFF_WORK)/$1/$2.references.log"
 	@$(call handoff_env,$1,$2) SDC=$(call sdc_mode,$1,$2) HANDOFF_SPEF=$(HANDOFF)/$1/$1.slow.spef \
-	  HANDOFF_REFERENCES=$$@ $$(ROUTER_RUN) flow/handoff_reference.tcl > $(HANDOFF_WORK)/$1/$2.references.log 2>&1 || \
-	  { tail -20 $(HANDOFF_WORK)/$1/$2.references.log; exit 1; }
+	  HANDOFF_MODE=$2 BUDGET_REGISTERS=$(BUDGET_REGISTERS) HANDOFF_REFERENCES=$$@ \
+	  $$(ROUTER_RUN) flow/handoff_reference.tcl > $(HANDOFF_WORK)/$1/$2.references.log 2>&1 || \
+	  { rm -f $$@; tail -20 $(HANDOFF_WORK)/$1/$2.references.log; exit 1; }
+	@grep '^reference' $(HANDOFF_WORK)/$1/$2.references.log
+
+# The register nearest the mean arrival, picked afresh for make budget-registers.
+# The partitions' views are taken as make handoff left them: building them here
+# would need the very list that this pick writes.
+$(HANDOFF_WORK)/$1/$2.pick.key: FORCE | $(HANDOFF)/$1/$1.slow.spef
+	@$$(STAMP) $$@ $$(addprefix --file ,$(call handoff_session_files,$1,$2) flow/budget_pick.tcl) \
+	  --text '$$(ROUTER_VERSION)'
+
+$(HANDOFF_WORK)/$1/$2.pick: $(HANDOFF_WORK)/$1/$2.pick.key
+	@echo "$1 $2 budget registers picked afresh: $(HANDOFF_WORK)/$1/$2.pick.log"
+	@$(call handoff_env,$1,$2) SDC=$(call sdc_mode,$1,$2) HANDOFF_SPEF=$(HANDOFF)/$1/$1.slow.spef \
+	  BUDGET_PICK=$$@ $$(ROUTER_RUN) flow/budget_pick.tcl > $(HANDOFF_WORK)/$1/$2.pick.log 2>&1 || \
+	  { rm -f $$@; tail -20 $(HANDOFF_WORK)/$1/$2.pick.log; exit 1; }
 
 $(HANDOFF_WORK)/$1/$2.sdc.key: FORCE | $(HANDOFF_WORK)/$1/$2.references
 	@$$(STAMP) $$@ $$(addprefix --file ,$(HANDOFF_WORK)/$1/$2.references $(call sdc_files,$1,$2) scripts/handoff_sdc.tcl)
@@ -196,6 +213,15 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode_rules,$(level),$(mode)))))
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),func,$(corner)))))
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(eval $(call handoff_corner_rules,$(level),shift,$(corner)))))
+
+# The budget registers are picked once and committed. Flat timing and the hand-off
+# SDC only read them, so a new extraction moves a budget by its register's own
+# arrival and never to another register. Run this target only to move them on
+# purpose, since the chip's budgets move with them.
+budget-registers: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_WORK)/$(level)/$(mode).pick))
+	python3 scripts/budget_registers.py --out $(BUDGET_REGISTERS) \
+	  $(foreach level,$(LEVELS),$(foreach mode,$(MODES),--pick $(level) $(mode) $(HANDOFF_WORK)/$(level)/$(mode).pick) \
+	    --layout $(level)=$(call handoff_source,$(level))/final.def --parasitics $(level)=$(HANDOFF)/$(level)/$(level).slow.spef)
 
 # The manifest takes the stage keys behind each final database from a dry run
 # of the flow, which prints their stamp commands, and fails the target where

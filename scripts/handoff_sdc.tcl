@@ -6,8 +6,8 @@
 # The project's SDC is run here with every constraint command recorded rather
 # than applied, so variables, loops and procs come out as plain numbers and
 # names. The clock-arrival procs file that the budgets source is replaced by the
-# reference pins in FILE (lines "CLOCK PIN"), which a timing session of the
-# routed layout chose with those same procs.
+# reference pins in FILE (lines "CLOCK PIN"), the registers that the committed
+# budget list names, which a timing session of the routed layout found there.
 
 namespace eval ::handoff {
   variable options [dict create drivers 1 port-delays 1]
@@ -163,8 +163,8 @@ proc ::handoff::arrival {clock} {
       "set_propagated_clock \[all_clocks\]"
   }
   set pin [dict get $references $clock]
-  lappend lines "" "# $clock budgets count from the clock arrival at $pin, the register" \
-    "# nearest the mean arrival of $clock at every corner."
+  lappend lines "" "# $clock budgets count from the clock arrival at $pin, a register" \
+    "# picked once near the mean arrival of $clock at every corner and kept for every new extraction."
   return [list -clock $clock -reference_pin [get_pins $pin]]
 }
 
