@@ -18,7 +18,7 @@ def fail(message):
 def read_summary(path):
     if not path.is_file():
         fail(f"missing {path}")
-    summary = {"data": [], "clock_mean": {}}
+    summary = {"data": [], "clock_mean": {}, "references": {}}
     for line in path.read_text().splitlines():
         key, _, value = line.partition(" ")
         try:
@@ -27,6 +27,15 @@ def read_summary(path):
             elif key == "clock_mean":
                 level, mean, _ = value.split()
                 summary["clock_mean"][level] = float(mean)
+            elif key == "reference":
+                # "CLOCK PIN EARLY LATE FROM_MEAN" in ps, or "CLOCK PIN edge" where the clocks are ideal
+                words = value.split()
+                if len(words) == 3 and words[2] == "edge":
+                    summary["references"][words[0]] = (words[1], None)
+                elif len(words) == 5:
+                    summary["references"][words[0]] = (words[1], [float(word) for word in words[2:]])
+                else:
+                    raise ValueError(value)
             elif key in ("corner", "mode", "clocks"):
                 summary[key] = value.strip()
             elif key in ("period", "setup_wns", "setup_tns", "hold_wns", "hold_tns"):
@@ -40,6 +49,8 @@ def read_summary(path):
             fail(f"{path} gives no {key}")
     if not summary["data"] or not summary["clock_mean"]:
         fail(f"{path} names no data or no clock arrival")
+    if "clk" not in summary["references"]:
+        fail(f"{path} names no budget register for clk")
     return summary
 
 

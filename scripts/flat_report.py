@@ -38,6 +38,7 @@ def main():
     failures = []
     table = []
     edges = []
+    references = []
     for run in args.runs:
         summary = read_summary(run / "summary.txt")
         unannotated, partial = annotation(run / "annotation.txt")
@@ -46,6 +47,9 @@ def main():
         lines += [f"  {data}" for data in summary["data"]]
         table.append(f"{summary['corner']:6} {summary['mode']:6} {summary['setup_wns']:10.1f} "
                      f"{summary['setup_tns']:11.1f} {summary['hold_wns']:9.1f} {summary['hold_tns']:10.1f}")
+        for clock, (pin, times) in summary["references"].items():
+            arrival = "ideal clock" if times is None else " ".join(f"{time:6.1f}" for time in times)
+            references.append(f"{summary['corner']:6} {summary['mode']:6} {clock:8} {arrival:20}  {pin}")
         for side in ("setup", "hold"):
             if summary[f"{side}_wns"] < 0:
                 failures.append(f"{name} {side}: worst slack {summary[f'{side}_wns']:.1f} ps, "
@@ -67,6 +71,9 @@ def main():
 
     header = f"{'corner':6} {'mode':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10}   (ps)"
     lines += ["", header, "-" * len(header)] + table
+    header = f"{'corner':6} {'mode':6} {'clock':8} {'early':>6} {'late':>6} {'offset':>6}  register"
+    lines += ["", "Budget registers: clock arrival, and midway point from the clock's mean (ps)", "", header,
+              "-" * len(header)] + references
     header = f"{'corner':6} {'mode':6} {'interface':14} {'setup':>8} {'hold':>8}"
     lines += ["", "Worst slack across each partition edge (ps)", "", header, "-" * len(header)] + edges
     lines += [""] + (["FAIL " + failure for failure in failures] if failures else ["PASS every slack is positive"])

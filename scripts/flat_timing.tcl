@@ -3,7 +3,7 @@
 set out $::env(FLAT_OUT)
 file mkdir $out
 
-set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)]
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_REGISTERS)]
 foreach {instance spef} $::env(FLAT_PARASITICS) {
   lappend inputs $spef
 }
@@ -41,7 +41,48 @@ sta::redirect_file_end
 # sees the edge itself, which is also where the budgets count from.
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
+
+# The budgets count from the registers named in the committed list, not from the
+# one that the clock-arrival procs would pick on this extraction, which can jump
+# to another register for a change of a few femtoseconds in the mean.
+source scripts/budget_registers.tcl
+set named [::budget_registers::named $::env(FLAT_REGISTERS) ifu_top $::env(FLAT_MODE)]
+set references [dict create]
+rename ::source ::budget_registers::source_file
+proc ::source {args} {
+  if {[file normalize [lindex $args end]] ne [file normalize $::env(FLAT_PROCS)]} {
+    return [uplevel 1 [list ::budget_registers::source_file {*}$args]]
+  }
+  # An error here must stop the run even where the constraints' reader only warns.
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::named $clock]} {
+      set ::failure "budget registers: $::env(FLAT_REGISTERS) names no register for ifu_top $::env(FLAT_MODE) $clock"
+      error $::failure
+    }
+    if {[catch {::budget_registers::pin [dict get $::named $clock] $clock} pin]} {
+      set ::failure $pin
+      error $::failure
+    }
+    dict set ::references $clock $pin
+    if {!$::propagated} {
+      return [list -clock $clock]
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  proc ::mean_clock_arrival {args} {
+    error "budget registers: the constraints ask for the mean arrival itself, which moves with each extraction"
+  }
+}
+set failure ""
 read_sdc $::env(FLAT_SDC)
+rename ::source {}
+rename ::budget_registers::source_file ::source
+if {$failure ne ""} {
+  error $failure
+}
+if {![dict size $references]} {
+  error "budget registers: the constraints never asked for a budget register"
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -78,6 +119,25 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 dict for {level arrivals} $registers {
   puts $summary [format "clock_mean %s %.2f %d" $level \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# each budget register's early and late arrival, and how far its midway point
+# lies from the mean of its clock's registers
+dict for {clock pin} $references {
+  if {!$propagated} {
+    puts $summary "reference $clock [get_full_name $pin] edge"
+    continue
+  }
+  set midways {}
+  foreach register [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![string match fakeram* [get_property [$register instance] ref_name]]} {
+      lappend midways [expr {([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2}]
+    }
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  puts $summary [format "reference %s %s %.2f %.2f %.2f" $clock [get_full_name $pin] $early $late \
+    [expr {($early + $late) / 2 - [tcl::mathop::+ {*}$midways] / [llength $midways]}]]
 }
 close $summary
 
