@@ -192,6 +192,8 @@ help:
 	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
+	@echo "make budget-registers              pick the registers that the budgets count from again, into $(BUDGET_REGISTERS)"
+	@echo "make budget-registers-bad          flat timing and the hand-off on lists that name a wrong register; each must stop"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"
 	@echo "make partition-benches             the slice's and dispatch's own testbenches in the simulator"
 	@echo "make parity-mutants                the top bench's parity test on the RTL and on seven mutants of it"

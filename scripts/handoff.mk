@@ -42,7 +42,7 @@ handoff_run = $(or $(HANDOFF_RUN_$1),$1)
 HANDOFF_RUNS := $(HANDOFF)/runs
 HANDOFF_CONFIGS := $(HANDOFF)/configs
 
-.PHONY: handoff handoff-checks handoff-checks-bad handoff-runs budget-registers
+.PHONY: handoff handoff-checks handoff-checks-bad handoff-runs budget-registers budget-registers-bad
 handoff-runs:
 	@rm -rf $(HANDOFF_RUNS) $(HANDOFF_CONFIGS) && mkdir -p $(HANDOFF_RUNS) $(HANDOFF_CONFIGS)
 	@$(foreach level,$(LEVELS),ln -s $(abspath $(SIGNOFF_RUNS)/$(call handoff_run,$(level))) $(HANDOFF_RUNS)/$(level) && \
@@ -222,6 +222,38 @@ budget-registers: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_WO
 	python3 scripts/budget_registers.py --out $(BUDGET_REGISTERS) \
 	  $(foreach level,$(LEVELS),$(foreach mode,$(MODES),--pick $(level) $(mode) $(HANDOFF_WORK)/$(level)/$(mode).pick) \
 	    --layout $(level)=$(call handoff_source,$(level))/final.def --parasitics $(level)=$(HANDOFF)/$(level)/$(level).slow.spef)
+
+# Flat timing of the delivered top and the hand-off's budget registers, on lists
+# whose register for clk is missing from the netlist or is a clock buffer's pin:
+# each must stop, and say why. The flat runs are made by a make of their own,
+# which a dry run of this target also runs dry.
+BUDGET_BAD := $(BUILD)/budget_registers_bad
+BUDGET_BAD_FAULTS := missing buffer
+BUDGET_BAD_PIN_missing := u_tag_array.tag_l_q[13]_gone/CLK
+BUDGET_BAD_PIN_buffer := clkbuf_0_clk/A
+BUDGET_BAD_SAYS_missing := is not in the design
+BUDGET_BAD_SAYS_buffer := is not the clock pin of a register
+budget_bad_says = grep -h 'budget registers: clk: .*$(BUDGET_BAD_SAYS_$1)' $2 | head -1 | sed 's/^/$3 stops: /' | grep . || \
+  { tail -20 $2; echo "$3 failed, but not on the budget register"; exit 1; }
+
+budget-registers-bad: $(HANDOFF)/ifu_top/ifu_top.slow.spef
+	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)
+	@$(foreach fault,$(BUDGET_BAD_FAULTS),sed -E 's#^(ifu_top +[a-z]+ +clk +).*#\1$(BUDGET_BAD_PIN_$(fault))#' \
+	  $(BUDGET_REGISTERS) > $(BUDGET_BAD)/$(fault).txt && ! cmp -s $(BUDGET_REGISTERS) $(BUDGET_BAD)/$(fault).txt &&) true
+	@$(foreach fault,$(BUDGET_BAD_FAULTS),$(MAKE) --no-print-directory $(WINDOW_TOP_CHECKS) FLAT=$(BUDGET_BAD)/flat.$(fault) \
+	  BUDGET_REGISTERS=$(BUDGET_BAD)/$(fault).txt $(BUDGET_BAD)/flat.$(fault)/fast.func/summary.txt \
+	  > $(BUDGET_BAD)/flat.$(fault).log 2>&1 || true;)
+	@set -e; $(foreach fault,$(BUDGET_BAD_FAULTS), \
+	if test -e $(BUDGET_BAD)/flat.$(fault)/fast.func/summary.txt; then \
+	  echo "flat timing ran on a list with $(BUDGET_BAD_PIN_$(fault)) for clk"; exit 1; fi; \
+	$(call budget_bad_says,$(fault),$(BUDGET_BAD)/flat.$(fault).log,flat timing); \
+	if $(call handoff_env,ifu_top,budget_bad) REPORTS_DIR=$(BUDGET_BAD)/reports SDC=$(call sdc_mode,ifu_top,func) \
+	    HANDOFF_SPEF=$(HANDOFF)/ifu_top/ifu_top.slow.spef HANDOFF_MODE=func BUDGET_REGISTERS=$(BUDGET_BAD)/$(fault).txt \
+	    HANDOFF_REFERENCES=$(BUDGET_BAD)/$(fault).references $(ROUTER_RUN) flow/handoff_reference.tcl \
+	    > $(BUDGET_BAD)/references.$(fault).log 2>&1; then \
+	  echo "the hand-off took a list with $(BUDGET_BAD_PIN_$(fault)) for clk"; exit 1; fi; \
+	test ! -e $(BUDGET_BAD)/$(fault).references || { echo "the hand-off wrote references from a faulty list"; exit 1; }; \
+	$(call budget_bad_says,$(fault),$(BUDGET_BAD)/references.$(fault).log,the hand-off);)
 
 # The manifest takes the stage keys behind each final database from a dry run
 # of the flow, which prints their stamp commands, and fails the target where
