@@ -140,8 +140,8 @@ top, its own registers          1,676       366.4 ps            233.5 ps
 The ``axi_clk`` registers hang on the same tree behind the gate. The chip should balance its own
 clock to these arrivals, so that its registers and the block's see the same edge. The hand-off
 Liberty gives the block's insertion delay on the ``clk`` pin as minimum and maximum clock-tree path
-tables, and the hand-off SDC counts every budget from one register near the mean arrival of its
-clock (section Views and how to build them).
+tables, and the hand-off SDC counts every budget from one named register near the mean arrival of
+its clock (section Port budgets).
 
 Resets and their order
 ======================
@@ -246,6 +246,67 @@ every input and 4 fF on every output.
 The AXI ports get half of the 2.352 ns ``axi_clk`` period on each side. ``axi_phase`` is launched
 by a ``clk`` register and sampled at the next ``axi_clk`` edge, one ``clk`` period later, so it
 gets half of that period.
+
+Budget registers
+----------------
+
+A budget counts from the clock arrival at one register that stands for the mean. The register of
+each level, mode and clock is named once in ``constraints/budget_registers.txt``, which ``make
+budget-registers`` writes, and flat timing and the hand-off SDC both read it from there. In the top
+it is ``u_tag_array.tag_l_q[13]$_DFF_P_/CLK`` for ``clk`` and
+``u_axi_regs.aw_addr_q[6]$_DFFE_PP_/CLK`` for ``axi_clk``, in both modes. These are the registers
+nearest the mean arrival at every corner on the top of release 1.2 with its hand-off SPEF, the
+registers that its hand-off SDC named, and the same that the hand-off picks on the top of release
+1.1, so the chip's budgets keep their origin. The slice counts from
+``u_column1.g_row[0].row_op[12]$_DFF_P_/CLK`` and the dispatch partition from
+``u_window.g_column[7].g_entry[0].op[51]$_DFF_P_/CLK``. Flat timing and the hand-off stop when a
+named pin is missing from the netlist or is not the clock pin of a register on its clock, and
+``make budget-registers-bad`` sees both stop on such a list.
+
+The register is named because a register picked again on every extraction moves the budgets when
+nothing near them has changed. Up to release 1.2 flat timing took, in each session, the register
+nearest the mean midway arrival of the 17,688 clock pins at that corner, the SRAMs' 28 among them.
+At the fast corner 14 registers lie within 4 fs of the mean, and their early arrivals differ by up
+to 4 ps, because the slices' registers spread about 43 ps between early and late and the top's
+about 35 ps. The window ECO of release 1.2 rerouted 7 signal nets and no clock net, but the
+extracted capacitance of 12 clock nets changed by up to 0.07 fF, which moved 1,005 clock arrivals
+by up to 37 fs and the mean by 0.6 fs. The pick at the fast corner went from a register of the top
+to one of ``u_slice2`` whose early arrival is 3.7 ps earlier, and every input budget moved with it.
+
+.. list-table:: Flat timing with the register picked in each session and with the named register
+   :header-rows: 1
+   :widths: 20 36 16 12 16
+
+   * - Top
+     - ``clk`` budgets count from
+     - Early, late arrival at the fast corner
+     - Hold of ``credit_br[0]``
+     - Setup (slow) and hold (fast) WNS
+   * - 1.1, picked
+     - ``u_counters.redirects_q[8]$_SDFF_PP0_``
+     - 196.3, 231.8 ps
+     - +7.5 ps
+     - +60.5, +6.5 ps
+   * - 1.2, picked
+     - ``u_slice2/u_column1.g_row[6].row_op[83]$_DFF_P_``
+     - 192.6, 235.4 ps
+     - +3.8 ps
+     - +62.5, +3.8 ps
+   * - 1.1 and 1.2, named
+     - ``u_tag_array.tag_l_q[13]$_DFF_P_``
+     - 197.5, 232.9 ps
+     - +8.7 ps
+     - +71.3, +6.5 ps
+
+With the named register both tops give the same figures to 0.1 ps, and the worst hold path is
+again inside the dispatch partition. The worst setup path runs from ``rst_n`` to ``refill_ready``
+and counts from the register at both ends, so it gains the 8.8 ps by which the named register's
+early and late arrivals at the slow corner lie closer together than those of the register picked
+in release 1.2. The named register's midway arrival lies 1.2 ps after the mean at the fast corner
+and 6.0 ps after it at the slow corner, where the slices' registers see the edge earlier than the
+top's own, and flat timing reports that offset in every run. A new extraction moves a budget only
+by the named register's own arrival. If a change of the top removes the register or moves it far
+from the mean, ``make budget-registers`` picks again, and the chip must take the new hand-off SDC.
 
 Power
 =====
@@ -696,10 +757,10 @@ The project's constraints source a clock-arrival script from the sign-off instal
 the budgets with Tcl procedures. The generator runs them with every constraint command recorded and
 writes plain SDC with units, clocks, the generated ``axi_clk``, case analysis, uncertainty,
 derates, drivers, loads and every port budget as a number. The budgets count from the clock
-arrival at one register, named with ``-reference_pin``. For each clock it is the register nearest
-the mean arrival at every corner, chosen on the final layout and its hand-off SPEF by the same
-script that the flow uses. The clocks are propagated. Nothing in the file is sourced, and the file
-names no tool.
+arrival at one register, named with ``-reference_pin``. For each clock it is the register that
+the budget register list names (section Port budgets), which a session of the final layout with
+its hand-off SPEF finds there before the file is written. The clocks are propagated. Nothing in
+the file is sourced, and the file names no tool.
 
 Manifest
 --------
@@ -845,7 +906,8 @@ handoff-checks`` held to the ECO'd top's whole run (13 of 13 lines of the sign-o
 Liberty figure within 3 ps and 1% of flat timing). The release 1.2 build (run 18) ran them again on
 the partitions of run 11 and on the top with the sensor's exit window, with the same states, the
 window's floorplan and LEF checks among them. Flat timing met there with setup +62.5 ps and hold
-+3.8 ps. The partitions' release runs were not repeated, since their layouts are those of run 16.
++3.8 ps. With the budget registers named (section Port budgets) it reads +71.3 ps and +6.5 ps on
+the tops of releases 1.1 and 1.2 alike. The partitions' release runs were not repeated, since their layouts are those of run 16.
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1
@@ -881,6 +943,11 @@ Several figures rest on estimates or carry known misses.
   the cells only. Wire resistance and capacitance are those of the one corner that the rules hold.
 * The Liberty views relate every arc to ``clk``, so the chip must set the two-cycle relation of the
   AXI ports itself (section Liberty).
+* The budget registers were picked in the hand-off's session, which sees the top's own registers
+  only. Flat timing's mean takes in the partitions' registers too, so there the named ``clk``
+  register lies 6.0 ps after the mean at the slow corner. Sign-off's constraints still pick their
+  register on each extraction, so its port figures can move by a few picoseconds between layouts
+  that differ by nothing near the ports.
 * The sensor's exit window of release 1.2 has not been tried with a sensor in a chip flow, and its
   size rests on the specification's derivation for 16 signal wires and a supply pair (section
   Sensor exit window). Up to release 1.1 the sensor's wires cannot leave the keep-out.
