@@ -55,6 +55,36 @@ The unit has at most two requests outstanding. The L2 returns exactly one refill
 it takes, in any order, with the set and way that the request carried. A refill that matches no
 outstanding request is taken and dropped.
 
+A line that is to be requested takes one of the two miss entries in one ``clk`` cycle, which is also
+the cycle in which a parity error of the line is counted (section Registers, ``PARITY_COUNT``). With
+a group's edges numbered as in the specification (section Pipeline), from the edge that samples the
+redirect for the redirect's own group, that is the way-select cycle, which ends at edge 3, for a
+line that misses at the compare, and the cycle after the decode cycle, which ends at edge 5, for the
+line of a group dropped for an instruction parity error. A line that finds no entry it can take then
+takes one when a replay of its group finds it again, at edges that the top ports do not show.
+Requests go out one at a time, in the order in which their lines took entries, L before L+1 when
+both take one in the same cycle. Outside a core reset, a line whose entry is taken in the cycle that
+ends at edge t is first seen on ``miss_valid``, with its ``miss_addr`` and ``miss_way``, at edge
+t+2, or at edge h+1 if the request ahead of it transfers at an edge h later than t+1. This holds
+whether ``miss_ready`` is high or low, which decides only when a request that is seen transfers. For
+the redirect's own group, outside an invalidation walk, with no write-back under way in the cycle
+that samples the redirect (first row of the table below) and no request outstanding, the ports show
+the following.
+
+==========================================  ====================  ================================
+Line                                        Entry taken in the    First seen on ``miss_valid``
+                                            cycle that ends at
+==========================================  ====================  ================================
+L, or L+1 alone, missing at the compare     edge 3                edge 5
+L+1, when L misses at the same compare      edge 3                the edge after L's request
+                                                                  transfers, edge 6 at the earliest
+line of a slot with a parity error          edge 5                edge 7
+==========================================  ====================  ================================
+
+The rule and these figures hold for releases 1.0.1, 1.1 and 1.2 alike, whose miss and fetch control
+are those of release 1.0: the ECO of release 1.1 changes the parity log and its hand-over only, and
+release 1.2 changes metal only.
+
 A group whose line misses waits for the refills it needs, and no group is issued while it waits,
 so ``GROUPS`` does not change. Once those refills are written the group is issued again as a
 replay. A redirect ends the wait at once, and a wait on a miss that an invalidation walk made stale
