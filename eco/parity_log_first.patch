@@ -236,23 +236,27 @@ index 379a275..bd8f9e2 100644
      .parity_count      (parity_count),
      .groups            (groups),
 diff --git a/tb/ifu_tb.sv b/tb/ifu_tb.sv
-index f9451e0..27ffbdc 100644
+index f9451e0..9fa773f 100644
 --- a/tb/ifu_tb.sv
 +++ b/tb/ifu_tb.sv
-@@ -8,6 +8,12 @@ module ifu_tb;
+@@ -8,6 +8,16 @@ module ifu_tb;
    localparam logic [1:0]  SLVERR = 2'b10;
    localparam logic [63:0] FAULT_ADDRESS = 64'hFEED_0000_0000_1ABC;
    localparam int          WATCHDOG_CYCLES = 60000;
 +  localparam logic [31:0] LOG_OVERFLOW = 32'h0000_8000;
 +
-+  // A line's miss request transfers two edges after the end of the cycle in which it takes its entry,
-+  // with the request port free and miss_ready high. The aimed parity runs find the count edge from it;
-+  // the interface does not give this latency, and their reads at the hand-over edges fail if it is off.
++  // A line that misses at its group's compare takes its miss entry in the way-select cycle, which ends at
++  // edge 3 of a redirect's own group (specification, section Pipeline), and that is the cycle in which a
++  // tag error is counted. Its request is first seen on miss_valid two edges after that cycle ends, or at
++  // the edge after the request ahead of it transfers (interface, section Miss request and refill). The
++  // aimed parity runs place the count of L at edge 3 of their redirect and check both figures at the miss
++  // port (check_request_lag), so that a change of the lag fails there and does not move their aim.
++  localparam longint      COMPARE_EDGE = 3;
 +  localparam longint      REQUEST_LAG = 2;
  
    // clock, and the delay after an edge at which the bench changes inputs
    real             period_ns;
-@@ -200,6 +206,13 @@ module ifu_tb;
+@@ -200,6 +210,16 @@ module ifu_tb;
    // way of the last miss into a full set, for the round-robin check
    int              last_victim;
  
@@ -263,10 +267,13 @@ index f9451e0..27ffbdc 100644
 +  longint          pair_count_delay;
 +  bit              pair_phase_seen [2];
 +
++  // the edge that sampled the last redirect
++  longint unsigned redirect_edge;
++
    // phase output and reset order at the AXI port
    logic            phase_prev;
    bit              rst_n_prev;
-@@ -215,8 +228,14 @@ module ifu_tb;
+@@ -215,8 +235,14 @@ module ifu_tb;
      aresetn_prev = 0;
      axi_edges_since_core_reset = 0;
      checks_on = 0;
@@ -281,7 +288,15 @@ index f9451e0..27ffbdc 100644
    always @(posedge clk) begin
      if (checks_on) begin
        if (!rst_n_prev && axi_phase !== 1'b0)
-@@ -486,6 +505,18 @@ module ifu_tb;
+@@ -268,6 +294,7 @@ module ifu_tb;
+     redir_addr = address;
+     redir_countable = countable;
+     @(posedge clk);
++    redirect_edge = edge_count;
+     #(skew_ns);
+     redir_valid = 1'b0;
+     redir_countable = 1'b0;
+@@ -486,6 +513,18 @@ module ifu_tb;
    //------------------------------------------------------------------
    // resets
  
@@ -300,7 +315,7 @@ index f9451e0..27ffbdc 100644
    task automatic power_on();
      int axi_edges;
      rst_n = 1'b0;
-@@ -509,8 +540,7 @@ module ifu_tb;
+@@ -509,8 +548,7 @@ module ifu_tb;
      end
      #(skew_ns);
      s_axi_aresetn = 1'b1;
@@ -310,7 +325,7 @@ index f9451e0..27ffbdc 100644
      u_axi.axi_edge();
    endtask
  
-@@ -1139,33 +1169,57 @@ module ifu_tb;
+@@ -1139,33 +1177,57 @@ module ifu_tb;
      last_victim = int'(only);
    endtask
  
@@ -350,10 +365,8 @@ index f9451e0..27ffbdc 100644
 +    logic [31:0] log;
 +    reg_read(REG_PARITY_LOG, log);
 +    check_log(log, expected, what);
-   endtask
- 
--  // The line last injected is requested once, its error is the last one logged, and the count rises by
--  // counted, which is one for a single error.
++  endtask
++
 +  task automatic expect_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot, input int way,
 +                                   input string what, input bit overflow = 0);
 +    expect_log(log_entry(line, tag, slot, way) | (overflow ? LOG_OVERFLOW : 32'd0), what);
@@ -363,8 +376,10 @@ index f9451e0..27ffbdc 100644
 +  task automatic clear_log(input logic [31:0] data = 32'h0);
 +    reg_write(REG_PARITY_LOG, data);
 +    expect_log(0, $sformatf("a write of %08x to PARITY_LOG clears all 16 bits", data));
-+  endtask
-+
+   endtask
+ 
+-  // The line last injected is requested once, its error is the last one logged, and the count rises by
+-  // counted, which is one for a single error.
 +  // The line is requested once, the log read after a clear names its error as the first, and the count
 +  // rises by counted, which is one for a single error. way -1 names the way last injected.
    task automatic check_parity_log(input logic [63:0] line, input bit tag, input logic [2:0] slot,
@@ -382,7 +397,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      if (int'(count) != count_before + counted)
        fail($sformatf("edge %0d: %s: PARITY_COUNT reads %0d, was %0d, expected %0d", edge_count, what, count,
-@@ -1192,6 +1246,7 @@ module ifu_tb;
+@@ -1192,6 +1254,7 @@ module ifu_tb;
      logic [31:0] count;
      longint unsigned since;
      plant_error(line, tag, slot);
@@ -390,7 +405,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
  
-@@ -1228,6 +1283,7 @@ module ifu_tb;
+@@ -1228,6 +1291,7 @@ module ifu_tb;
      logic [31:0] count;
      longint unsigned since;
      plant_error(line, 1'b1, 3'd0);
@@ -398,7 +413,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
  
-@@ -1268,7 +1324,8 @@ module ifu_tb;
+@@ -1268,7 +1332,8 @@ module ifu_tb;
    // Bad tags on L and L+1, found by one compare of a group at offset 5. With both miss entries free,
    // L is counted in the compare cycle and L+1 a cycle later. With busy_line holding the other entry,
    // only L is counted and logged at first, and L+1 is counted by the replay. The refills are then
@@ -408,7 +423,7 @@ index f9451e0..27ffbdc 100644
    task automatic count_tag_pair(input logic [63:0] line, input logic [63:0] busy_line, input bit line_first,
                                  input string what);
      logic [63:0] next;
-@@ -1288,6 +1345,7 @@ module ifu_tb;
+@@ -1288,6 +1353,7 @@ module ifu_tb;
      plant_tag_alone(next);
      if (!u_l2.line_poisoned(line[42:5]) || !u_l2.line_poisoned(next[42:5]))
        fail($sformatf("setup: %s: lines %011x and %011x must both hold a tag fault", what, line, next));
@@ -416,7 +431,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
  
-@@ -1320,7 +1378,7 @@ module ifu_tb;
+@@ -1320,7 +1386,7 @@ module ifu_tb;
        cycles(10);
        reg_expect(REG_PARITY_COUNT, count + 2, 32'hFFFF_FFFF,
                   $sformatf("%s: L and L+1 counted at the compare and a cycle later", what));
@@ -425,7 +440,7 @@ index f9451e0..27ffbdc 100644
      end
      u_l2.release_all();
      u_l2.hold_new = 0;
-@@ -1328,11 +1386,11 @@ module ifu_tb;
+@@ -1328,11 +1394,11 @@ module ifu_tb;
      park();
      settle();
  
@@ -440,7 +455,7 @@ index f9451e0..27ffbdc 100644
    endtask
  
    // A bad tag on one line of a group whose other line is a plain miss: both lines take a miss entry at
-@@ -1358,6 +1416,7 @@ module ifu_tb;
+@@ -1358,6 +1424,7 @@ module ifu_tb;
      if (!u_l2.line_poisoned(bad[42:5]) || u_l2.find_way(plain[42:5]) >= 0)
        fail($sformatf("setup: %s: line %011x must hold a tag fault and line %011x must be missing", what, bad,
                       plain));
@@ -448,7 +463,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
  
-@@ -1380,6 +1439,236 @@ module ifu_tb;
+@@ -1380,6 +1447,279 @@ module ifu_tb;
      check_parity_log(bad, 1'b1, 3'd0, since, int'(count), what);
    endtask
  
@@ -503,9 +518,43 @@ index f9451e0..27ffbdc 100644
 +  //                   at the axi_clk edge after h
 +  //   AIM_CORE_RESET  rst_n sampled low from c+2, apart only, with a read whose valid was seen at c+1 and
 +  //                   whose address is taken at the first axi_clk edge after the reset
-+  // The first run, which aims nothing, measures the delay from the redirect to c for the others.
++  // c is edge 3 of the redirect, which ends the compare cycle in which L and L+1 take their miss entries.
++  // The first run, which aims nothing, measures the delay from the bench's lead to c for the others, and
++  // every run checks that L and L+1 are requested as the interface gives from c (check_request_lag).
 +  typedef enum int {AIM_NONE, AIM_READ, AIM_CLEAR, AIM_AXI_RESET, AIM_CORE_RESET} aim_e;
 +  typedef enum int {LOG_EMPTY, LOG_BEFORE, LOG_BEFORE_OVERFLOW, LOG_L, LOG_L_OVERFLOW, LOG_NEXT} log_expect_e;
++
++  function automatic void lag_error(input string message);
++    error_count++;
++    $error("miss request lag: %s", message);
++  endfunction
++
++  // The miss port against the interface's rule (section Miss request and refill): a line that takes its
++  // miss entry in the cycle that ends at edge t is first seen on miss_valid, with its miss_addr and
++  // miss_way, at edge t+2, or at the edge after the request ahead of it transfers if that is later. L and
++  // L+1 of a tag pair take theirs at edge taken, and L goes first. The L2 model logs the edge at which
++  // each request is first seen and the edge at which it transfers.
++  function automatic void check_request_lag(input logic [63:0] line, input longint taken,
++                                            input longint unsigned since, input string what);
++    logic [63:0] next;
++    longint      seen_l;
++    longint      seen_n;
++    longint      sent_l;
++    longint      due_n;
++    next = line + 64'h20;
++    seen_l = u_l2.shown_edge(line[42:5], since);
++    seen_n = u_l2.shown_edge(next[42:5], since);
++    sent_l = u_l2.request_edge(line[42:5], since);
++    due_n = (sent_l + 1 > taken + REQUEST_LAG) ? sent_l + 1 : taken + REQUEST_LAG;
++    if (seen_l != taken + REQUEST_LAG)
++      lag_error($sformatf("%s: line L %011x took its miss entry in the cycle that ends at edge %0d (edge %0d of its redirect) and was first seen on miss_valid at edge %0d, %0d edges later; the interface gives %0d (section Miss request and refill), and the aimed cases rest on it",
++                          what, line, taken, COMPARE_EDGE, seen_l, seen_l - taken, REQUEST_LAG));
++    if (seen_n != due_n)
++      lag_error($sformatf("%s: line L+1 %011x took its miss entry in the cycle that ends at edge %0d and was first seen on miss_valid at edge %0d; the interface gives edge %0d, %s",
++                          what, next, taken, seen_n, due_n,
++                          (due_n > taken + REQUEST_LAG) ? $sformatf("the edge after L's request transferred at %0d", sent_l)
++                                                        : $sformatf("%0d edges after its entry", REQUEST_LAG)));
++  endfunction
 +
 +  task automatic tag_pair_aimed(input logic [63:0] line, input bit shared, input aim_e aim, input bit at_next,
 +                                input log_expect_e read_expected, input log_expect_e final_expected,
@@ -521,7 +570,7 @@ index f9451e0..27ffbdc 100644
 +    longint      target;
 +    longint      read_edge;
 +    longint      release_edge;
-+    longint      request;
++    longint      taken;
 +    longint      first_offset;
 +    longint      second_offset;
 +    longint      launch_offset;
@@ -630,6 +679,16 @@ index f9451e0..27ffbdc 100644
 +        endcase
 +      end
 +    join
++
++    // L and L+1 take their miss entries in the compare cycle of the redirect's group
++    taken = longint'(redirect_edge) + COMPARE_EDGE;
++    if (pair_count_delay < 0) begin
++      count_edge = taken;
++      pair_count_delay = count_edge - (start + lead);
++    end
++    else if (taken != count_edge)
++      fail($sformatf("setup: %s: the redirect was sampled at edge %0d, so L was counted at %0d; aimed at %0d", what,
++                     redirect_edge, taken, count_edge));
 +    if (read_edge >= 0) begin
 +      if (longint'(u_axi.last_ar_edge) != read_edge)
 +        fail($sformatf("setup: %s: the read address was taken at edge %0d, aimed at %0d", what, u_axi.last_ar_edge,
@@ -639,8 +698,13 @@ index f9451e0..27ffbdc 100644
 +      check_log(value, entries[read_expected], $sformatf("%s: read taken at edge %0d", what, read_edge));
 +    end
 +
-+    // The core reset drops the requests, so only what the log kept shows where the reset fell.
++    // The core reset drops the requests, so only what the log kept shows where the reset fell. Its first
++    // edge, c+2, is the one at which L's request would be seen, and rst_n low holds miss_valid low.
 +    if (aim == AIM_CORE_RESET) begin
++      if (u_l2.shown_edge(line[42:5], since) >= 0)
++        lag_error($sformatf("%s: line L %011x took its miss entry in the cycle that ends at edge %0d and was seen on miss_valid at edge %0d, before the core reset from edge %0d; the interface gives edge %0d",
++                            what, line, count_edge, u_l2.shown_edge(line[42:5], since), count_edge + 2,
++                            count_edge + REQUEST_LAG));
 +      u_l2.hold_new = 0;
 +      reg_expect(REG_PARITY_COUNT, 0, 32'hFFFF_FFFF, $sformatf("%s: the core reset clears the count", what));
 +      expect_log(entries[final_expected], $sformatf("%s: after the core reset", what));
@@ -652,20 +716,14 @@ index f9451e0..27ffbdc 100644
 +
 +    wait_request(line);
 +    wait_request(next);
-+    request = u_l2.request_edge(line[42:5], since);
-+    if (pair_count_delay < 0) begin
-+      count_edge = request - REQUEST_LAG;
-+      pair_count_delay = count_edge - (start + lead);
-+    end
-+    else if (request - REQUEST_LAG != count_edge)
-+      fail($sformatf("setup: %s: line %011x requested at edge %0d, so counted at %0d; aimed at %0d", what, line,
-+                     request, request - REQUEST_LAG, count_edge));
++    check_request_lag(line, count_edge, since, what);
 +    observed_shared = axi_edge_at.exists(count_edge);
 +    pair_phase_seen[observed_shared] = 1;
 +    if (aim != AIM_NONE && observed_shared != shared)
 +      fail($sformatf("setup: %s: L counted at edge %0d %s an axi_clk cycle", what, count_edge,
 +                     observed_shared ? "ending" : "not ending"));
-+    $display("parity: %s: L counted at edge %0d, hand-over %s", what, count_edge,
++    $display("parity: %s: L counted at edge %0d, requests of L and L+1 seen at %0d and %0d, hand-over %s", what,
++             count_edge, u_l2.shown_edge(line[42:5], since), u_l2.shown_edge(next[42:5], since),
 +             observed_shared ? $sformatf("of both at %0d", count_edge + 2) :
 +                               $sformatf("at %0d and %0d", count_edge + 1, count_edge + 3));
 +
@@ -685,7 +743,7 @@ index f9451e0..27ffbdc 100644
    task automatic test_parity();
      longint unsigned since;
      logic [31:0] count;
-@@ -1395,6 +1684,7 @@ module ifu_tb;
+@@ -1395,6 +1735,7 @@ module ifu_tb;
      u_l2.hold_new = 0;
      if (u_l2.poisoned_line != (64'h6200 >> 5))
        fail("setup: the injected refill was not line 6200");
@@ -693,7 +751,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
      u_credit.set_all(CREDIT_RANDOM);
-@@ -1411,6 +1701,7 @@ module ifu_tb;
+@@ -1411,6 +1752,7 @@ module ifu_tb;
      u_l2.release_line(64'h6A00 >> 5);
      settle();
      u_l2.hold_new = 0;
@@ -701,7 +759,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
      redirect(64'h6914);
-@@ -1441,6 +1732,7 @@ module ifu_tb;
+@@ -1441,6 +1783,7 @@ module ifu_tb;
          if (u_l2.poisoned_way != 2'(way))
            fail($sformatf("edge %0d: line %011x was refilled into way %0d with only way %0d enabled", edge_count,
                           line, u_l2.poisoned_way, way));
@@ -709,7 +767,7 @@ index f9451e0..27ffbdc 100644
          reg_read(REG_PARITY_COUNT, count);
          since = edge_count;
          redirect(as_next ? line - 64'h4 : line);
-@@ -1461,6 +1753,7 @@ module ifu_tb;
+@@ -1461,6 +1804,7 @@ module ifu_tb;
      u_l2.release_line(64'h7200 >> 5);
      settle();
      u_l2.hold_new = 0;
@@ -717,7 +775,7 @@ index f9451e0..27ffbdc 100644
      reg_read(REG_PARITY_COUNT, count);
      since = edge_count;
      redirect(64'h7100);
-@@ -1483,10 +1776,48 @@ module ifu_tb;
+@@ -1483,10 +1827,48 @@ module ifu_tb;
      count_tag_beside_miss(64'h1_B600, 1'b0, "bad tag on L, L+1 a plain miss");
      count_tag_beside_miss(64'h1_BA00, 1'b1, "L a plain miss, bad tag on L+1");
  
@@ -766,7 +824,7 @@ index f9451e0..27ffbdc 100644
      redirect(64'h6124);
      run_to(64'h6200, 200);
      park();
-@@ -1572,6 +1903,20 @@ module ifu_tb;
+@@ -1572,6 +1954,20 @@ module ifu_tb;
      settle();
      reg_expect(REG_STATUS, 32'h8, 32'hF, "fetch idle after the access-fault group, nothing outstanding");
  
@@ -787,7 +845,7 @@ index f9451e0..27ffbdc 100644
      // counters against the port and the L2
      park();
      reg_write(REG_GROUPS, 0);
-@@ -1676,8 +2021,7 @@ module ifu_tb;
+@@ -1676,8 +2072,7 @@ module ifu_tb;
          @(posedge clk);
          #(skew_ns);
          redir_valid = 1'b0;
@@ -797,7 +855,7 @@ index f9451e0..27ffbdc 100644
          // a stray refill during the walk is taken and dropped
          strays = u_l2.strays_accepted;
          u_l2.inject_stray(8'h20, 2'd1, 64'h4400 >> 5);
-@@ -1725,8 +2069,7 @@ module ifu_tb;
+@@ -1725,8 +2120,7 @@ module ifu_tb;
      #(skew_ns);
      s_axi_aresetn = 1'b1;
      ops_in_reset = int'(u_score.total_ops - ops_mark);
@@ -807,7 +865,7 @@ index f9451e0..27ffbdc 100644
      reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "first read after an AXI reset: CTRL back to 0");
      if (ops_in_reset == 0)
        fail("no ops dispatched during the AXI reset; fetch and dispatch must go on");
-@@ -1756,8 +2099,7 @@ module ifu_tb;
+@@ -1756,8 +2150,7 @@ module ifu_tb;
      rst_n = 1'b1;
      @(posedge clk);
      walk_from = edge_count;
@@ -850,10 +908,18 @@ index e15db74..2671550 100644
          response = bresp;
        #(skew_ns);
 diff --git a/tb/ifu_tb_l2.sv b/tb/ifu_tb_l2.sv
-index 20debd0..b8638c6 100644
+index 20debd0..407b1e8 100644
 --- a/tb/ifu_tb_l2.sv
 +++ b/tb/ifu_tb_l2.sv
-@@ -188,6 +188,14 @@ module ifu_tb_l2
+@@ -41,6 +41,7 @@ module ifu_tb_l2
+ 
+   request_t requests [$];
+   logged_t  request_log [$];
++  logged_t  shown_log [$];
+   int       presented;
+ 
+   // settings
+@@ -188,6 +189,22 @@ module ifu_tb_l2
      return way;
    endfunction
  
@@ -865,9 +931,28 @@ index 20debd0..b8638c6 100644
 +    return -1;
 +  endfunction
 +
++  // edge at which the first request for the line since an edge was first seen on miss_valid, or -1
++  function automatic longint shown_edge(input logic [42:5] line, input longint unsigned since);
++    foreach (shown_log[i])
++      if (shown_log[i].line == line && shown_log[i].at >= since)
++        return longint'(shown_log[i].at);
++    return -1;
++  endfunction
++
    function automatic void release_line(input logic [42:5] line);
      foreach (requests[i])
        if (requests[i].line == line && requests[i].held) begin
+@@ -350,6 +367,10 @@ module ifu_tb_l2
+       if ($isunknown({miss_valid, refill_ready}))
+         fail($sformatf("edge %0d: miss_valid %b or refill_ready %b unknown", edge_count, miss_valid, refill_ready));
+ 
++      // a request first seen at this edge: none was shown at the edge before, or that one transferred there
++      if (miss_valid === 1'b1 && !pending_prev)
++        shown_log.push_back('{at: edge_count, line: miss_addr, way: miss_way});
++
+       // a request once raised stays until taken
+       if (pending_prev && !(miss_valid === 1'b1 && miss_addr == pending_line && miss_way == pending_way))
+         fail($sformatf("edge %0d: miss request for line %011x way %0d was withdrawn or changed before miss_ready (now valid %b line %011x way %0d)",
 diff --git a/tests/test_model.py b/tests/test_model.py
 index 4a1fe51..5edd9d5 100644
 --- a/tests/test_model.py
