@@ -75,8 +75,9 @@ Sensor exit window
 Up to release 1.1 the sensor's wires could not leave the keep-out. Outside it M1 to M3 are blocked
 over the whole die, and over it M4 to M8 were blocked, so the chip's router found no way to the
 block's edge or up to M9. Release 1.2 reserves an exit window inside the keep-out, in which the
-block has no metal on M1 to M8. Its box is (124.992, 89.220) to (126.552, 90.780) um, 1.56 x
-1.56 um. The final DEF blocks it for routing on M4 to M8 and on V4 to V7, and the hand-off LEF
+block has no metal on M1 to M8. From release 1.2.1 its box is (125.040, 89.220) to (126.600,
+90.780) um, 1.56 x 1.56 um, one step of 0.048 um east of the box of release 1.2, for the reason
+given in section Sensor trial. The final DEF blocks it for routing on M4 to M8 and on V4 to V7, and the hand-off LEF
 opens it on M4 to M8 and on V3 to V8, beside the keep-out's opening on M1 to M3.
 
 The sensor's wires climb through the window from M3 to M9, each in a via stack of its own, and
@@ -97,12 +98,95 @@ um across and 5.09 um up over the keep-out, so up to 47 signal wires with the su
 between them. More than that would need the top's supply grid changed, which is more than a
 metal-only change of the routed top.
 
-The window was made as a metal-only ECO on the routed top of release 1.1 (``runs/17_sensor_window.rst``).
-Five of the block's nets crossed the box there, and they and two neighbours were routed again around
-it. No cell moved, and the M8 and M9 straps are those of release 1.1. The window has not been
-tried with a sensor in a chip flow. The chip must run its own DRC of the merged layout at the
-window's edges, since the block's wires may end at the kit's least spacing from the box, and its own
-check of the coupling from the sensor's wires into the block's wires next to the window.
+The window was made as a metal-only ECO on the routed top of release 1.1 (``runs/17_sensor_window.rst``,
+and at its new place ``runs/19_sensor_trial.rst``). Five of the block's nets crossed the box there,
+and they and a few neighbours were routed again around it. No cell moved, and the M8 and M9 straps
+are those of release 1.1.
+
+Sensor trial
+------------
+
+``make sensor-trial`` routes the sensor's wires out of the keep-out as the chip will, in a small
+layout of its own. The die is 5.76 um wider than the block on the east and west and 8.64 um
+taller on the north and south, so that the block's tracks lie on the die's (these are multiples of
+every layer's pitch and of the M2 pattern of 0.27 um). The block is placed there from its hand-off
+LEF, and a stand-in sensor (``tests/cases/sensor_standin.lef``) is placed in the keep-out. The
+stand-in fills the keep-out south of the window, 23.964 x 19.162 um, at the kit's M3 spacing of
+0.018 um from the keep-out's west, south and east edges and 0.5 um south of the window. Its 16
+signal pins and its supply pair stand on M3 at its north edge, on every second M3 track under the
+window, because the sensor's wires can reach the window only on M1 to M3 and the shortest way
+keeps them off the block's wires. Each of its 18 pins has a net to a pin of its own on M9 at the
+die's north edge, the nearer one, and those pins are spread over the span between the two M9
+straps around the window (every twelfth M9 track), as the chip fans the wires out there. The
+router routes the nets on M1 to M9, global and then detailed, with the flow's own commands, and
+a check reads the routed DEF. The trial passes when every net joins its two pins by metal, the
+router's report lists no violation, and every wire of the sensor on M4 to M8 over the keep-out
+lies inside the window, which the check reads from ``eco/sensor_window.toml``.
+
+The router takes no supply net, and it refuses a signal net on a supply pin, so the stand-in's
+supply pair are signal pins and the trial routes them as signal nets. The router takes a wider
+rule (twice the least width on M8 and M9) for them, but where such a wire enters the die's pin
+it narrows the last stretch to the least width, which breaks M9's least step of 0.04 um on both
+sides. The trial therefore routes the pair at the least width. With
+``SENSOR_TRIAL_SUPPLY_FACTOR=2`` it routes the pair at twice the width, with the results in the
+table below.
+
+========================================  ================  ================  ================
+Result                                    Delivered LEF     Delivered LEF,    LEF of
+                                                            supply at 2 w     release 1.1
+========================================  ================  ================  ================
+nets joined by metal                      18 of 18          18 of 18          18 of 18
+router violations                         0                 6 least-step, at  118 (shorts on M1
+                                                            the die's supply  to M5 through the
+                                                            pins              block, and others)
+wires on M4 to M8 outside the window      none              none              none
+wire length (um), M3 / M4 to M8 / M9      24.5 / 93.7 /     see the record    49.0 / 187.1 / 5.5
+                                          1,465.3                             and 1,340.3 on M1
+                                                                              and M2
+vias, V3 to V7 / V8                       90 / 52                             94 / 18
+detailed routing time                     10 s                                6 s
+verdict                                   PASS                                FAIL
+========================================  ================  ================  ================
+
+The LEF of release 1.1 is written again from the top of release 1.1 by the hand-off's abstracts and
+the LEF writer without the window's settings, and it equals byte for byte the LEF that release 1.1
+delivered. With the keep-out closed on M4 to M8 the router finds no way out of it and routes the
+nets through the block's obstructions, so the check fails on the router's violations. The check
+itself was seen to fail on a copy of the delivered trial with one M5 wire drawn through the keep-out
+outside the window, which it reported as the only fault.
+
+The trial first ran on the window of release 1.2 and left 3 M8 spacing violations at its east edge,
+where the router had padded the landings of three stacks to 0.039 um from the block's obstruction,
+1 nm short of the spacing. Widening the window by 0.24 um to the east moved the same fault to the
+new edge, so the cause is the place of the edge against the router's stacking grid, and not the
+window's size. The specification gives the rule that follows from it (section Sensor exit window),
+and the window plan now drops every box that breaks it. The first box that keeps it, one step east,
+is crossed by the same five nets, and the window ECO was run again there on the top of release
+1.1 (release 1.2.1).
+
+The trial covers the routing of the sensor's wires out through the window with the block's LEF,
+as the machine's router takes it. It does not cover the DRC of a merged layout with a real sensor
+(the trial's DRC is the router's own, against the LEF's obstructions, not the block's GDS), the
+coupling of the sensor's wires into the block's wires beside the window and under the M9 wires,
+the IR drop of the sensor's supply over its run on M9, or a sensor with more wires, other pin
+places or wider supply wires on M3. The chip must run these itself.
+
+Spare cells
+-----------
+
+The block holds no spare cells. Every cell serves the function, the fill cells have no logic, and
+the unused sites are filled with fill and decap cells, so a logic fix after release needs new
+base layers. Release 1.1 made its logic change by new cells placed in free sites of the AXI
+block's fence, which changed the base layers too.
+
+A release with spare cells would place a few hundred of them after global placement: for example
+about 0.5% of the top's logic cells, as a mix of NAND2, NOR2, INV, a MUX2, an AO22 and a flop, in
+groups spread over each fenced unit and over the bands between the slices. Their inputs would be
+tied to the supply by tie cells, their outputs left open, and they would be set ``dont_touch`` so
+that repair and the tree builder leave them alone, with the flops left free, since a ``dont_touch``
+flop stops the tree builder. A metal-only ECO script would then pick the nearest spare of each
+needed kind by query, disconnect its tie, connect it to the changed nets and reroute those nets,
+as the window stage does for its nets. The partitions would need their own spares.
 
 Clocks and ``axi_phase``
 ========================
@@ -929,8 +1013,9 @@ LVS                                                   the GDS's metal and vias t
                                                       no device extraction, since the kit has no LVS deck
 the views in another tool or in the chip's flow       not run
 DRC or LVS of the hand-off GDS with SRAM layouts      not run, since the kit has no SRAM layouts
-the sensor placed and wired in the keep-out           not run on the block's LEF in a chip flow; a small
-                                                      placement test outside the project only
+the sensor placed and wired in the keep-out           ``make sensor-trial`` on the hand-off LEF from release
+                                                      1.2.1 (section Sensor trial); a small placement test
+                                                      outside the project for the overlap outline
 ====================================================  ==========================================================
 
 Several figures rest on estimates or carry known misses.
@@ -948,6 +1033,9 @@ Several figures rest on estimates or carry known misses.
   register lies 6.0 ps after the mean at the slow corner. Sign-off's constraints still pick their
   register on each extraction, so its port figures can move by a few picoseconds between layouts
   that differ by nothing near the ports.
-* The sensor's exit window of release 1.2 has not been tried with a sensor in a chip flow, and its
-  size rests on the specification's derivation for 16 signal wires and a supply pair (section
-  Sensor exit window). Up to release 1.1 the sensor's wires cannot leave the keep-out.
+* The sensor's exit window was tried by routing a stand-in sensor's wires out through it (section
+  Sensor trial), with the supply pair at the least width. No DRC of a merged layout with a real
+  sensor was run, nor any check of coupling or of the sensor's supply drop. The window's place
+  rests on a rule of the router's stacking grid, which holds only while the chip places the block
+  on its tracks. Up to release 1.1 the sensor's wires cannot leave the keep-out.
+* The block has no spare cells, so a logic fix needs new base layers (section Spare cells).

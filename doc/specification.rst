@@ -582,14 +582,26 @@ M8     horizontal  y 74.52 to 81.84, 86.04 to 93.36
 M9     vertical    x 120.60 to 139.44
 =====  ==========  =========================================================
 
-Each box of the window's size that fits these spans, in steps of 0.048 um, was counted on the
-routed top of release 1.1: the block's nets with wires on M4 to M7 across it, and the worst setup
-and hold slack through them. The window takes the box with the fewest such nets, and among those
-the most setup slack. It stands at (124.992, 89.220) to (126.552, 90.780) um, where 5 nets cross
-(3 on M4, 1 on M5, 2 on M6 and 1 on M7) with at least 180.3 ps of setup and 26.8 ps of hold
-slack. The box is set in the ECO's settings (``eco/sensor_window.toml``), from which the ECO, its
-checks and the hand-off LEF read it. The sensor's wires enter the window from any place in the
-keep-out on M1 to M3.
+The router needs room at the window's east edge as well. Where an M9 track lies within half an
+M8 width of an M7 track, it stacks the V7 and V8 cuts of a wire on one M8 landing and pads that
+landing eastward from its west end to the least M8 area, 0.188 um long. Such a landing, where the
+window admits both cuts, must end at least the M8 spacing of 0.040 um inside the east edge, or
+its pad comes too close to the block's metal beyond the edge. At the window of release 1.2,
+(124.992, 89.220) to (126.552, 90.780) um, the landing of the cuts at x 126.352 um (V7) and
+126.356 um (V8) ends at 126.513 um, 0.039 um from the edge, and the sensor trial found three M8
+spacing violations there (Pauraque-IFU integration notes, section Sensor trial). The rule
+depends on the block's M7 and M9 tracks, so the chip must place the block with its tracks on the
+chip's.
+
+Each box of the window's size that fits these spans and this rule, in steps of 0.048 um, was
+counted on the routed top of release 1.1: the block's nets with wires on M4 to M7 across it, and
+the worst setup and hold slack through them. Of 23,088 boxes that fit the spans, 7,992 also fit
+the landing rule. The window takes the box with the fewest such nets, and among those the most
+setup slack. From release 1.2.1 it stands at (125.040, 89.220) to (126.600, 90.780) um, one step
+east of the window of release 1.2. The same 5 nets cross it (3 on M4, 1 on M5, 2 on M6 and 1 on
+M7), with at least 180.3 ps of setup and 26.8 ps of hold slack. The box is set in the ECO's
+settings (``eco/sensor_window.toml``), from which the ECO, its checks and the hand-off LEF read
+it. The sensor's wires enter the window from any place in the keep-out on M1 to M3.
 
 Cell counts
 -----------
