@@ -160,18 +160,20 @@ top of release 1.1 (Pauraque-IFU specification, section Sensor exit window). The
 ``[window]`` table names the window's settings, ``eco/sensor_window.toml``, which alone give the
 box and the layers. No wire of any bus may run inside the window on the blocked layers.
 
-The ECO routed seven nets again: the five that crossed the window and two beside it. One of them
-is a net of the redirect bus, whose M6 wire ran along the window's south edge and now steps down
-to M4 for the window's width. The other six belong to no bus. A bus whose nets the ECO routed
-again gives its detour in the plan: the layers of its new wires, and the wire length that they
-add at most, set a little above the length measured on the top of release 1.2. Every other bus
-must be unchanged.
+The ECO routed seven nets again: the five that crossed the window and two beside it. In release
+1.2 one of them was a net of the redirect bus, whose M6 wire ran along the window's south edge and
+now steps down to M4 for the window's width. The window of release 1.2.1 stands one step east,
+and its ECO moved the same redirect net and one net of the column bus, which takes 0.04 um more
+on M2 and M3. The other five belong to no bus. A bus whose nets the ECO routed again gives its
+detour in the plan: the layers of its new wires, and the wire length that they add at most, set a
+little above the length measured on the top of the release. Every other bus must be unchanged.
 
-=========  ======================  =============  ==========  ======================
-Bus        Nets routed again       New wires on   Added       Planned at most
-=========  ======================  =============  ==========  ======================
-redirect   1                       M4, M5, M6     0.33 um     0.4 um
-=========  ======================  =============  ==========  ======================
+===========  ======================  =============  ==========  ======================
+Bus          Nets routed again       New wires on   Added       Planned at most
+===========  ======================  =============  ==========  ======================
+redirect     1 (``net1196``)         M4, M5, M6     0.33 um     0.4 um
+column bus   1 (``net825``)          M2, M3         0.04 um     0.1 um
+===========  ======================  =============  ==========  ======================
 
 ``make bus-plan`` holds the top to the window when it is given the window's settings and the
 top's DEF before the ECO (``BUSPLAN_WINDOW`` and ``BUSPLAN_BEFORE``, which
