@@ -415,3 +415,13 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 19
+     - ``ifu_top`` (window)
+     - sensor trial, window moved one step east by the metal-only ECO on run 16's top, sign-off PASS (development
+       build)
+     - +115.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,802.8

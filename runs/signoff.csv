@@ -77,10 +77,10 @@ ifu_top_window,core_area_um2,53190.2
 ifu_top_window,die_area_um2,53190.2
 ifu_top_window,excepted_endpoints,0
 ifu_top_window,exceptions,4
-ifu_top_window,hold_slack_ns,0.008077
+ifu_top_window,hold_slack_ns,0.00811
 ifu_top_window,period_ns,1.176
 ifu_top_window,power_mw,124.47
 ifu_top_window,setup_slack_ns,0.115892
 ifu_top_window,synth_cells,6583
 ifu_top_window,timed_endpoints,12534
-ifu_top_window,wire_length_um,204310
+ifu_top_window,wire_length_um,204309
