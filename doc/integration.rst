@@ -140,12 +140,10 @@ router violations                         0                 6 least-step, at  11
                                                             the die's supply  to M5 through the
                                                             pins              block, and others)
 wires on M4 to M8 outside the window      none              none              none
-wire length (um), M3 / M4 to M8 / M9      24.5 / 93.7 /     see the record    49.0 / 187.1 / 5.5
-                                          1,465.3                             and 1,340.3 on M1
-                                                                              and M2
-vias, V3 to V7 / V8                       90 / 52                             94 / 18
-detailed routing time                     10 s                                6 s
-verdict                                   PASS                                FAIL
+wire on M1 to M3, M4 to M8, M9 (um)       24.5, 93.7,       14.8, 104.1,      1,389.3, 187.1,
+                                          1,465.3           1,466.1           5.5
+detailed routing                          9 s               150 s             5 s
+verdict                                   PASS              FAIL              FAIL
 ========================================  ================  ================  ================
 
 The LEF of release 1.1 is written again from the top of release 1.1 by the hand-off's abstracts and
