@@ -11,6 +11,9 @@ ECO_COPIED := rtl tb model tests/test_model.py tests/cases
 ECO_STAGES := 1_insert 2_repair 3_final
 ECO_START := $(BUILD)/ifu_top/final.odb
 
+# the released database is copied beside its DEF by the top's last stage
+$(ECO_START): $(BUILD)/ifu_top/final.def ;
+
 eco_rtl_files = $(shell python3 scripts/rtl_files.py ifu_top --dir $(ECO_SRC)/rtl \
   $(addprefix --stop ,$(BLACKBOXES_ifu_top)))
 eco_synth_inputs = $(eco_rtl_files) $(filter-out $(call rtl_files,ifu_top),$(call synth_inputs,ifu_top)) tools/eco.mk
