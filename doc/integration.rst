@@ -374,13 +374,13 @@ to one of ``u_slice2`` whose early arrival is 3.7 ps earlier, and every input bu
      - 192.6, 235.4 ps
      - +3.8 ps
      - +62.5, +3.8 ps
-   * - 1.1 and 1.2, named
+   * - 1.1, 1.2 and 1.2.1, named
      - ``u_tag_array.tag_l_q[13]$_DFF_P_``
      - 197.5, 232.9 ps
      - +8.7 ps
      - +71.3, +6.5 ps
 
-With the named register both tops give the same figures to 0.1 ps, and the worst hold path is
+With the named register the three tops give the same figures to 0.1 ps, and the worst hold path is
 again inside the dispatch partition. The worst setup path runs from ``rst_n`` to ``refill_ready``
 and counts from the register at both ends, so it gains the 8.8 ps by which the named register's
 early and late arrivals at the slow corner lie closer together than those of the register picked
@@ -989,7 +989,10 @@ Liberty figure within 3 ps and 1% of flat timing). The release 1.2 build (run 18
 the partitions of run 11 and on the top with the sensor's exit window, with the same states, the
 window's floorplan and LEF checks among them. Flat timing met there with setup +62.5 ps and hold
 +3.8 ps. With the budget registers named (section Port budgets) it reads +71.3 ps and +6.5 ps on
-the tops of releases 1.1 and 1.2 alike. The partitions' release runs were not repeated, since their layouts are those of run 16.
+the tops of releases 1.1 and 1.2 alike. The release 1.2.1 build (run 20) ran every check of the
+table again on the partitions of run 11 and on the top with the window at its new place, the
+release runs of all three levels and the sensor trial among them, with the same states, and flat
+timing read +71.3 ps and +6.5 ps there.
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1

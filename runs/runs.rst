@@ -425,3 +425,13 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 20
+     - ``ifu_top`` (window)
+     - release 1.2.1 build from empty, sign-off PASS at every level, --release PASS at every level, sensor trial
+       PASS on the delivered LEF
+     - +115.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,802.8
