@@ -2,7 +2,8 @@
 # committed list names it, checked on the final layout with every corner loaded
 
 source $::env(FLOW_DIR)/common.tcl
-source scripts/budget_registers.tcl
+source constraints/budget_registers.tcl
+set ::budget_registers::path $::env(BUDGET_REGISTERS)
 
 read_libraries {slow typical fast}
 read_db $::env(STAGE_INPUT)

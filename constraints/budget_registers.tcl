@@ -49,3 +49,41 @@ proc ::budget_registers::pin {name clock} {
   }
   return $pin
 }
+
+# The list that the constraints read, beside this file unless a session names another
+if {![info exists ::budget_registers::path]} {
+  set ::budget_registers::path [file join [file dirname [file normalize [info script]]] budget_registers.txt]
+  set ::budget_registers::used [dict create]
+  set ::budget_registers::failure ""
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the register that the list names for a
+# level, mode and clock, and '-clock CLOCK' before the tree. The layout stages set
+# ::budget_at_mean and count from the mean arrival instead, because the list is picked on
+# the routed levels and must not change the layouts that it is picked on.
+proc budget_arrival {level mode clock} {
+  if {[info exists ::budget_at_mean] && $::budget_at_mean} {
+    return [at_mean_arrival $clock]
+  }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  # An error here must stop the run even where the constraints' reader only warns.
+  if {[catch {
+    set named [::budget_registers::named $::budget_registers::path $level $mode]
+    if {![dict exists $named $clock]} {
+      error "budget registers: $::budget_registers::path names no register for $level $mode $clock"
+    }
+    set pin [::budget_registers::pin [dict get $named $clock] $clock]
+  } message]} {
+    set ::budget_registers::failure $message
+    error $message
+  }
+  foreach other [all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      set_propagated_clock $other
+    }
+  }
+  dict set ::budget_registers::used $clock $pin
+  return [list -clock $clock -reference_pin $pin]
+}
