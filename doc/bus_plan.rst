@@ -157,7 +157,7 @@ Sensor exit window
 Release 1.2 opens an exit window for the sensor's wires inside the keep-out: a routing blockage
 on M4 to M8 and the cuts between them over a small box, made as a metal-only ECO on the routed
 top of release 1.1 (Pauraque-IFU specification, section Sensor exit window). The plan's
-``[window]`` table names the window's settings, ``eco/sensor_window.toml``, which alone give the
+``[window]`` table names the window's settings, ``flow/sensor_window.toml``, which alone give the
 box and the layers. No wire of any bus may run inside the window on the blocked layers.
 
 The ECO routed seven nets again: the five that crossed the window and two beside it. In release

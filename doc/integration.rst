@@ -121,7 +121,7 @@ straps around the window (every twelfth M9 track), as the chip fans the wires ou
 router routes the nets on M1 to M9, global and then detailed, with the flow's own commands, and
 a check reads the routed DEF. The trial passes when every net joins its two pins by metal, the
 router's report lists no violation, and every wire of the sensor on M4 to M8 over the keep-out
-lies inside the window, which the check reads from ``eco/sensor_window.toml``.
+lies inside the window, which the check reads from ``flow/sensor_window.toml``.
 
 The router takes no supply net, and it refuses a signal net on a supply pin, so the stand-in's
 supply pair are signal pins and the trial routes them as signal nets. The router takes a wider

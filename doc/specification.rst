@@ -600,7 +600,7 @@ the landing rule. The window takes the box with the fewest such nets, and among 
 setup slack. From release 1.2.1 it stands at (125.040, 89.220) to (126.600, 90.780) um, one step
 east of the window of release 1.2. The same 5 nets cross it (3 on M4, 1 on M5, 2 on M6 and 1 on
 M7), with at least 180.3 ps of setup and 26.8 ps of hold slack. The box is set in the ECO's
-settings (``eco/sensor_window.toml``), from which the ECO, its checks and the hand-off LEF read
+settings (``flow/sensor_window.toml``), from which the ECO, its checks and the hand-off LEF read
 it. The sensor's wires enter the window from any place in the keep-out on M1 to M3.
 
 Cell counts

@@ -24,6 +24,7 @@ global_connect
 global_route -congestion_report_file [file join $reports congestion.rpt]
 
 check_supplies 1
+write_guides [file join $results 10_global_route.guide]
 write_stage 10_global_route
 estimate_parasitics -global_routing
 report_corner_timing 10_global_route

@@ -71,16 +71,64 @@ flow_previous_of = $(if $(previous_$2),$(BUILD)/$1/$(previous_$2).odb,$(BUILD)/$
 # the router's own hooks that a stage sources
 stage_hooks_11_detail_route = $(ROUTER_ROUTED_REPAIR)
 
+# The top's sensor exit window (Pauraque-IFU specification, section Sensor exit window):
+# the plan counts the nets whose route guides cross each candidate box on the globally
+# routed top, and the detailed route stage blocks the box that the settings hold, which
+# must be the plan's first candidate.
+WINDOW_SETTINGS := flow/sensor_window.toml
+TOP_WINDOW := $(BUILD)/ifu_top/window
+stage_inputs_ifu_top_11_detail_route = $(TOP_WINDOW)/window.tcl
+stage_env_ifu_top_11_detail_route = WINDOW_TCL=$(TOP_WINDOW)/window.tcl
+
+window_plan = python3 scripts/window_plan.py --settings $(WINDOW_SETTINGS) --def $(BUILD)/ifu_top/10_global_route.def \
+  --guides $(BUILD)/ifu_top/10_global_route.guide --tech-lef $(TECH_LEF)
+
+# the top's routed layout is held to the window too
+flow_final_inputs_ifu_top = $(WINDOW_SETTINGS)
+flow_final_args_ifu_top = --window $(WINDOW_SETTINGS)
+
+.PHONY: window-plan window-check-bad
+window-plan: $(TOP_WINDOW)/window.tcl
+
+# The floorplan check must fail on the globally routed top, which the window's blockage
+# does not hold yet. A failure that names no part of the window, such as an unreadable
+# file, does not count.
+window-check-bad: $(BUILD)/ifu_top/10_global_route.odb
+	@mkdir -p $(PHYS)
+	@if ( $(call flow_checks,ifu_top,$(BUILD)/ifu_top/10_global_route.def,$(PHYS)/ifu_top.no_window,--window $(WINDOW_SETTINGS)) ) \
+	    > $(PHYS)/window_check_bad.log 2>&1; then \
+	  cat $(PHYS)/window_check_bad.log; echo "window: the floorplan check passed the top without its window"; exit 1; \
+	elif grep -E '^FAIL window' $(PHYS)/window_check_bad.log; then \
+	  echo "window: the floorplan check fails on the top without its window, as it must"; \
+	else cat $(PHYS)/window_check_bad.log; echo "window: the floorplan check fails on the top without its window, but not on the window"; exit 1; fi
+
+$(TOP_WINDOW)/plan.key: FORCE | $(BUILD)/ifu_top/10_global_route.odb
+	@mkdir -p $(TOP_WINDOW)
+	@$(STAMP) $@ $(addprefix --file ,$(WINDOW_SETTINGS) scripts/window_plan.py scripts/check_bus_plan.py \
+	  scripts/layout_files.py flow/window_slack.tcl $(BUILD)/ifu_top/10_global_route.odb \
+	  $(BUILD)/ifu_top/10_global_route.def $(BUILD)/ifu_top/10_global_route.guide $(TECH_LEF) \
+	  $(call flow_common,ifu_top)) --text '$(ROUTER_VERSION)'
+
+$(TOP_WINDOW)/window.tcl: $(TOP_WINDOW)/plan.key
+	$(window_plan) --out $(TOP_WINDOW)/geometry
+	@echo "window slack: $(TOP_WINDOW)/slack.log"
+	@$(call flow_env,ifu_top) STAGE_INPUT=$(BUILD)/ifu_top/10_global_route.odb \
+	  WINDOW_NETS=$(TOP_WINDOW)/geometry/nets.txt WINDOW_SLACK=$(TOP_WINDOW)/slack.tsv \
+	  $(ROUTER_RUN) flow/window_slack.tcl > $(TOP_WINDOW)/slack.log 2>&1 || \
+	  { tail -30 $(TOP_WINDOW)/slack.log; exit 1; }
+	$(window_plan) --slack $(TOP_WINDOW)/slack.tsv --require-first --out $(TOP_WINDOW)
+
 define stage_rules
-$(BUILD)/$1/$2.key: FORCE | $(call flow_previous_of,$1,$2) $(call flow_views,$1) $(BUILD)/$1/floorplan.tcl
+$(BUILD)/$1/$2.key: FORCE | $(call flow_previous_of,$1,$2) $(call flow_views,$1) $(BUILD)/$1/floorplan.tcl \
+  $(stage_inputs_$1_$2)
 	@$$(STAMP) $$@ $$(addprefix --file ,$(call flow_previous_of,$1,$2) flow/$2.tcl $(call flow_common,$1) \
-	  $(stage_hooks_$2)) \
+	  $(stage_hooks_$2) $(stage_inputs_$1_$2)) \
 	  --text '$$(ROUTER_VERSION)'
 
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.key
 	@mkdir -p $(BUILD)/$1/reports
 	@echo "layout $1 $2: $(BUILD)/$1/$2.log"
-	@$(call flow_env,$1) STAGE_INPUT=$(call flow_previous_of,$1,$2) \
+	@$(call flow_env,$1) STAGE_INPUT=$(call flow_previous_of,$1,$2) $(stage_env_$1_$2) \
 	  $$(ROUTER_RUN) flow/$2.tcl > $(BUILD)/$1/$2.log 2>&1 || { tail -30 $(BUILD)/$1/$2.log; exit 1; }
 	@grep -E $(FLOW_SUMMARY) $(BUILD)/$1/$2.log || true
 endef
@@ -162,11 +210,11 @@ $(PHYS)/$1.placed.checked: $(PHYS)/$1.placed.key
 
 $(PHYS)/$1.final.key: FORCE | $(BUILD)/$1/final.def
 	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
-	  $$(wildcard signoff/pending) \
+	  $$(wildcard signoff/pending) $(flow_final_inputs_$1) \
 	  $(FLOW_CHECKS) $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
 
 $(PHYS)/$1.final.checked: $(PHYS)/$1.final.key
-	@$$(call flow_checks,$1,$(BUILD)/$1/final.def,$(PHYS)/$1.final,--routed)
+	@$$(call flow_checks,$1,$(BUILD)/$1/final.def,$(PHYS)/$1.final,--routed $(flow_final_args_$1))
 	touch $$@
 endef
 

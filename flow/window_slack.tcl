@@ -1,10 +1,12 @@
 # Worst setup slack (slow corner) and hold slack (fast corner) through each net that a
-# candidate of the sensor's exit window crosses, on the routed top of release 1.1
+# candidate of the sensor's exit window crosses, on the globally routed top
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 read_stage_inputs {slow fast}
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The stage's guides are not loaded into the global router here, so the wires are
+# estimated from the placement.
+estimate_parasitics -placement
 
 proc worst_through {net kind corner} {
   set paths [find_timing_paths -through $net -path_delay $kind -corner $corner]

@@ -497,11 +497,12 @@ def plan_window(plan, args):
 def check_window(report, figures, window, args, routes):
     """Buses around the sensor's exit window: none inside it, and each rerouted bus on its planned detour."""
     box, blocked = window["box"], window["blocked_layers"]
-    before = read_routes(args.before)
-    if not before:
-        fail(f"{args.before} holds no routed wires")
-    old, new = read_wiring(args.before), read_wiring(args.top)
-    rerouted = {net for net in old.keys() | new.keys() if old.get(net) != new.get(net)}
+    if args.before:
+        before = read_routes(args.before)
+        if not before:
+            fail(f"{args.before} holds no routed wires")
+        old, new = read_wiring(args.before), read_wiring(args.top)
+        rerouted = {net for net in old.keys() | new.keys() if old.get(net) != new.get(net)}
 
     metal = read_metal(args.top, box, read_tech(args.lef))
     if metal.problems:
@@ -511,6 +512,16 @@ def check_window(report, figures, window, args, routes):
         if layer in blocked:
             inside.setdefault(owner.replace("\\", ""), set()).add(layer)
     span = f"{blocked[0]} to {blocked[-1]}" if len(blocked) > 1 else blocked[0]
+    if not args.before:
+        # The window is part of the floorplan, so there is no route without it to hold the
+        # buses' detours to: only the window's metal is checked.
+        report.note(f"window {args.window}: part of the top's floorplan; no earlier route, so no detour is compared")
+        for figure in figures:
+            hits = sorted(f"{net} ({', '.join(sorted(inside[net], key=LAYERS.index))})"
+                          for net in figure["nets"] if net in inside)
+            report.check(not hits, f"{figure['name']} window", f"no wire in the window on {span}" if not hits
+                         else f"wires in the window: {short(hits)}")
+        return []
     stray = sorted(rerouted - set().union(*(figure["nets"] for figure in figures)))
     report.note(f"window {args.window}: {len(rerouted)} nets rerouted against {args.before}"
                 + (f", {len(stray)} on no bus ({short(stray, 8)})" if stray else ""))
@@ -557,11 +568,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--window", type=pathlib.Path, help="settings of the sensor's exit window")
-    parser.add_argument("--before", type=pathlib.Path, help="the top's routed DEF before the window's ECO")
+    parser.add_argument("--before", type=pathlib.Path,
+                        help="the top's routed DEF before a window made by a metal-only ECO, to hold each bus's detour to")
     args = parser.parse_args()
 
-    if bool(args.window) != bool(args.before):
-        fail("--window and --before go together")
+    if args.before and not args.window:
+        fail("--before needs --window")
     window_files = [p for p in (args.window, args.before) if p]
     for path in [args.plan, args.top] + [pathlib.Path(p) for p in args.lef] + window_files:
         if not path.is_file():

@@ -27,15 +27,8 @@ HANDOFF_KEEPOUT_ifu_top := M1 M2 M3
 
 # The sensor's wires leave the keep-out through the exit window, which is open
 # on the layers that the window's settings list for the LEF.
-HANDOFF_WINDOW_ifu_top := eco/sensor_window.toml
+HANDOFF_WINDOW_ifu_top := flow/sensor_window.toml
 
-# The delivered top is the one of release 1.2 (eco/window.mk): its views come from the
-# window's ECO stage and are held to that top's whole sign-off run, through folders of
-# links that give each level's run and configuration under the level's name.
-# eco/window.mk is included after this file, so the folder is spelled out here.
-HANDOFF_SOURCE_ifu_top := $(BUILD)/window/ifu_top
-HANDOFF_STAGE_ifu_top := 1_route
-HANDOFF_RUN_ifu_top := ifu_top_window
 handoff_source = $(or $(HANDOFF_SOURCE_$1),$(BUILD)/$1)
 handoff_stage = $(or $(HANDOFF_STAGE_$1),$(FINAL_STAGE))
 handoff_run = $(or $(HANDOFF_RUN_$1),$1)
@@ -142,7 +135,7 @@ define handoff_mode_rules
 $(HANDOFF_WORK)/$1/$2.references.key: FORCE | $(HANDOFF)/$1/$1.slow.spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$1,$(corner)))
 	@$$(STAMP) $$@ $$(addprefix --file ,$(call handoff_session_files,$1,$2) flow/handoff_reference.tcl \
-	  $(BUDGET_REGISTERS) scripts/budget_registers.tcl) --text '$$(ROUTER_VERSION)'
+	  $(BUDGET_REGISTERS) constraints/budget_registers.tcl) --text '$$(ROUTER_VERSION)'
 
 $(HANDOFF_WORK)/$1/$2.references: $(HANDOFF_WORK)/$1/$2.references.key
 	@echo "hand-off $1 $2 budget registers: $(HANDOFF_WORK)/$1/$2.references.log"
@@ -240,7 +233,7 @@ budget-registers-bad: $(HANDOFF)/ifu_top/ifu_top.slow.spef
 	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)
 	@$(foreach fault,$(BUDGET_BAD_FAULTS),sed -E 's#^(ifu_top +[a-z]+ +clk +).*#\1$(BUDGET_BAD_PIN_$(fault))#' \
 	  $(BUDGET_REGISTERS) > $(BUDGET_BAD)/$(fault).txt && ! cmp -s $(BUDGET_REGISTERS) $(BUDGET_BAD)/$(fault).txt &&) true
-	@$(foreach fault,$(BUDGET_BAD_FAULTS),$(MAKE) --no-print-directory $(WINDOW_TOP_CHECKS) FLAT=$(BUDGET_BAD)/flat.$(fault) \
+	@$(foreach fault,$(BUDGET_BAD_FAULTS),$(MAKE) --no-print-directory FLAT=$(BUDGET_BAD)/flat.$(fault) \
 	  BUDGET_REGISTERS=$(BUDGET_BAD)/$(fault).txt $(BUDGET_BAD)/flat.$(fault)/fast.func/summary.txt \
 	  > $(BUDGET_BAD)/flat.$(fault).log 2>&1 || true;)
 	@set -e; $(foreach fault,$(BUDGET_BAD_FAULTS), \

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Plan of the sensor's exit window on a routed top.
+"""Plan of the sensor's exit window on a routed or globally routed top.
 
 The window's size follows from the sensor's wires and the kit's widths and pitches
 (Pauraque-IFU specification, section Sensor exit window). Each candidate box of that size
 inside the keep-out, clear of the straps on the blocked layers and between the straps of
-the exit layer, is counted: the block's nets whose wires on M4 to M7 cross it. The plan
+the exit layer, is counted: the block's nets whose wires on M4 to M7 cross it (or, on a
+globally routed top, whose route guides on those layers cross it). The plan
 writes every candidate with its nets, the nets of all candidates for the timing step, the
 window's settings as Tcl for the ECO stage, and the estimate for the chosen box. With
 --slack it adds each candidate's worst setup and hold slack through its nets and ranks them.
@@ -123,7 +124,8 @@ class Landings:
     def positions(self, layer, x1, x2):
         start, step, count = self.tracks[layer]
         first = max(0, int((x1 - start) / step))
-        return [start + i * step for i in range(first, count) if start + i * step <= x2]
+        last = min(count - 1, int((x2 - start) / step) + 1)
+        return [start + i * step for i in range(first, last + 1) if start + i * step <= x2]
 
     def admits(self, via, layer, x, box, spacing):
         rect = via[layer]
@@ -197,6 +199,48 @@ def keepout(layout):
     return boxes[0]
 
 
+def read_guides(path):
+    """Route guides of each net: {net: [(layer, x1, y1, x2, y2)]} in database units of 1 nm."""
+    guides, net, inside = {}, None, False
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words == ["("]:
+            if net is None or inside:
+                fail(f"{path}:{number}: a guide list opens outside a net")
+            inside = True
+        elif words == [")"]:
+            if not inside:
+                fail(f"{path}:{number}: a guide list closes twice")
+            inside, net = False, None
+        elif inside and len(words) == 5:
+            try:
+                x1, y1, x2, y2 = (int(v) for v in words[:4])
+            except ValueError:
+                fail(f"{path}:{number}: unreadable guide {line.strip()}")
+            guides[net].append((words[4], x1, y1, x2, y2))
+        elif not inside and len(words) == 1:
+            net = words[0].replace("\\", "")
+            guides.setdefault(net, [])
+        else:
+            fail(f"{path}:{number}: unreadable line {line.strip()}")
+    if inside:
+        fail(f"{path}: the last guide list is not closed")
+    return guides
+
+
+def guide_shapes(guides, units, area):
+    """Guides on the counted layers near an area: [(net, layer, box)] in um."""
+    shapes = []
+    for net, boxes in guides.items():
+        for layer, x1, y1, x2, y2 in boxes:
+            box = (x1 / units, y1 / units, x2 / units, y2 / units)
+            if layer in COUNTED and overlaps(box, area):
+                shapes.append((net, layer, box))
+    return shapes
+
+
 def wire_shapes(routes, layers, area):
     """Signal wires on the counted layers near an area: [(net, layer, box)], widths from the LEF."""
     shapes = []
@@ -237,9 +281,29 @@ def candidates(settings, ko, straps, size, landings):
     return found
 
 
+class Shapes:
+    """The shapes near the keep-out, kept in buckets of one um so that a box meets only its neighbours."""
+
+    def __init__(self, shapes):
+        self.buckets = {}
+        for shape in shapes:
+            box = shape[2]
+            for i in range(int(box[0]), int(box[2]) + 1):
+                for j in range(int(box[1]), int(box[3]) + 1):
+                    self.buckets.setdefault((i, j), []).append(shape)
+
+    def near(self, box):
+        seen = {}
+        for i in range(int(box[0]), int(box[2]) + 1):
+            for j in range(int(box[1]), int(box[3]) + 1):
+                for shape in self.buckets.get((i, j), ()):
+                    seen[id(shape)] = shape
+        return seen.values()
+
+
 def crossing(box, shapes):
     nets = {}
-    for net, layer, shape in shapes:
+    for net, layer, shape in shapes.near(box):
         if overlaps(box, shape):
             nets.setdefault(net, set()).add(layer)
     return nets
@@ -248,7 +312,10 @@ def crossing(box, shapes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the routed top")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed or globally routed top")
+    parser.add_argument("--guides", help="route guides of the globally routed top, counted in place of wires")
+    parser.add_argument("--require-first", action="store_true",
+                        help="fail unless the settings' box is the plan's first candidate")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True, help="folder of the plan's files")
     parser.add_argument("--slack", help="worst setup and hold slack through each net (flow/window_slack.tcl)")
@@ -267,10 +334,17 @@ def main():
     if not (ko[0] <= box[0] and ko[1] <= box[1] and box[2] <= ko[2] and box[3] <= ko[3]):
         fail(f"the window's box {list(box)} is not inside the keep-out {list(ko)}")
     straps = special_shapes(args.def_path, layout.units)
-    routes = read_routes(args.def_path)
-    if not routes:
-        fail(f"{args.def_path} holds no routed wires")
-    shapes = wire_shapes(routes, layers, ko)
+    if args.guides:
+        guides = read_guides(args.guides)
+        if not guides:
+            fail(f"{args.guides} holds no route guides")
+        shapes = guide_shapes(guides, layout.units, ko)
+    else:
+        routes = read_routes(args.def_path)
+        if not routes:
+            fail(f"{args.def_path} holds no routed wires")
+        shapes = wire_shapes(routes, layers, ko)
+    shapes = Shapes(shapes)
     landings = Landings(layers, tech_vias(args.tech_lef), def_tracks(args.def_path, layout.units), settings)
     boxes = candidates(settings, ko, straps, (width, height), landings)
     if not boxes:
@@ -331,7 +405,7 @@ def main():
         distinct.setdefault(frozenset(nets), (candidate, setup, hold))
     lines = [
         "# generated by scripts/window_plan.py",
-        f"routed top: {args.def_path}",
+        f"top: {args.def_path}" + (f", counted on the route guides {args.guides}" if args.guides else ", counted on its wires"),
         f"keep-out: {ko[0]:.3f} {ko[1]:.3f} {ko[2]:.3f} {ko[3]:.3f} um",
         f"window size: {width:.3f} x {height:.3f} um ({settings['sensor']['signal_wires']} signal wires at "
         f"{w9:.3f} um and {settings['sensor']['supply_wires']} supply wires at "
@@ -354,6 +428,11 @@ def main():
         lines.append(f"  {len(nets):3d} {setup:8.1f} {hold:8.1f}  " + " ".join(f"{v:.3f}" for v in candidate))
     (out / "estimate.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:8]))
+    if args.require_first and rank != 1:
+        first = rows[0]
+        fail(f"the window's box {list(box)} is rank {rank}; the plan's first candidate is "
+             f"[{', '.join(f'{v:.3f}' for v in first[0])}] with {len(first[1])} nets (setup {first[2]:.1f}, "
+             f"hold {first[3]:.1f} ps): set it in {args.settings}")
 
 
 if __name__ == "__main__":
