@@ -79,8 +79,6 @@ include tools/tools.mk
 -include scripts/hier.mk
 -include scripts/cell_kinds.mk
 -include scripts/handoff.mk
--include eco/eco.mk
--include eco/window.mk
 -include tests/sensor_trial.mk
 
 # synthesis
@@ -108,36 +106,22 @@ early: $(addprefix early-,$(LEVELS))
 # quick sign-off: lock, design description, testbench, coverage and mutants
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
-# whole sign-off of what is delivered: the partitions, then the top of release
-# 1.2, which the window ECO of eco/window.mk makes from the ECO'd top of
-# eco/eco.mk on the released top's database
+# whole sign-off of what is delivered: the partitions, then the top
 # The own checks run after the sign-off runs, in a make of their own: flat
 # timing and the bus plan pick their inputs (the top's latest stage, sign-off's
 # extraction where it is newer) when make reads the makefiles, which must be
 # after the layouts and the runs exist.
 # The sensor trial routes on the top's hand-off LEF, so it follows them.
-signoff: $(addprefix signoff-,$(PARTITIONS)) signoff-ifu_top_window
+signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) own-checks
 	$(MAKE) sensor-trial
-signoff-ifu_top signoff-ifu_top_eco signoff-ifu_top_window: $(addprefix signoff-,$(PARTITIONS))
+signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
 
-# the top of release 1.1, signed off as it was
-.PHONY: signoff-release-1.1
-signoff-release-1.1: $(addprefix signoff-,$(PARTITIONS)) signoff-ifu_top_eco
-	$(MAKE) own-checks-eco
-
-# the released top of release 1.0.1, signed off as it was
-.PHONY: signoff-released own-checks-released
-signoff-released: $(addprefix signoff-,$(LEVELS))
-	$(MAKE) own-checks-released
-
-# the project's own checks on the delivered layouts: floorplan and Vt targets,
-# scan shift, reset simulation, flat timing and the bus plan (eco/window.mk)
+# the project's own checks on the delivered layouts: floorplan, window and Vt
+# targets, spare cells, scan shift, reset simulation, flat timing and the bus plan
 .PHONY: own-checks
-own-checks: own-checks-window
-
-own-checks-released: $(addprefix final-,$(LEVELS)) reset-xcheck
-	$(MAKE) flat-timing bus-plan
+own-checks: $(addprefix final-,$(LEVELS)) reset-xcheck
+	$(MAKE) flat-timing bus-plan BUSPLAN_WINDOW=$(WINDOW_SETTINGS)
 	$(MAKE) scan-shift SCAN_STAGE=final
 
 # reference model tests
@@ -147,7 +131,7 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck eco-ci lag-check-bad window-ci
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -179,17 +163,12 @@ help:
 	@echo "make equiv                         $(EQUIV_NETLIST) against the RTL"
 	@echo "make early, early-LEVEL            early sign-off on $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))"
 	@echo "make signoff-quick[-LEVEL]         lock, design description, testbench, coverage and mutants"
-	@echo "make signoff                       whole sign-off of the partitions and the delivered top, the own checks and the sensor trial"
-	@echo "make signoff-LEVEL                 whole sign-off of one level (ifu_top: the released top)"
-	@echo "make signoff-released              the released levels and their own checks, as in release 1.0.1"
-	@echo "make signoff-release-1.1           the partitions and the ECO'd top of release 1.1, and its own checks"
-	@echo "make eco-final, signoff-ifu_top_eco   the ECO on the released top, and its whole sign-off"
-	@echo "make eco-plan                      the ECO's plan and estimate, in $(BUILD)/eco/ifu_top/estimate.txt"
-	@echo "make eco-ci, eco-image             the patched copy's model tests and bench; the ECO'd top's picture"
-	@echo "make lag-check-bad                 the patched bench's parity run on a copy whose miss requests come one edge later"
-	@echo "make window-plan, window-final     the sensor window's plan and the metal-only ECO on the top of release 1.1"
-	@echo "make signoff-ifu_top_window        whole sign-off of the delivered top with the sensor window"
-	@echo "make window-check-bad, window-ci   the floorplan check on the top of release 1.1; the configuration's quick checks"
+	@echo "make signoff                       whole sign-off of the three levels, the own checks and the sensor trial"
+	@echo "make signoff-LEVEL                 whole sign-off of one level"
+	@echo "make own-checks                    floorplan, window, spare, scan, reset, flat timing and bus plan checks"
+	@echo "make lag-check-bad                 the bench's parity run on a copy whose miss requests come one edge later"
+	@echo "make window-plan                   the sensor window's plan on the globally routed top"
+	@echo "make window-check-bad              the floorplan check on the top before its window is blocked"
 	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"

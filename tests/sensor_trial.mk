@@ -33,27 +33,16 @@ sensor-standin: $(TRIAL_LEF_delivered)
 	@cmp $(TRIAL)/sensor_standin.lef $(TRIAL_STANDIN) || \
 	  { echo "$(TRIAL_STANDIN) differs from what scripts/sensor_trial.py writes: renew it"; exit 1; }
 
-# The LEF of release 1.1: the top of release 1.1 through the hand-off's abstracts and
-# the LEF writer without the window's settings, as release 1.1 delivered it.
-$(TRIAL)/release_1.1/lef/lef.key: FORCE | $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
-	@mkdir -p $(TRIAL)/release_1.1/lef
-	@$(STAMP) $@ $(addprefix --file ,$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds \
-	  $(BUILD)/ifu_top/floorplan.tcl flow/handoff.tcl flow/common.tcl flow/abstract_pins.py scripts/handoff_lef.py \
-	  $(SLOW_LIB_FILES)) --text '$(ROUTER_VERSION) band=$(ABSTRACT_BAND) cuts=$(HANDOFF_CUTS_ifu_top)'
+# The LEF of release 1.1, as that release delivered it (tests/fixtures, compressed). Its
+# SHA-256 is checked, so that a changed fixture stops the trial.
+TRIAL_FIXTURE_release_1.1 := tests/fixtures/ifu_top_release_1_1.lef.xz
+TRIAL_SHA256_release_1.1 := 283e9763bdf602ffe1b69b32b986ea72c021263a10da668b5703917dd74d1954
 
-$(TRIAL_LEF_release_1.1): $(TRIAL)/release_1.1/lef/lef.key
-	@echo "LEF of release 1.1: $(TRIAL)/release_1.1/lef/physical.log"
-	@$(call flow_env,ifu_top) RESULTS_DIR=$(TRIAL)/release_1.1/lef REPORTS_DIR=$(TRIAL)/release_1.1/lef \
-	  FLOORPLAN_TCL=$(BUILD)/ifu_top/floorplan.tcl STAGE_INPUT=$(ECO_TOP)/final.odb BLOCK_LIBS_SLOW= \
-	  HANDOFF_LEF=$(TRIAL)/release_1.1/lef/ifu_top.raw.lef HANDOFF_EXACT_LEF=$(TRIAL)/release_1.1/lef/ifu_top.exact.lef \
-	  HANDOFF_NETLIST=$(TRIAL)/release_1.1/lef/ifu_top.v HANDOFF_SPEF=$(TRIAL)/release_1.1/lef/ifu_top.spef \
-	  $(ROUTER_RUN) flow/handoff.tcl > $(TRIAL)/release_1.1/lef/physical.log 2>&1 || \
-	  { tail -20 $(TRIAL)/release_1.1/lef/physical.log; exit 1; }
-	cp $(TRIAL)/release_1.1/lef/ifu_top.raw.lef $@.new
-	python3 flow/abstract_pins.py $@.new $(TRIAL)/release_1.1/lef/ifu_top.exact.lef --band $(ABSTRACT_BAND) \
-	  --gds $(ECO_TOP)/final.gds $(addprefix --cut ,$(HANDOFF_CUTS_ifu_top))
-	python3 scripts/handoff_lef.py $@.new $(TRIAL)/release_1.1/lef/ifu_top.exact.lef \
-	  $(addprefix --open ,$(HANDOFF_OPEN_ifu_top)) --def $(ECO_TOP)/final.def $(addprefix --keepout ,$(HANDOFF_KEEPOUT_ifu_top))
+$(TRIAL_LEF_release_1.1): $(TRIAL_FIXTURE_release_1.1)
+	@mkdir -p $(dir $@)
+	xz -dc $< > $@.new
+	@echo "$(TRIAL_SHA256_release_1.1)  $@.new" | sha256sum --check --quiet || \
+	  { echo "sensor trial: $< is not the LEF that release 1.1 delivered"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 # the trial on each LEF: its DEF, the route and the check
