@@ -10,11 +10,17 @@ make (--sim, with @FILES@, @TOP@ and @SEED@ to fill in).
 import argparse
 import json
 import pathlib
+import re
 import shlex
 import shutil
 import subprocess
 import sys
 import tomllib
+
+# The bench ends with "BENCH FAIL <count> failures". Every failure also prints a line of
+# its own that starts with BENCH FAIL, and after 30 of them one more line says that the
+# rest go unprinted, so only the count line is a verdict.
+VERDICT_FAIL = re.compile(r"BENCH FAIL [0-9]+ failures")
 
 
 def run_bench(sim, files, top, seed, log, plusargs):
@@ -23,7 +29,7 @@ def run_bench(sim, files, top, seed, log, plusargs):
     with open(log, "w") as out:
         status = subprocess.run(words + plusargs, stdout=out, stderr=subprocess.STDOUT).returncode
     verdicts = [line for line in pathlib.Path(log).read_text().splitlines()
-                if line == "BENCH PASS" or line.startswith("BENCH FAIL ") and "failures" in line]
+                if line == "BENCH PASS" or VERDICT_FAIL.fullmatch(line)]
     if len(verdicts) != 1:
         return "no verdict", status
     return ("pass" if verdicts[0] == "BENCH PASS" else "fail"), status
