@@ -122,50 +122,6 @@ own-checks-eco: final-ifu_slice final-ifu_dispatch eco-final $(ECO_PHYS)/ifu_top
 	$(MAKE) flat-timing bus-plan $(ECO_TOP_CHECKS)
 	$(MAKE) scan-shift SCAN_STAGE=final SCAN_NETLIST_ifu_top=$(ECO_TOP)/final.v SCAN_OUT=$(ECO)/scan
 
-# checks of every landing: the patch applies to the released files, the patched
-# model passes its tests, and the patched testbench passes on the patched RTL
-.PHONY: eco-ci
-eco-ci: $(ECO)/src.done
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
-	$(SIGNOFF) run signoff/ifu_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(ECO)/quick
-
-# The patched bench's check of the miss request lag (interface specification, section Miss
-# request and refill) must fail on a copy of the patched RTL whose requests come one edge
-# later (tests/cases/miss_lag_longer.patch). The parity run must end in BENCH FAIL with a
-# non-zero exit, every failure counted must be the check's error, and a pass, a failure of
-# anything else or a run without the check's message fails the target.
-LAG_BAD := $(ECO)/lag_bad
-LAG_BAD_PATCH := tests/cases/miss_lag_longer.patch
-LAG_MESSAGE := miss request lag:
-lag_files = python3 -c 'import json, sys; d = json.load(open("designs/ifu_top_eco.json")); \
-  print("\n".join([sys.argv[1] + "/" + f.split("/")[-1] for f in d["files"]] \
-  + [m["model"] for m in d["macros"] if "model" in m] + d["bench"]["files"]))' $1
-
-.PHONY: lag-check-bad
-lag-check-bad: $(ECO)/src.done
-	@rm -rf $(LAG_BAD) && mkdir -p $(LAG_BAD)
-	@cp -r $(ECO_SRC)/rtl $(LAG_BAD)/rtl
-	@patch -p1 -d $(LAG_BAD) --forward --batch --no-backup-if-mismatch --reject-file=- < $(LAG_BAD_PATCH) \
-	  > $(LAG_BAD)/patch.log 2>&1 || { cat $(LAG_BAD)/patch.log; echo "lag: $(LAG_BAD_PATCH) does not apply to the patched RTL"; exit 1; }
-	@$(call lag_files,$(LAG_BAD)/rtl) > $(LAG_BAD)/files.f
-	@$(call sim_test,$(LAG_BAD)/files.f,ifu_tb,$(TEST_SEED)) +test=parity +seed=$(TEST_SEED) > $(LAG_BAD)/sim.log 2>&1; \
-	status=$$?; log=$(LAG_BAD)/sim.log; \
-	lags=$$(grep -c '$(LAG_MESSAGE)' $$log); \
-	others=$$(grep '^BENCH FAIL' $$log | grep -cvE '^BENCH FAIL [0-9]+ failures$$'); \
-	counted=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' $$log); \
-	grep -m 2 '$(LAG_MESSAGE)' $$log; \
-	if grep -q '^BENCH PASS' $$log; then \
-	  echo "lag: the bench passed with the request lag one edge longer ($$log)"; exit 1; \
-	elif [ "$$lags" -eq 0 ]; then \
-	  tail -20 $$log; echo "lag: the bench did not fail on the request lag (exit $$status, $$log)"; exit 1; \
-	elif [ "$$others" -ne 0 ] || [ "$$counted" != "$$lags" ]; then \
-	  grep '^BENCH FAIL' $$log | head -10; \
-	  echo "lag: $$counted failures, of which $$lags on the request lag; every failure must be the lag check's ($$log)"; exit 1; \
-	elif [ "$$status" -eq 0 ]; then \
-	  echo "lag: the simulator exited 0 on the lag check's error ($$log)"; exit 1; \
-	else \
-	  echo "lag: the bench fails on the request lag one edge longer ($$lags of $$counted failures, exit $$status), as it must"; fi
-
 # the picture of the ECO'd top around the AXI block's fence, committed under doc/images
 .PHONY: eco-image
 eco-image: $(ECO_TOP)/final.def

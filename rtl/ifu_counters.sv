@@ -2,7 +2,8 @@
 //
 // Events are registered once before they are added, so no counter adder hangs off the late
 // signals that produce them. A clear from the register block wins over the event of its
-// cycle. A new log entry is held until the next axi_clk edge has taken it.
+// cycle. A new log entry is held until the next axi_clk edge has taken it, and an error that
+// comes while it waits only marks the hand-over, so that the log can keep the first entry.
 module ifu_counters
   import ifu_pkg::*;
 (
@@ -32,6 +33,7 @@ module ifu_counters
   output logic [31:0]  written,
 
   output logic         log_hold_valid,
+  output logic         log_hold_more,
   output logic [13:0]  log_hold_entry
 );
 
@@ -139,23 +141,35 @@ module ifu_counters
 
   // parity log hand-over
   logic         log_hold_q;
+  logic         log_more_q;
   logic [13:0]  log_entry_q;
+  logic         log_waiting;
+  // The entry is taken as in release 1.0 and then held while it waits, so that the late
+  // log_valid keeps its single gate before the registers. The keep holds that split.
+  (* keep *) logic [13:0]  log_entry_taken;
+
+  assign log_waiting = log_hold_q & ~axi_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_hold_q <= 1'b0;
+      log_more_q <= 1'b0;
     end else begin
-      log_hold_q <= log_valid | (log_hold_q & ~axi_phase);
+      log_hold_q <= log_valid | log_waiting;
+      log_more_q <= log_waiting & (log_valid | log_more_q);
     end
   end
 
+  assign log_entry_taken = log_valid ? log_entry : log_entry_q;
+
   always_ff @(posedge clk) begin
-    if (log_valid) begin
-      log_entry_q <= log_entry;
+    if (!log_waiting) begin
+      log_entry_q <= log_entry_taken;
     end
   end
 
   assign log_hold_valid = log_hold_q;
+  assign log_hold_more = log_more_q;
   assign log_hold_entry = log_entry_q;
 
 endmodule

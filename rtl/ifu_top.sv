@@ -463,6 +463,7 @@ module ifu_top
   logic [31:0]  hold_cycles;
   logic [31:0]  written;
   logic         log_hold_valid;
+  logic         log_hold_more;
   logic [13:0]  log_hold_entry;
 
   ifu_counters u_counters (
@@ -486,6 +487,7 @@ module ifu_top
     .hold_cycles    (hold_cycles),
     .written        (written),
     .log_hold_valid (log_hold_valid),
+    .log_hold_more  (log_hold_more),
     .log_hold_entry (log_hold_entry)
   );
 
@@ -532,6 +534,7 @@ module ifu_top
     .outstanding       (outstanding),
     .fetch_idle        (fetch_idle),
     .log_hold_valid    (log_hold_valid),
+    .log_hold_more     (log_hold_more),
     .log_hold_entry    (log_hold_entry),
     .parity_count      (parity_count),
     .groups            (groups),

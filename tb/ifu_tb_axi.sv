@@ -34,7 +34,10 @@ module ifu_tb_axi
   real             skew_ns;
   int              bready_delay;
   int              rready_delay;
+
+  // edges that took the last read address and the later half of the last write
   longint unsigned last_ar_edge;
+  longint unsigned last_write_edge;
   bit              write_open;
   bit              read_open;
 
@@ -43,6 +46,7 @@ module ifu_tb_axi
     bready_delay = 0;
     rready_delay = 0;
     last_ar_edge = 0;
+    last_write_edge = 0;
     write_open = 0;
     read_open = 0;
     awvalid = 1'b0;
@@ -106,6 +110,8 @@ module ifu_tb_axi
       b_taken = (bvalid === 1'b1) && bready;
       aw_taken = aw_sent && !aw_done && awvalid && awready === 1'b1;
       w_taken = w_sent && !w_done && wvalid && wready === 1'b1;
+      if ((aw_taken || w_taken) && (aw_taken || aw_done) && (w_taken || w_done))
+        last_write_edge = edge_count;
       if (b_taken)
         response = bresp;
       #(skew_ns);

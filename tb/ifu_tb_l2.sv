@@ -41,6 +41,7 @@ module ifu_tb_l2
 
   request_t requests [$];
   logged_t  request_log [$];
+  logged_t  shown_log [$];
   int       presented;
 
   // settings
@@ -186,6 +187,22 @@ module ifu_tb_l2
       if (request_log[i].line == line && request_log[i].at >= since)
         way = int'(request_log[i].way);
     return way;
+  endfunction
+
+  // edge of the first request for the line since an edge, or -1
+  function automatic longint request_edge(input logic [42:5] line, input longint unsigned since);
+    foreach (request_log[i])
+      if (request_log[i].line == line && request_log[i].at >= since)
+        return longint'(request_log[i].at);
+    return -1;
+  endfunction
+
+  // edge at which the first request for the line since an edge was first seen on miss_valid, or -1
+  function automatic longint shown_edge(input logic [42:5] line, input longint unsigned since);
+    foreach (shown_log[i])
+      if (shown_log[i].line == line && shown_log[i].at >= since)
+        return longint'(shown_log[i].at);
+    return -1;
   endfunction
 
   function automatic void release_line(input logic [42:5] line);
@@ -349,6 +366,10 @@ module ifu_tb_l2
       reset_prev = 0;
       if ($isunknown({miss_valid, refill_ready}))
         fail($sformatf("edge %0d: miss_valid %b or refill_ready %b unknown", edge_count, miss_valid, refill_ready));
+
+      // a request first seen at this edge: none was shown at the edge before, or that one transferred there
+      if (miss_valid === 1'b1 && !pending_prev)
+        shown_log.push_back('{at: edge_count, line: miss_addr, way: miss_way});
 
       // a request once raised stays until taken
       if (pending_prev && !(miss_valid === 1'b1 && miss_addr == pending_line && miss_way == pending_way))

@@ -309,3 +309,78 @@ def test_random_region_covers_the_encodings(program):
     assert any(word & 3 != 3 for word in region)
     assert any(isa.pd_class(word) != isa.PD_ILLEGAL and op.illegal for word, op in zip(region, ops))
     assert sum(op.csr for op in ops) and sum(op.amo for op in ops) and sum(op.system for op in ops)
+
+
+# PARITY_LOG, release 1.1
+
+from ifu_model.parity_log import LOG_OVERFLOW, ParityLog, hand_over_edge, log_entry  # noqa: E402
+
+FIRST = log_entry(0x31, 1, 3, False)
+SECOND = log_entry(0x32, 2, 0, True)
+THIRD = log_entry(0x33, 3, 5, False)
+
+
+def test_log_keeps_the_first_error_of_a_burst():
+    log = ParityLog()
+    log.edge([FIRST])
+    log.edge([SECOND])
+    log.edge([THIRD])
+    assert log.value == FIRST | LOG_OVERFLOW
+
+
+def test_single_error_after_a_clear_has_no_overflow():
+    log = ParityLog(value=FIRST | LOG_OVERFLOW)
+    log.edge(clear=True)
+    assert log.value == 0
+    log.edge([SECOND])
+    assert log.value == SECOND
+
+
+def test_error_at_the_clearing_edge_is_logged_into_the_cleared_log():
+    log = ParityLog(value=FIRST)
+    assert log.edge([SECOND], clear=True) == FIRST
+    assert log.value == SECOND
+
+
+def test_two_errors_at_the_clearing_edge():
+    log = ParityLog(value=FIRST)
+    log.edge([SECOND, THIRD], clear=True)
+    assert log.value == SECOND | LOG_OVERFLOW
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_bad_tags_on_l_and_l_plus_1_in_either_phase(phase):
+    # axi_clk rises at every second clk edge; L is counted in the cycle that ends at edge 10
+    axi_edges = [edge for edge in range(4, 20) if edge % 2 == phase]
+    first, second = hand_over_edge(10, axi_edges), hand_over_edge(11, axi_edges)
+    assert second - first == (0 if phase == 0 else 2)
+    log = ParityLog()
+    reads = {}
+    for edge in axi_edges:
+        errors = [entry for entry, at in ((FIRST, first), (SECOND, second)) if at == edge]
+        reads[edge] = log.edge(errors)
+    assert log.value == FIRST | LOG_OVERFLOW
+    assert reads[first] == 0
+    assert reads[second] == (0 if phase == 0 else FIRST)
+
+
+def test_clear_between_the_hand_overs_leaves_the_second_alone():
+    log = ParityLog()
+    log.edge([FIRST])
+    log.edge([SECOND], clear=True)
+    assert log.value == SECOND
+
+
+def test_axi_reset_drops_the_error_of_its_edge():
+    log = ParityLog(value=FIRST)
+    log.edge([SECOND], axi_reset=True)
+    assert log.value == 0
+    log.edge([THIRD])
+    assert log.value == THIRD
+
+
+def test_release_1_0_keeps_the_last_error_and_ignores_a_write():
+    log = ParityLog(first_error=False)
+    log.edge([FIRST])
+    log.edge([SECOND], clear=True)
+    assert log.value == SECOND

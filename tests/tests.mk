@@ -74,3 +74,47 @@ parity-mutants:
 	@mkdir -p $(BUILD)
 	python3 tests/mutants/parity_mutants.py --out $(BUILD)/parity_mutants --seed $(TEST_SEED) \
 	  --sim '$(call sim_test,@FILES@,@TOP@,@SEED@)'
+
+# bench checks on faulty copies of the RTL
+# Each target copies rtl/, applies a patch of tests/cases and runs one test of the
+# top-level testbench from the files of designs/ifu_top.json. It passes only if the run
+# ends in BENCH FAIL and every failure counted is its check's own. A pass, a failure of
+# anything else or a run without the check's message fails the target.
+TOP_DESIGN := designs/ifu_top.json
+top_bench_files = python3 -c 'import json, sys; d = json.load(open("$(TOP_DESIGN)")); \
+  print("\n".join([sys.argv[1] + "/" + f.split("/")[-1] for f in d["files"]] \
+  + [m["model"] for m in d["macros"] if "model" in m] + d["bench"]["files"]))' $1
+
+# name, patch, plusargs, message (a grep -E pattern), and "exit" if the check must also
+# end the simulator with a non-zero status
+define bad_bench_run
+@rm -rf $(BUILD)/$1 && mkdir -p $(BUILD)/$1
+@cp -r rtl $(BUILD)/$1/rtl
+@patch -p1 -d $(BUILD)/$1 --forward --batch --no-backup-if-mismatch --reject-file=- < $2 \
+  > $(BUILD)/$1/patch.log 2>&1 || { cat $(BUILD)/$1/patch.log; echo "$1: $2 does not apply to the RTL"; exit 1; }
+@$(call top_bench_files,$(BUILD)/$1/rtl) > $(BUILD)/$1/files.f
+@$(call sim_test,$(BUILD)/$1/files.f,ifu_tb,$(TEST_SEED)) $3 > $(BUILD)/$1/sim.log 2>&1; \
+status=$$?; log=$(BUILD)/$1/sim.log; \
+found=$$(grep -cE '$4' $$log); \
+others=$$(grep '^BENCH FAIL' $$log | grep -vE '$4' | grep -cvE '^BENCH FAIL [0-9]+ failures$$'); \
+counted=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' $$log); \
+grep -m 2 -E '$4' $$log; \
+if grep -q '^BENCH PASS' $$log; then \
+  echo "$1: the bench passed ($$log)"; exit 1; \
+elif [ "$$found" -eq 0 ]; then \
+  tail -20 $$log; echo "$1: the bench did not fail on its check (exit $$status, $$log)"; exit 1; \
+elif [ "$$others" -ne 0 ] || [ "$$counted" != "$$found" ]; then \
+  grep '^BENCH FAIL' $$log | head -10; \
+  echo "$1: $$counted failures, of which $$found on the check; every failure must be the check's ($$log)"; exit 1; \
+elif [ "$5" = exit ] && [ "$$status" -eq 0 ]; then \
+  echo "$1: the simulator exited 0 on the check's error ($$log)"; exit 1; \
+else \
+  echo "$1: the bench fails on its check alone ($$found of $$counted failures, exit $$status), as it must"; fi
+endef
+
+# The check of the miss request lag (interface specification, section Miss request and
+# refill) must fail on a copy whose requests come one edge later. Its $error must also
+# fail the simulator's run.
+.PHONY: lag-check-bad
+lag-check-bad:
+	$(call bad_bench_run,lag_bad,tests/cases/miss_lag_longer.patch,+test=parity +seed=$(TEST_SEED),miss request lag:,exit)
