@@ -147,7 +147,7 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad window-ci
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad revision-check-bad window-ci
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -187,6 +187,7 @@ help:
 	@echo "make eco-plan                      the ECO's plan and estimate, in $(BUILD)/eco/ifu_top/estimate.txt"
 	@echo "make eco-image                     the ECO'd top's picture"
 	@echo "make lag-check-bad                 the bench's parity run on a copy whose miss requests come one edge later"
+	@echo "make revision-check-bad            the bench's AXI run on a copy whose metal revision is wrong"
 	@echo "make window-plan, window-final     the sensor window's plan and the metal-only ECO on the top of release 1.1"
 	@echo "make signoff-ifu_top_window        whole sign-off of the delivered top with the sensor window"
 	@echo "make window-check-bad, window-ci   the floorplan check on the top of release 1.1; the configuration's quick checks"

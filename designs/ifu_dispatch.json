@@ -42,6 +42,8 @@
       "rtl/ifu_axi_clock.sv",
       "rtl/ifu_top.sv",
       "tb/macros/ICGx1_ASAP7_75t_L.v",
+      "tb/macros/TIEHIx1_ASAP7_75t_L.v",
+      "tb/macros/TIELOx1_ASAP7_75t_L.v",
       "tb/ifu_tb_pkg.sv",
       "tb/ifu_tb_l2.sv",
       "tb/ifu_tb_credit.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/ifu_pkg.sv",
     "rtl/ifu_clock_gate.sv",
+    "rtl/ifu_revision_bit.sv",
     "rtl/ifu_sram_256x64.sv",
     "rtl/ifu_sram_256x32.sv",
     "rtl/ifu_sram_128x64.sv",
@@ -48,6 +49,8 @@
     "top": "ifu_tb",
     "files": [
       "tb/macros/ICGx1_ASAP7_75t_L.v",
+      "tb/macros/TIEHIx1_ASAP7_75t_L.v",
+      "tb/macros/TIELOx1_ASAP7_75t_L.v",
       "tb/ifu_tb_pkg.sv",
       "tb/ifu_tb_l2.sv",
       "tb/ifu_tb_credit.sv",

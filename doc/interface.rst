@@ -81,9 +81,9 @@ L+1, when L misses at the same compare      edge 3                the edge after
 line of a slot with a parity error          edge 5                edge 7
 ==========================================  ====================  ================================
 
-The rule and these figures hold for releases 1.0.1, 1.1 and 1.2 alike, whose miss and fetch control
-are those of release 1.0: the ECO of release 1.1 changes the parity log and its hand-over only, and
-release 1.2 changes metal only.
+The rule and these figures hold for every release from 1.0.1 on, whose miss and fetch control are
+those of release 1.0. Releases 1.1 and 2.0 change only the parity log and its hand-over and the
+``ID`` register, and releases 1.2 and 1.2.1 change metal only.
 
 A group whose line misses waits for the refills it needs, and no group is issued while it waits,
 so ``GROUPS`` does not change. Once those refills are written the group is issued again as a
@@ -577,7 +577,8 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x49465530
+     - [31:8] 0x494655 (ASCII "IFU"), [7:4] base-layer release, [3:0] metal revision; 0x49465520
+       in release 2.0
    * - 0x004
      - ``CTRL``
      - RW
@@ -596,9 +597,9 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
      - [0] arm an instruction fault, [3:1] its slot, [4] arm a tag fault
    * - 0x014
      - ``PARITY_LOG``
-     - RO, write clears (release 1.1), RO (1.0 and 1.0.1)
-     - first error (release 1.1), last error (1.0 and 1.0.1): [0] valid, [1] kind (0 instruction,
-       1 tag), [4:2] slot, [6:5] way, [14:7] set, [15] overflow (release 1.1, reads 0 before)
+     - RO, write clears
+     - first error: [0] valid, [1] kind (0 instruction, 1 tag), [4:2] slot, [6:5] way, [14:7] set,
+       [15] overflow
    * - 0x018
      - ``PARITY_COUNT``
      - RO, write clears
@@ -631,8 +632,7 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
 Access rules:
 
 * A read of any other offset returns 0 with SLVERR, and a write to one is answered SLVERR.
-* A write to a read-only register (``ID``, ``STATUS``, and ``PARITY_LOG`` before release 1.1) is
-  ignored and answered OKAY.
+* A write to a read-only register (``ID``, ``STATUS``) is ignored and answered OKAY.
 * Every accepted write applies the whole word, whatever ``s_axi_wstrb`` holds. ``s_axi_awprot`` and
   ``s_axi_arprot`` are not used.
 * Address bits 1:0 are ignored.
@@ -644,6 +644,18 @@ Access rules:
 * A write takes effect at the edge that presents its response, one ``axi_clk`` edge after the later
   of its address and data is taken. A read returns the register as it was before the edge that
   takes its address.
+
+``ID``
+   Bits 7:4 give the base-layer release, which is 2 for release 2.0 and is a constant of the RTL.
+   Bits 3:0 give the metal revision, which is 0 at every base-layer release. Each bit of the
+   metal revision is driven by its own pair of a tie-high and a tie-low cell, of which only one is
+   connected. A later release that changes metal only raises the field by one, by moving the
+   connection of each bit that changes from one cell of its pair to the other, and adds, removes
+   or moves no cell for it. The first such release after 2.0 reads 0x49465521. A release with new
+   base layers raises bits 7:4 and sets bits 3:0 back to 0.
+
+   Releases 1.0 to 1.2.1 have no revision field and read 0x49465530. Note that a base-layer
+   release 3 with metal revision 0 would read the same value.
 
 ``CTRL``
    A disabled way never hits and is never a victim. A write of 1111 is answered SLVERR, leaves the
@@ -662,8 +674,8 @@ Access rules:
    the tag error first, so the line is refetched and the instruction error is never seen.
 
 ``PARITY_LOG``
-   In release 1.1 the log holds the first error handled since the AXI reset or since the register
-   was last cleared. An error that finds bit 0 clear writes bits 14:0, with bit 0 set. An error that
+   The log holds the first error handled since the AXI reset or since the register was last
+   cleared. An error that finds bit 0 clear writes bits 14:0, with bit 0 set. An error that
    finds bit 0 set leaves bits 14:0 as they are and sets bit 15 (overflow), so software can tell
    whether the log names the only error since the clear. An accepted write of any value clears all
    16 bits and is answered OKAY. ``PARITY_COUNT`` still counts every error, logged or not.
@@ -691,9 +703,11 @@ Access rules:
    The new value is read from the next edge on. Section Where requests meet gives the outcomes
    that follow where a hand-over meets another error, a clear, a read or a reset.
 
-   Releases 1.0 and 1.0.1 keep the last error: each error overwrites bits 14:0 at its hand-over
-   edge, bit 15 reads 0, and a write to ``PARITY_LOG`` is ignored and answered OKAY, as one to ``ID``
-   is. No register tells the releases apart, since ``ID`` is the same in all of them.
+   Releases 1.0 and 1.0.1 kept the last error: each error overwrote bits 14:0 at its hand-over
+   edge, bit 15 read 0, and a write to ``PARITY_LOG`` was ignored and answered OKAY, as one to
+   ``ID`` is. Releases 1.1 to 1.2.1 keep the first error as above. All of them read the same
+   ``ID``, so no register tells release 1.0.1 from 1.1 to 1.2.1. From release 2.0 on, ``ID``
+   gives the release.
 
 ``PARITY_COUNT``
    The count rises by one for every line that is requested again because of a parity error. The
@@ -721,7 +735,7 @@ Access rules:
    =====================================================  =========================================
 
    When two errors are counted one cycle apart and no clear or AXI reset acts between their
-   hand-over edges, the log keeps the first and sets overflow (release 1.1).
+   hand-over edges, the log keeps the first and sets overflow.
 
 Counters
    The counters are 32 bits and wrap. A write of any value clears the counter, and the clear may
@@ -793,16 +807,14 @@ accept every outcome listed.
      - The order is free. The read returns the old or the new value.
    * - Arming ``PARITY_INJECT`` while a refill is being written
      - Whether that refill or the next one takes the fault is free.
-   * - Two errors counted in consecutive ``clk`` cycles (bad tags on L and L+1 at one compare),
-       release 1.1
+   * - Two errors counted in consecutive ``clk`` cycles (bad tags on L and L+1 at one compare)
      - Into a cleared log, L is logged in bits 14:0 and L+1 sets overflow, whether the two share a
        hand-over edge or not. If L and L+1 share one, a read whose address is taken at it returns
        the log before both. If they do not, such a read at L+1's edge returns L with overflow 0.
        Into a log that holds an earlier error, bits 14:0 stay and overflow is set. A clear or an
        AXI reset that acts after L's hand-over edge and at or before L+1's leaves L+1 logged alone,
        with overflow 0. ``PARITY_COUNT`` rises by two in every case but the core reset.
-   * - An error whose hand-over edge is the edge at which a write to ``PARITY_LOG`` takes effect,
-       release 1.1
+   * - An error whose hand-over edge is the edge at which a write to ``PARITY_LOG`` takes effect
      - The clear acts first, and the error is then logged into the cleared log: after that edge
        the log reads the error with overflow 0, or with overflow 1 if a second error shares the
        hand-over edge. An error handed over at an earlier edge is cleared by the write.

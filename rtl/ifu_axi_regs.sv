@@ -140,6 +140,17 @@ module ifu_axi_regs
     endcase
   end
 
+  // metal revision, one tie pair per bit
+  logic [3:0]   metal_revision;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    ifu_revision_bit #(
+      .VALUE (IFU_METAL_REVISION[i])
+    ) u_revision (
+      .value (metal_revision[i])
+    );
+  end
+
   // read decode
   logic [31:0]  read_data;
   logic         read_error;
@@ -147,7 +158,7 @@ module ifu_axi_regs
   always_comb begin
     read_error = 1'b0;
     case (s_axi_araddr[11:2])
-      REG_ID[11:2]: read_data = IFU_ID_VALUE;
+      REG_ID[11:2]: read_data = {IFU_ID_NAME, IFU_BASE_RELEASE, metal_revision};
       REG_CTRL[11:2]: read_data = {28'd0, way_disable_q};
       REG_INVALIDATE[11:2]: read_data = 32'd0;
       REG_STATUS[11:2]: read_data = {28'd0, fetch_idle, outstanding, walk_busy};

@@ -104,6 +104,12 @@ package ifu_pkg;
   parameter logic [11:0] REG_REDIRECTS    = 12'h02C;
   parameter logic [11:0] REG_HOLD_CYCLES  = 12'h030;
   parameter logic [11:0] REG_WRITTEN      = 12'h034;
-  parameter logic [31:0] IFU_ID_VALUE     = 32'h4946_5530;
+
+  // ID: "IFU", the base-layer release and the metal revision
+  // Each bit of the metal revision is a tie pair in ifu_axi_regs. A metal-only release
+  // reconnects the pairs and raises this constant to match.
+  parameter logic [23:0] IFU_ID_NAME        = 24'h49_4655;
+  parameter logic [3:0]  IFU_BASE_RELEASE   = 4'd2;
+  parameter logic [3:0]  IFU_METAL_REVISION = 4'd0;
 
 endpackage

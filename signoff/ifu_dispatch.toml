@@ -28,7 +28,7 @@ reason = "the partition's clock gates take scan_en; test_mode comes in so that e
 # Port-level bench of dispatch alone
 [[extra_bench]]
 top = "ifu_dispatch_tb"
-files = ["tb/macros/ICGx1_ASAP7_75t_L.v", "tb/ifu_dispatch_tb.sv"]
+files = ["tb/macros/ICGx1_ASAP7_75t_L.v", "tb/macros/TIEHIx1_ASAP7_75t_L.v", "tb/macros/TIELOx1_ASAP7_75t_L.v", "tb/ifu_dispatch_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 

@@ -41,7 +41,7 @@ reason = "the partition's clock gates take scan_en; test_mode comes in so that e
 # Port-level bench of the slice alone
 [[extra_bench]]
 top = "ifu_slice_tb"
-files = ["tb/macros/ICGx1_ASAP7_75t_L.v", "tb/ifu_slice_tb.sv"]
+files = ["tb/macros/ICGx1_ASAP7_75t_L.v", "tb/macros/TIEHIx1_ASAP7_75t_L.v", "tb/macros/TIELOx1_ASAP7_75t_L.v", "tb/ifu_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 

@@ -9,6 +9,8 @@ module ifu_tb;
   localparam logic [63:0] FAULT_ADDRESS = 64'hFEED_0000_0000_1ABC;
   localparam int          WATCHDOG_CYCLES = 60000;
   localparam logic [31:0] LOG_OVERFLOW = 32'h0000_8000;
+  // ID of release 2.0 (interface, section Registers), kept apart from the RTL's constants
+  localparam logic [31:0] ID_VALUE = 32'h4946_5520;
 
   // A line that misses at its group's compare takes its miss entry in the way-select cycle, which ends at
   // edge 3 of a redirect's own group (specification, section Pipeline), and that is the cycle in which a
@@ -1889,7 +1891,7 @@ module ifu_tb;
     counters = '{REG_GROUPS, REG_DISPATCHED, REG_MISSES, REG_REDIRECTS, REG_HOLD_CYCLES, REG_WRITTEN};
 
     // identity and reset values
-    reg_expect(REG_ID, IFU_ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after reset");
     reg_expect(REG_PARITY_INJECT, 0, 32'hFFFF_FFFF, "PARITY_INJECT after reset");
     reg_expect(REG_PARITY_LOG, 0, 32'hFFFF_FFFF, "PARITY_LOG after reset");
@@ -1956,7 +1958,7 @@ module ifu_tb;
 
     // writes to ID and STATUS are ignored, one to PARITY_LOG clears it
     reg_write(REG_ID, 32'h0);
-    reg_expect(REG_ID, IFU_ID_VALUE, 32'hFFFF_FFFF, "a write to ID is ignored");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "a write to ID is ignored");
     reg_write(REG_STATUS, 32'hF);
     reg_expect(REG_STATUS, 32'h8, 32'hF, "a write to STATUS is ignored and starts no walk");
     plant_error(64'h2_8400, 1'b0, 3'd5);
@@ -2018,7 +2020,7 @@ module ifu_tb;
     // a read and a write at once
     fork
       reg_write(REG_PARITY_INJECT, 32'h0);
-      reg_expect(REG_ID, IFU_ID_VALUE, 32'hFFFF_FFFF, "ID during a write");
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during a write");
     join
     redirect(64'h0048);
     run_to(64'h0100, 200);

@@ -3,6 +3,8 @@
 .PHONY: scan-shift reset-xcheck
 TEST_SEED ?= 1
 TEST_MACRO_MODELS := $(foreach macro,$(sort $(foreach level,$(LEVELS),$(MACROS_$(level)))),tb/macros/$(macro).v)
+# models of the kit cells that the RTL instantiates
+TEST_CELL_MODELS := $(addprefix tb/macros/,ICGx1_ASAP7_75t_L.v TIEHIx1_ASAP7_75t_L.v TIELOx1_ASAP7_75t_L.v)
 
 # scan shift
 # Each level's netlist comes from the layout flow, which is not run from here:
@@ -40,7 +42,7 @@ reset-xcheck:
 	@mkdir -p $(XCHECK_OUT)
 	@set -o pipefail; status=0; \
 	sources=$$(python3 scripts/rtl_files.py ifu_top --dir $(XCHECK_RTL)) || exit 1; \
-	printf '%s\n' $$sources $(TEST_MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_L.v tests/xcheck/xcheck_tb.sv \
+	printf '%s\n' $$sources $(TEST_MACRO_MODELS) $(TEST_CELL_MODELS) tests/xcheck/xcheck_tb.sv \
 	  > $(XCHECK_OUT)/files.f; \
 	$(call sim_test,$(XCHECK_OUT)/files.f,xcheck_tb,$(TEST_SEED)) > $(XCHECK_OUT)/sim.log 2>&1 || status=1; \
 	grep -Ei '^(reset x-check|error)' $(XCHECK_OUT)/sim.log; \
@@ -57,7 +59,7 @@ partition-benches:
 	for level in ifu_slice ifu_dispatch; do \
 	  log=$(BUILD)/partition_benches/$$level.log; \
 	  sources=$$(python3 scripts/rtl_files.py $$level --dir $(PARTITION_RTL)) || exit 1; \
-	  printf '%s\n' $$sources $(TEST_MACRO_MODELS) tb/macros/ICGx1_ASAP7_75t_L.v tb/$${level}_tb.sv \
+	  printf '%s\n' $$sources $(TEST_MACRO_MODELS) $(TEST_CELL_MODELS) tb/$${level}_tb.sv \
 	    > $(BUILD)/partition_benches/$$level.f; \
 	  $(call sim_test,$(BUILD)/partition_benches/$$level.f,$${level}_tb,$(TEST_SEED)) +seed=$(TEST_SEED) \
 	    > $$log 2>&1 || status=1; \
@@ -118,3 +120,9 @@ endef
 .PHONY: lag-check-bad
 lag-check-bad:
 	$(call bad_bench_run,lag_bad,tests/cases/miss_lag_longer.patch,+test=parity +seed=$(TEST_SEED),miss request lag:,exit)
+
+# The ID check must fail, and nothing else, on a copy whose metal revision reads 1 in
+# place of the 0 of release 2.0.
+.PHONY: revision-check-bad
+revision-check-bad:
+	$(call bad_bench_run,revision_bad,tests/cases/revision_wrong.patch,+test=axi +seed=$(TEST_SEED),^BENCH FAIL edge [0-9]+: register 000 reads )

@@ -1,0 +1,4 @@
+// Behavioural model of the kit's tie-low cell, for simulation of the RTL
+module TIELOx1_ASAP7_75t_L (output L);
+  assign L = 1'b0;
+endmodule
