@@ -33,6 +33,17 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_SOURCES)
 set_reset_inputs $::env(SYNTH_RESETS)
 
+# revision tie pairs
+# Both cells of every pair stay, although one output is open, and the nets that the
+# chosen cells drive stay as nets, so the ID read logic takes them as inputs and not as
+# constants. A metal-only release can then change a revision bit by one connection.
+set revision_ties [get_cells -quiet -hierarchical -filter {ref_name =~ TIE*} *u_revision*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+  set_dont_touch [get_nets -hierarchical {*u_revision.high *u_revision.low}]
+}
+puts "revision tie cells kept: [llength $revision_ties]"
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
