@@ -205,7 +205,8 @@ top       ``ifu_tag_compare``         compare for L and L+1, hit-way encode, tag
 top       ``ifu_miss_ctrl``           miss table, victim choice, refill matching and sequencing
 top       ``ifu_refill``              refill input register, predecode of eight instructions, parity,
                                       refill bus register
-top       ``ifu_axi_regs``            AXI4-Lite slave, control and status registers, parity log
+top       ``ifu_axi_regs``            AXI4-Lite slave, control and status registers, parity log, the
+                                      four tie pairs of ``ID``'s metal revision (``ifu_revision_bit``)
 top       ``ifu_counters``            event counters
 top       ``ifu_axi_clock``           clock gate for ``axi_clk`` and the phase register behind ``axi_phase``
 slice     ``ifu_bank`` (two)          three SRAM wrappers, read registers, way mux, refill read-modify-write,
@@ -1125,9 +1126,11 @@ Run                    What it covers
                        miss on a line already requested, unmatched refills, and a refill across a
                        walk
 ``+test=parity``       injected errors on an instruction of L, on one of L+1 and on a tag, with the
-                       parity log and count
-``+test=axi``          every register, unmapped addresses, write channel orders and strobes, way
-                       disable with the refused 1111, ``STATUS`` and the counters against the ports
+                       parity log and count, and reads, clears and resets aimed at the hand-over
+                       edges of two errors, where it also checks the miss request lag at the ports
+``+test=axi``          every register, with ``ID`` against the interface specification's value,
+                       unmapped addresses, write channel orders and strobes, way disable with the
+                       refused 1111, ``STATUS`` and the counters against the ports
 ``+test=reset``        each reset alone in mid-traffic, a redirect and an AXI read in the first
                        cycle after a core reset, a stray refill in the walk, and a core reset
                        during a walk
