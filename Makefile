@@ -131,7 +131,7 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad revision-check-bad
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -169,6 +169,7 @@ help:
 	@echo "make lag-check-bad                 the bench's parity run on a copy whose miss requests come one edge later"
 	@echo "make window-plan                   the sensor window's plan on the globally routed top"
 	@echo "make window-check-bad              the floorplan check on the top before its window is blocked"
+	@echo "make revision-check-bad            the bench's AXI run on a copy whose metal revision is wrong"
 	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
