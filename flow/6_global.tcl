@@ -210,6 +210,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 global_connect
 global_placement -timing_driven -incremental -density $plan(density)
 
+# Spares stand fixed from here, so that every later stage places around them.
+source $::env(FLOW_DIR)/spares.tcl
+
 check_macros
 check_supplies
 check_constraints

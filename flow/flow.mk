@@ -68,8 +68,9 @@ flow_pairs := $(join $(addsuffix :,$(filter-out $(lastword $(FLOW_STAGES)),$(FLO
 $(foreach pair,$(flow_pairs),$(eval previous_$(lastword $(subst :, ,$(pair))) := $(firstword $(subst :, ,$(pair)))))
 flow_previous_of = $(if $(previous_$2),$(BUILD)/$1/$(previous_$2).odb,$(BUILD)/$1/synth.v)
 
-# the router's own hooks that a stage sources
+# the router's own hooks that a stage sources, and the flow's own scripts
 stage_hooks_11_detail_route = $(ROUTER_ROUTED_REPAIR)
+stage_hooks_6_global = flow/spares.tcl
 
 define stage_rules
 $(BUILD)/$1/$2.key: FORCE | $(call flow_previous_of,$1,$2) $(call flow_views,$1) $(BUILD)/$1/floorplan.tcl

@@ -221,7 +221,9 @@ def check_chains(checks, layout, masters, level, targets):
     plain = [c.name for c in layout.components.values() if c.master.startswith(("DFFHQN", "DFFHQx"))]
     checks.report(not plain, "scan flops", f"{len(plain)} flops without scan" + (f", first {plain[:3]}" if plain else ""))
 
-    flops = {c.name for c in layout.components.values() if c.master.startswith("SDFH")}
+    # Spare flops stay out of the chains until an ECO puts them to use.
+    spares = {c.name for c in layout.components.values() if c.master.startswith("SDFH") and c.name.startswith("spare_")}
+    flops = {c.name for c in layout.components.values() if c.master.startswith("SDFH")} - spares
     seen = set()
     lengths = []
     for chain in range(targets[level]["chains"]):
@@ -252,7 +254,8 @@ def check_chains(checks, layout, masters, level, targets):
                       f"{length} flops from {start} to {end}")
     missing = len(flops - seen)
     checks.report(not missing and flops, "chains cover the flops",
-                  f"{len(seen)} of {len(flops)} scan flops in {len(lengths)} chains {lengths}")
+                  f"{len(seen)} of {len(flops)} scan flops in {len(lengths)} chains {lengths},"
+                  f" {len(spares)} spare flops outside")
 
     enable = layout.pins.get("scan_en")
     if enable:
