@@ -134,7 +134,7 @@ signoff-released: $(addprefix signoff-,$(LEVELS))
 # the project's own checks on the delivered layouts: floorplan and Vt targets,
 # scan shift, reset simulation, flat timing and the bus plan (eco/window.mk)
 .PHONY: own-checks
-own-checks: own-checks-window
+own-checks: own-checks-window spare-check spare-check-bad
 
 own-checks-released: $(addprefix final-,$(LEVELS)) reset-xcheck
 	$(MAKE) flat-timing bus-plan

@@ -154,6 +154,7 @@ $(PHYS)/$1.routed.png: $(PHYS)/$1.routed.png.key
 # floorplan and scan targets, utilization and Vt mix on the placed and the final DEF
 $(PHYS)/$1.placed.key: FORCE | $(BUILD)/$1/$(PLACED_STAGE).odb
 	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/$(PLACED_STAGE).def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
+	  $(BUILD)/$1/spares.tsv \
 	  $$(wildcard signoff/pending) \
 	  $(FLOW_CHECKS) $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
 
@@ -163,6 +164,7 @@ $(PHYS)/$1.placed.checked: $(PHYS)/$1.placed.key
 
 $(PHYS)/$1.final.key: FORCE | $(BUILD)/$1/final.def
 	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def $(BUILD)/$1/floorplan.json $(FLOW_PLAN) \
+	  $(BUILD)/$1/spares.tsv \
 	  $$(wildcard signoff/pending) \
 	  $(FLOW_CHECKS) $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
 
@@ -172,20 +174,58 @@ $(PHYS)/$1.final.checked: $(PHYS)/$1.final.key
 endef
 
 FLOW_CHECKS := scripts/layout_files.py scripts/check_floorplan.py scripts/utilization.py scripts/vt_share.py \
-  scripts/floorplan_targets.toml
-# Both checks run, and the step fails if either does.
+  scripts/floorplan_targets.toml scripts/check_spares.py
+# The spares of a level against the plan and the record that global placement wrote
+spare_check = python3 scripts/check_spares.py --level $1 --def $2 --record $(BUILD)/$1/spares.tsv --plan $(FLOW_PLAN) \
+  --floorplan $(BUILD)/$1/floorplan.json --lef $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1))
+# Every check runs, and the step fails if any does.
 flow_checks = set -o pipefail; status=0; \
   python3 scripts/check_floorplan.py --level $1 --def $2 --plan $(FLOW_PLAN) \
     --targets scripts/floorplan_targets.toml --floorplan $(BUILD)/$1/floorplan.json --pending signoff/pending $4 \
     --lef $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)) | tee $3.floorplan.txt || status=1; \
   python3 scripts/vt_share.py $2 | tee $3.vt.txt || status=1; \
+  $(call spare_check,$1,$2) | tee $3.spares.txt || status=1; \
   test $$status -eq 0
 
 $(foreach level,$(LEVELS),$(eval $(call level_flow_rules,$(level))))
 
+# the spare check alone on each level's final DEF
+define spare_check_rules
+$(PHYS)/$1.spares.key: FORCE | $(BUILD)/$1/final.def
+	@mkdir -p $(PHYS)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/final.def $(BUILD)/$1/spares.tsv $(BUILD)/$1/floorplan.json \
+	  $(FLOW_PLAN) scripts/check_spares.py scripts/layout_files.py scripts/utilization.py \
+	  $(call flow_lefs,$1) $(filter %.lef,$(call flow_views,$1)))
+
+$(PHYS)/$1.spares.checked: $(PHYS)/$1.spares.key
+	@set -o pipefail; $$(call spare_check,$1,$(BUILD)/$1/final.def) | tee $(PHYS)/$1.spares.txt
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rules,$(level))))
+
+# The check must fail on a copy of the slice's final DEF with one spare input
+# left open and one spare output on a signal net, with exactly those two
+# faults. Exit code 1 is a failed check; any other stops the target.
+SPARE_BAD := $(BUILD)/spare_bad
+.PHONY: spare-check spare-check-bad
+spare-check: $(foreach level,$(LEVELS),$(PHYS)/$(level).spares.checked)
+
+spare-check-bad: $(BUILD)/ifu_slice/final.def
+	@mkdir -p $(SPARE_BAD)
+	python3 scripts/spare_faults.py --def $(BUILD)/ifu_slice/final.def --record $(BUILD)/ifu_slice/spares.tsv \
+	  --lef $(call flow_lefs,ifu_slice) --out $(SPARE_BAD)/ifu_slice.def --expect $(SPARE_BAD)/expected.txt
+	@$(call spare_check,ifu_slice,$(SPARE_BAD)/ifu_slice.def) > $(SPARE_BAD)/check.txt 2>&1; status=$$?; \
+	sed -n 's/^fault: //p' $(SPARE_BAD)/check.txt | sort > $(SPARE_BAD)/found.txt; \
+	sort $(SPARE_BAD)/expected.txt > $(SPARE_BAD)/expected.sorted; \
+	if test $$status -eq 1 && cmp -s $(SPARE_BAD)/found.txt $(SPARE_BAD)/expected.sorted; then \
+	  cat $(SPARE_BAD)/found.txt; echo "spare-check-bad: the check fails on exactly the two planted faults"; \
+	else tail -20 $(SPARE_BAD)/check.txt; echo "spare-check-bad: exit $$status, faults found against planted:"; \
+	  diff $(SPARE_BAD)/found.txt $(SPARE_BAD)/expected.sorted; exit 1; fi
+
 # the slice in continuous integration, held to its targets after global placement
 $(PHYS)/ifu_slice.global.key: FORCE | $(BUILD)/ifu_slice/6_global.odb
 	@$(STAMP) $@ $(addprefix --file ,$(BUILD)/ifu_slice/6_global.def $(BUILD)/ifu_slice/floorplan.json \
+	  $(BUILD)/ifu_slice/spares.tsv \
 	  $(wildcard signoff/pending) \
 	  $(FLOW_PLAN) $(FLOW_CHECKS) $(call flow_lefs,ifu_slice))
 

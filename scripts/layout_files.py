@@ -16,6 +16,7 @@ class Master:
     width: float = 0.0
     height: float = 0.0
     pins: dict = field(default_factory=dict)
+    uses: dict = field(default_factory=dict)
 
     @property
     def is_block(self):
@@ -107,6 +108,8 @@ def read_lefs(paths):
                 current.pins[pin] = ""
             elif words[0] == "DIRECTION" and pin:
                 current.pins[pin] = words[1]
+            elif words[0] == "USE" and pin:
+                current.uses[pin] = words[1]
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
