@@ -120,7 +120,7 @@ signoff-ifu_top: $(addprefix signoff-,$(PARTITIONS))
 # the project's own checks on the delivered layouts: floorplan, window and Vt
 # targets, spare cells, scan shift, reset simulation, flat timing and the bus plan
 .PHONY: own-checks
-own-checks: $(addprefix final-,$(LEVELS)) reset-xcheck
+own-checks: $(addprefix final-,$(LEVELS)) reset-xcheck spare-check spare-check-bad
 	$(MAKE) flat-timing bus-plan BUSPLAN_WINDOW=$(WINDOW_SETTINGS)
 	$(MAKE) scan-shift SCAN_STAGE=final
 
