@@ -1,107 +1,0 @@
-{
-  "top": "ifu_top",
-  "files": [
-    "build/eco/src/rtl/ifu_pkg.sv",
-    "build/eco/src/rtl/ifu_clock_gate.sv",
-    "build/eco/src/rtl/ifu_sram_256x64.sv",
-    "build/eco/src/rtl/ifu_sram_256x32.sv",
-    "build/eco/src/rtl/ifu_sram_128x64.sv",
-    "build/eco/src/rtl/ifu_bank.sv",
-    "build/eco/src/rtl/ifu_decoder.sv",
-    "build/eco/src/rtl/ifu_column.sv",
-    "build/eco/src/rtl/ifu_slice.sv",
-    "build/eco/src/rtl/ifu_dispatch_window.sv",
-    "build/eco/src/rtl/ifu_dispatch_select.sv",
-    "build/eco/src/rtl/ifu_dispatch_route.sv",
-    "build/eco/src/rtl/ifu_dispatch.sv",
-    "build/eco/src/rtl/ifu_fetch_ctrl.sv",
-    "build/eco/src/rtl/ifu_tag_array.sv",
-    "build/eco/src/rtl/ifu_tag_compare.sv",
-    "build/eco/src/rtl/ifu_miss_ctrl.sv",
-    "build/eco/src/rtl/ifu_refill.sv",
-    "build/eco/src/rtl/ifu_axi_regs.sv",
-    "build/eco/src/rtl/ifu_counters.sv",
-    "build/eco/src/rtl/ifu_axi_clock.sv",
-    "build/eco/src/rtl/ifu_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "s_axi_aresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "ifu_tb",
-    "files": [
-      "build/eco/src/tb/macros/ICGx1_ASAP7_75t_L.v",
-      "build/eco/src/tb/ifu_tb_pkg.sv",
-      "build/eco/src/tb/ifu_tb_l2.sv",
-      "build/eco/src/tb/ifu_tb_credit.sv",
-      "build/eco/src/tb/ifu_tb_scoreboard.sv",
-      "build/eco/src/tb/ifu_tb_axi.sv",
-      "build/eco/src/tb/ifu_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=redirect",
-      "+test=fill",
-      "+test=miss",
-      "+test=parity",
-      "+test=axi",
-      "+test=reset",
-      "+test=credit",
-      "+test=decode",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/ifu_model",
-  "macros": [
-    {
-      "name": "fakeram_256x64",
-      "model": "build/eco/src/tb/macros/fakeram_256x64.v"
-    },
-    {
-      "name": "fakeram7_256x32",
-      "model": "build/eco/src/tb/macros/fakeram7_256x32.v"
-    },
-    {
-      "name": "fakeram7_128x64",
-      "model": "build/eco/src/tb/macros/fakeram7_128x64.v"
-    },
-    {
-      "name": "ifu_slice"
-    },
-    {
-      "name": "ifu_dispatch"
-    }
-  ],
-  "platform": "asap7",
-  "flow": null,
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
