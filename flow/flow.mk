@@ -189,6 +189,24 @@ flow_checks = set -o pipefail; status=0; \
 
 $(foreach level,$(LEVELS),$(eval $(call level_flow_rules,$(level))))
 
+# the placed level with its spares highlighted (make spare-pictures)
+define spare_picture_rules
+$(PHYS)/$1.spares.png.key: FORCE | $(BUILD)/$1/$(PLACED_STAGE).odb
+	@mkdir -p $(PHYS)
+	@$$(STAMP) $$@ $$(addprefix --file ,$(BUILD)/$1/$(PLACED_STAGE).def flow/spares_image.tcl $(call flow_lefs,$1) \
+	  $(filter %.lef,$(call flow_views,$1)))
+
+$(PHYS)/$1.spares.png: $(PHYS)/$1.spares.png.key
+	@echo "picture $$@"
+	@$(call flow_env,$1) IMAGE_DEF=$(BUILD)/$1/$(PLACED_STAGE).def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/spares_image.tcl < /dev/null > $(PHYS)/$1.spares.png.log 2>&1 || \
+	  { tail -20 $(PHYS)/$1.spares.png.log; exit 1; }
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_picture_rules,$(level))))
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(LEVELS),$(PHYS)/$(level).spares.png)
+
 # the spare check alone on each level's final DEF
 define spare_check_rules
 $(PHYS)/$1.spares.key: FORCE | $(BUILD)/$1/final.def
