@@ -570,7 +570,7 @@ apart, their V8 cuts would stand 0.0566 um apart corner to corner, under the lea
 puts neighbouring cuts at least 0.12 um apart.
 
 The window must lie inside the keep-out, clear of the supply straps on M5 to M8 and between the
-M9 straps. On the routed top of release 1.1 the straps leave these spans free over the keep-out.
+M9 straps. The top's grid leaves these spans free over the keep-out.
 
 =====  ==========  =========================================================
 Layer  Direction   Free spans over the keep-out (um)
@@ -594,15 +594,28 @@ spacing violations there (Pauraque-IFU integration notes, section Sensor trial).
 depends on the block's M7 and M9 tracks, so the chip must place the block with its tracks on the
 chip's.
 
-Each box of the window's size that fits these spans and this rule, in steps of 0.048 um, was
-counted on the routed top of release 1.1: the block's nets with wires on M4 to M7 across it, and
-the worst setup and hold slack through them. Of 23,088 boxes that fit the spans, 7,992 also fit
-the landing rule. The window takes the box with the fewest such nets, and among those the most
-setup slack. From release 1.2.1 it stands at (125.040, 89.220) to (126.600, 90.780) um, one step
-east of the window of release 1.2. The same 5 nets cross it (3 on M4, 1 on M5, 2 on M6 and 1 on
-M7), with at least 180.3 ps of setup and 26.8 ps of hold slack. The box is set in the ECO's
-settings (``flow/sensor_window.toml``), from which the ECO, its checks and the hand-off LEF read
-it. The sensor's wires enter the window from any place in the keep-out on M1 to M3.
+Each box of the window's size that fits these spans and this rule, in steps of 0.048 um, is a
+candidate. In releases 1.2 and 1.2.1 the window was a metal-only change on the routed top of
+release 1.1, and the candidates were counted by the block's wires on M4 to M7 across them. From
+release 2.0 the window is part of the top's floorplan. The window plan runs on the globally
+routed top and counts, for each candidate, the nets whose route guides on M4 to M7 cross it and
+the worst setup and hold slack through them (on wires estimated from the placement). It takes
+the box with the fewest such nets, then the most setup slack, then the most hold slack. The
+detailed route stage puts the routing blockage over that box on M4 to M8 and the cuts V4 to V7,
+routes globally again around it and then routes in detail, so that no net of the block has to
+move later. The guides are coarser than wires (a guide is a whole routing cell of 0.57 um), so
+the counts are higher than those of a routed top.
+
+On the top of release 2.0 the plan counts 7,992 candidates that fit the landing rule, with 8 to
+27 nets each. The window stands at (129.504, 75.924) to (131.064, 77.484) um, where the guides
+of 8 nets cross it (6 on M4 and 2 on M6), with at least 121.5 ps of setup and 24.5 ps of hold
+slack through them. The place of release 1.2.1 would have been crossed by 22 and ranks 7,128th.
+The box is set once, in the window's
+settings (``flow/sensor_window.toml``), from which the detailed route stage, the floorplan and
+bus plan checks, the hand-off LEF and the sensor trial read it. The plan fails when the box
+there is not its first candidate, so a change of the top's routing that moves the best place
+stops the build until the settings follow. The sensor's wires enter the window from any place
+in the keep-out on M1 to M3.
 
 Cell counts
 -----------
