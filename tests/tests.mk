@@ -125,4 +125,4 @@ lag-check-bad:
 # place of the 0 of release 2.0.
 .PHONY: revision-check-bad
 revision-check-bad:
-	$(call bad_bench_run,revision_bad,tests/cases/revision_wrong.patch,+test=axi +seed=$(TEST_SEED),^BENCH FAIL edge [0-9]+: register 000 reads )
+	$(call bad_bench_run,revision_bad,tests/cases/revision_wrong.patch,+test=axi +seed=$(TEST_SEED),^BENCH FAIL edge [0-9]+: register 000 reads)
