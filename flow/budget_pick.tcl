@@ -8,7 +8,10 @@ read_db $::env(STAGE_INPUT)
 setup_wires
 read_spef $::env(HANDOFF_SPEF)
 
+# The constraints count from the mean here, since the list may name registers of
+# an earlier layout.
 set ::clock_tree_built 1
+set ::budget_at_mean 1
 read_constraints $::env(SDC)
 
 set out [open $::env(BUDGET_PICK) w]
@@ -22,5 +25,16 @@ foreach clock [all_clocks] {
   set pin [get_full_name [lindex $words $at+1]]
   puts $out "$name $pin"
   puts "picked $name: $pin"
+
+  # its arrival against the mean of the level's registers at each corner, in ps
+  dict for {corner found} [::clock_arrival::sinks $name] {
+    set mean [::clock_arrival::mean $found]
+    dict for {sink time} $found {
+      if {[get_full_name $sink] eq $pin} {
+        puts [format "picked %s at %s: %+.1f ps from the mean of %d registers" $name $corner \
+          [expr {$time - $mean}] [dict size $found]]
+      }
+    }
+  }
 }
 close $out

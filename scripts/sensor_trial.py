@@ -21,16 +21,11 @@ DBU = 1000
 MARGIN_X = 5.76
 MARGIN_Y = 8.64
 
-# The sensor's north edge stands this far south of the window, which leaves room
-# on M2 and M3 for the wires between its pins and the via stacks.
-SENSOR_GAP = 0.5
-
 # first track of M3 and M9, as the kit's platform makes them
 TRACK_OFFSET = {"M3": 0.009, "M9": 0.116}
 
-# pins of the stand-in, on M3 at its north edge
+# pins of the stand-in, on M3 across the middle of the window's footprint
 PIN_LENGTH = 0.144
-M3_OBS_GAP = 0.056
 
 # pins of the die, on M9 at its north edge, and their least distance from a strap
 IO_LENGTH = 0.4
@@ -142,12 +137,15 @@ class Trial:
             fail(f"the stand-in has its pins on M3 and the die's on M9, the settings ask for {entry} and {exit_layer}")
         factor = self.sensor["supply_width_factor"] if args.supply_factor is None else args.supply_factor
 
-        # stand-in outline: the keep-out less the M3 spacing, south of the window
+        # Stand-in outline: the whole keep-out less the M3 spacing, as the chip's sensor
+        # fills it. Its obstructions leave M3 open only under the window, so that the
+        # router has no way out but up through the window. (The global router does not
+        # weigh blocked cuts, and with M3 open north of the window it climbed through the
+        # block's M4 to M8 at the keep-out's edge.)
         m3 = self.rules["M3"]
         spacing = m3["pitch"] - m3["width"]
-        x1, y1, x2, _ = self.keepout
-        self.sensor_box = (snap(x1 + spacing), snap(y1 + spacing), snap(x2 - spacing),
-                           snap(self.window[1] - SENSOR_GAP))
+        x1, y1, x2, y2 = self.keepout
+        self.sensor_box = (snap(x1 + spacing), snap(y1 + spacing), snap(x2 - spacing), snap(y2 - spacing))
 
         # pins on M3 tracks under the window, the supply pair first
         pins = [(name, use, factor) for name, use in SUPPLY_PINS]
@@ -199,16 +197,23 @@ def write_standin(trial, out):
         "  ORIGIN 0 0 ;",
         f"  SIZE {width:g} BY {height:g} ;",
     ]
+    # the window's footprint in the stand-in's coordinates
+    wx1, wy1, wx2, wy2 = (snap(trial.window[0] - sx1), snap(trial.window[1] - sy1),
+                          snap(trial.window[2] - sx1), snap(trial.window[3] - sy1))
+    middle = (wy1 + wy2) / 2
+    pin_y1, pin_y2 = snap(middle - PIN_LENGTH / 2), snap(middle + PIN_LENGTH / 2)
     for name, use, wire, x in trial.pins:
         direction = "INOUT" if use == "SUPPLY" else "OUTPUT"
         left, right = snap(x - sx1 - wire / 2), snap(x - sx1 + wire / 2)
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
-                  "      LAYER M3 ;", f"        RECT {left:g} {snap(height - PIN_LENGTH):g} {right:g} {height:g} ;",
+                  "      LAYER M3 ;", f"        RECT {left:g} {pin_y1:g} {right:g} {pin_y2:g} ;",
                   "    END", f"  END {name}"]
+    # M3 is blocked around the window's footprint: south, north, west and east of it
+    m3_blocks = [(0, 0, width, wy1), (0, wy2, width, height), (0, wy1, wx1, wy2), (wx2, wy1, width, wy2)]
     lines += ["  OBS", "    LAYER M1 ;", f"      RECT 0 0 {width:g} {height:g} ;",
-              "    LAYER M2 ;", f"      RECT 0 0 {width:g} {height:g} ;",
-              "    LAYER M3 ;", f"      RECT 0 0 {width:g} {snap(height - PIN_LENGTH - M3_OBS_GAP):g} ;",
-              "  END", f"END {SENSOR_MACRO}", "", "END LIBRARY", ""]
+              "    LAYER M2 ;", f"      RECT 0 0 {width:g} {height:g} ;", "    LAYER M3 ;"]
+    lines += [f"      RECT {a:g} {b:g} {c:g} {d:g} ;" for a, b, c, d in m3_blocks]
+    lines += ["  END", f"END {SENSOR_MACRO}", "", "END LIBRARY", ""]
     pathlib.Path(out).write_text("\n".join(lines))
 
 
