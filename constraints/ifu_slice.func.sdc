@@ -11,5 +11,4 @@ set_case_analysis 0 [get_ports test_mode]
 set scan_input_delay 750
 set scan_output_delay 750
 
-set budget_mode func
 source [file join [file dirname [info script]] ifu_slice.sdc]

@@ -22,12 +22,9 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 4 [all_outputs]
 
-# Budgets count from the clock arrival at the register that
-# constraints/budget_registers.txt names for this mode, picked near the mean arrival at
-# both corners and kept for every new extraction.
+# Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] budget_registers.tcl]
-set clock [budget_arrival ifu_slice $budget_mode clk]
+set clock [at_mean_arrival clk]
 
 proc input_budget {delay ports} {
   set_input_delay {*}$::clock -max $delay [get_ports $ports]

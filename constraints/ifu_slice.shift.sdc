@@ -11,5 +11,4 @@ set_case_analysis 1 [get_ports test_mode]
 set scan_input_delay 3500
 set scan_output_delay 3500
 
-set budget_mode shift
 source [file join [file dirname [info script]] ifu_slice.sdc]

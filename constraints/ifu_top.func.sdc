@@ -17,5 +17,4 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get
 set scan_input_delay 588
 set scan_output_delay 588
 
-set budget_mode func
 source [file join [file dirname [info script]] ifu_top.sdc]

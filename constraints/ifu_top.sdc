@@ -18,13 +18,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets count from the clock arrival at one register of each clock, the one that
-# constraints/budget_registers.txt names for this mode, picked near the mean arrival at
-# both corners and kept for every new extraction.
+# Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] budget_registers.tcl]
-set core [budget_arrival ifu_top $budget_mode clk]
-set axi [budget_arrival ifu_top $budget_mode axi_clk]
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
 
 proc input_budget {clock delay ports} {
   set_input_delay {*}$clock -max $delay [get_ports $ports]

@@ -15,5 +15,4 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 3} [get
 set scan_input_delay 3000
 set scan_output_delay 3000
 
-set budget_mode shift
 source [file join [file dirname [info script]] ifu_top.sdc]

@@ -8,10 +8,7 @@ read_db $::env(STAGE_INPUT)
 setup_wires
 read_spef $::env(HANDOFF_SPEF)
 
-# The constraints count from the mean here, since the list may name registers of
-# an earlier layout.
 set ::clock_tree_built 1
-set ::budget_at_mean 1
 read_constraints $::env(SDC)
 
 set out [open $::env(BUDGET_PICK) w]

@@ -62,12 +62,9 @@ proc read_physical {} {
 }
 
 # Wire estimates, layers and constraints after a database is read
-# The layout stages count port budgets from the mean clock arrival, not from the named
-# budget registers, which are picked on the routed levels.
 proc read_stage_inputs {{corners {slow}}} {
   read_libraries $corners
   read_db $::env(STAGE_INPUT)
-  set ::budget_at_mean 1
   read_constraints $::env(SDC)
   free_test_inputs
   setup_wires

@@ -2,8 +2,7 @@
 # committed list names it, checked on the final layout with every corner loaded
 
 source $::env(FLOW_DIR)/common.tcl
-source constraints/budget_registers.tcl
-set ::budget_registers::path $::env(BUDGET_REGISTERS)
+source scripts/budget_registers.tcl
 
 read_libraries {slow typical fast}
 read_db $::env(STAGE_INPUT)

@@ -42,23 +42,47 @@ sta::redirect_file_end
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
 
-# The budgets count from the registers named in the list that the constraints read
-# (constraints/budget_registers.tcl), here the one that the run names, not from the one
-# that the clock-arrival procs would pick on this extraction, which can jump to another
-# register for a change of a few femtoseconds in the mean.
-source constraints/budget_registers.tcl
-set ::budget_registers::path $::env(FLAT_REGISTERS)
-set failed [catch {read_sdc $::env(FLAT_SDC)} message]
-if {$::budget_registers::failure ne ""} {
-  error $::budget_registers::failure
+# The budgets count from the registers named in the committed list, not from the
+# one that the clock-arrival procs would pick on this extraction, which can jump
+# to another register for a change of a few femtoseconds in the mean.
+source scripts/budget_registers.tcl
+set named [::budget_registers::named $::env(FLAT_REGISTERS) ifu_top $::env(FLAT_MODE)]
+set references [dict create]
+rename ::source ::budget_registers::source_file
+proc ::source {args} {
+  if {[file normalize [lindex $args end]] ne [file normalize $::env(FLAT_PROCS)]} {
+    return [uplevel 1 [list ::budget_registers::source_file {*}$args]]
+  }
+  # An error here must stop the run even where the constraints' reader only warns.
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::named $clock]} {
+      set ::failure "budget registers: $::env(FLAT_REGISTERS) names no register for ifu_top $::env(FLAT_MODE) $clock"
+      error $::failure
+    }
+    if {[catch {::budget_registers::pin [dict get $::named $clock] $clock} pin]} {
+      set ::failure $pin
+      error $::failure
+    }
+    dict set ::references $clock $pin
+    if {!$::propagated} {
+      return [list -clock $clock]
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  proc ::mean_clock_arrival {args} {
+    error "budget registers: the constraints ask for the mean arrival itself, which moves with each extraction"
+  }
 }
-if {$failed} {
-  error $message
+set failure ""
+read_sdc $::env(FLAT_SDC)
+rename ::source {}
+rename ::budget_registers::source_file ::source
+if {$failure ne ""} {
+  error $failure
 }
-if {$propagated && ![dict size $::budget_registers::used]} {
-  error "budget registers: the constraints never asked for a budget register ($message)"
+if {![dict size $references]} {
+  error "budget registers: the constraints never asked for a budget register"
 }
-set references $::budget_registers::used
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }

@@ -180,13 +180,6 @@ proc source {path} {
     }
     return
   }
-  # The project's budget register procs: the references stand for the list.
-  if {$path eq [file normalize [file join $::handoff::project constraints budget_registers.tcl]]} {
-    proc ::budget_arrival {level mode clock} {
-      return [::handoff::arrival $clock]
-    }
-    return
-  }
   if {![string match $::handoff::project/* $path]} {
     error "the constraints source $path, which is neither the project's nor the clock-arrival procs file"
   }

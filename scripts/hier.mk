@@ -82,7 +82,7 @@ $(FLAT)/$1.$2/key: FORCE | $(filter $(FLAT)/%,$(call flat_top_spef,$1))
 	@mkdir -p $(FLAT)/$1.$2
 	@$$(STAMP) $$@ $$(addprefix --file ,$$(FLAT_LIBS_$1) $$(flat_netlists) \
 	  $$(filter-out top $$(foreach level,$(PARTITIONS),$$(FLAT_INSTANCES_$$(level))),$$(call flat_parasitics,$1)) \
-	  $$(call sdc_files,ifu_top,$2) $(SIGNOFF_SDC) $(BUDGET_REGISTERS) constraints/budget_registers.tcl \
+	  $$(call sdc_files,ifu_top,$2) $(SIGNOFF_SDC) $(BUDGET_REGISTERS) scripts/budget_registers.tcl \
 	  scripts/flat_timing.tcl) \
 	  --text '$$(ROUTER_VERSION) $$(flat_top_clocks) $$(call flat_parasitics,$1)'
 
@@ -91,7 +91,7 @@ $(FLAT)/$1.$2/summary.txt: $(FLAT)/$1.$2/key
 	@FLAT_OUT=$(FLAT)/$1.$2 FLAT_CORNER=$1 FLAT_MODE=$2 FLAT_CLOCKS=$$(flat_top_clocks) \
 	  FLAT_LIBS="$$(FLAT_LIBS_$1)" FLAT_NETLISTS="$$(flat_netlists)" \
 	  FLAT_PARASITICS="$$(call flat_parasitics,$1)" FLAT_SDC=$$(call sdc_mode,ifu_top,$2) \
-	  FLAT_REGISTERS=$(BUDGET_REGISTERS) \
+	  FLAT_REGISTERS=$(BUDGET_REGISTERS) FLAT_PROCS=$(SIGNOFF_SDC) \
 	  FLAT_DATA="$$(strip $$(call flat_data,$1))" \
 	  $$(ROUTER_RUN) scripts/flat_timing.tcl > $(FLAT)/$1.$2/log 2>&1 || \
 	  { tail -20 $(FLAT)/$1.$2/log; exit 1; }

@@ -35,9 +35,9 @@ SCRIPTS = {
     "lef": ["flow/handoff.tcl", "flow/abstract_pins.py", "scripts/handoff_lef.py"],
     "netlist": ["flow/handoff.tcl"],
     "spef": ["flow/handoff.tcl"],
-    "liberty": ["flow/handoff_liberty.tcl", "flow/handoff_reference.tcl", "constraints/budget_registers.tcl",
+    "liberty": ["flow/handoff_liberty.tcl", "flow/handoff_reference.tcl", "scripts/budget_registers.tcl",
                 "constraints/budget_registers.txt", "scripts/handoff_sdc.tcl"],
-    "sdc": ["scripts/handoff_sdc.tcl", "flow/handoff_reference.tcl", "constraints/budget_registers.tcl",
+    "sdc": ["scripts/handoff_sdc.tcl", "flow/handoff_reference.tcl", "scripts/budget_registers.tcl",
             "constraints/budget_registers.txt"],
 }
 
