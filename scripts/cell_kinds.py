@@ -21,7 +21,8 @@ FLOW_NAMES = [
 SYNTHESIZED_LOGIC = re.compile(r"^_\d+_$")
 BUFFER_MASTERS = ("BUF", "HB", "INV", "CKINV")
 FLOW_KINDS = ["port buffers", "setup repair", "design repair", "hold repair", "clock tree"]
-KINDS = ["flops", "clock gates", "decoders", "buffer write and read logic", "other logic", "tie cells"] + FLOW_KINDS
+KINDS = ["flops", "clock gates", "decoders", "buffer write and read logic", "other logic", "tie cells"] + FLOW_KINDS \
+    + ["spare cells"]
 
 # Units of the synthesized logic, found from the registers, ports and macro
 # pins that each cell's cone reaches. The first rule that fits a cell takes
@@ -193,6 +194,9 @@ class Netlist:
             return "macro"
         if not re.search(r"_ASAP7_75t_(L|SL)$", master):
             return None
+        # spare gates, flops and their ties, by the layout's names
+        if name.startswith("spare_"):
+            return "spare cells"
         if master.startswith(("DFF", "SDF")):
             return "flops"
         if master.startswith("ICG"):
