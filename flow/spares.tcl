@@ -196,6 +196,9 @@ proc area_clocks {fence} {
 # Groups for a kind's cells: greedy picks, then swaps while the largest
 # distance from the area to the nearest pick falls. The area is sampled at the
 # corners and middles of its tiles, and a group stands where its tie cell does.
+# Picks and swaps within 5 um of the best go to the least loaded group, so
+# that no tie ends up with most of an area's inputs.
+set spread_slack [um 5.0]
 proc farthest {groups picks} {
   set worst 0
   foreach point $::samples {
@@ -219,8 +222,8 @@ proc spread {groups count load} {
         continue
       }
       set score [list [farthest $groups [concat $picks $group]] [dict get $load $group]]
-      if {![llength $best] || [lindex $score 0] < [lindex $best 1 0] ||
-          ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] < [lindex $best 1 1])} {
+      if {![llength $best] || [lindex $score 0] < [lindex $best 1 0] - $::spread_slack ||
+          ([lindex $score 0] <= [lindex $best 1 0] + $::spread_slack && [lindex $score 1] < [lindex $best 1 1])} {
         set best [list $group $score]
       }
     }
@@ -239,6 +242,23 @@ proc spread {groups count load} {
         if {[farthest $groups $trial] < $now} {
           set picks $trial
           set now [farthest $groups $picks]
+          set better 1
+        }
+      }
+    }
+  }
+  set limit [expr {[farthest $groups $picks] + $::spread_slack}]
+  set better 1
+  while {$better} {
+    set better 0
+    for {set index 0} {$index < [llength $picks]} {incr index} {
+      foreach group [dict keys $groups] {
+        if {$group in $picks || [dict get $load $group] >= [dict get $load [lindex $picks $index]]} {
+          continue
+        }
+        set trial [lreplace $picks $index $index $group]
+        if {[farthest $groups $trial] <= $limit} {
+          set picks $trial
           set better 1
         }
       }
