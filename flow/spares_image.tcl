@@ -18,6 +18,9 @@ select -type Inst -name u_axi_regs*u_revision* -highlight 2
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$v / double($dbu)}}]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 save_image -area $area -width $width $::env(IMAGE_PNG)
 exit
