@@ -196,6 +196,8 @@ help:
 	@echo "make budget-registers              pick the registers that the budgets count from again, into $(BUDGET_REGISTERS)"
 	@echo "make budget-registers-bad          flat timing and the hand-off on lists that name a wrong register; each must stop"
 	@echo "make bus-plan                      the top's layout against doc/bus_plan.toml, in $(BUILD)/busplan"
+	@echo "make spare-check, spare-check-bad  each level's spares against the plan; the check on a DEF with two faults"
+	@echo "make spare-pictures                each placed level with its spares highlighted, in $(BUILD)/phys"
 	@echo "make partition-benches             the slice's and dispatch's own testbenches in the simulator"
 	@echo "make parity-mutants                the top bench's parity test on the RTL and on seven mutants of it"
 	@echo "make scan-shift, reset-xcheck      scan shift of every chain, four-state reset simulation"

@@ -172,19 +172,25 @@ places or wider supply wires on M3. The chip must run these itself.
 Spare cells
 -----------
 
-The block holds no spare cells. Every cell serves the function, the fill cells have no logic, and
-the unused sites are filled with fill and decap cells, so a logic fix after release needs new
-base layers. Release 1.1 made its logic change by new cells placed in free sites of the AXI
-block's fence, which changed the base layers too.
+From release 2.0 each level carries its own spare cells, placed and fixed in its layout: 50 in
+each slice, 88 in the dispatch partition and 181 at the top, 89 of them in the AXI block's fence,
+enough to make the change of release 1.1 again from spares alone. They are LVT gates and scan
+flops in groups, each group with a tie-low whose net holds every input of the group low, and their
+outputs are open. The specification gives the kinds, counts, places and rules (section Spare
+cells). A fix inside a partition uses that partition's spares and changes its own layout, so the
+partition's views must be written again and the top rerouted over it where its pins change.
 
-A release with spare cells would place a few hundred of them after global placement: for example
-about 0.5% of the top's logic cells, as a mix of NAND2, NOR2, INV, a MUX2, an AO22 and a flop, in
-groups spread over each fenced unit and over the bands between the slices. Their inputs would be
-tied to the supply by tie cells, their outputs left open, and they would be set ``dont_touch`` so
-that repair and the tree builder leave them alone, with the flops left free, since a ``dont_touch``
-flop stops the tree builder. A metal-only ECO script would then pick the nearest spare of each
-needed kind by query, disconnect its tie, connect it to the changed nets and reroute those nets,
-as the window stage does for its nets. The partitions would need their own spares.
+A metal-only ECO picks the nearest spare of each needed kind by query, disconnects the inputs that
+it needs from the group's tie net, connects them and the output to the changed nets, and routes
+those nets again, as the window stage does for its nets. A spare flop is already on a clock of the
+tree and out of the scan chains, so the ECO links it into the nearest chain of its clock. The
+revision bits of the ID register are changed the same way, by moving a bit's net between the two
+tie cells of its pair.
+
+The hand-off netlists and GDS hold the spares, their tie cells and tie nets under the names
+``spare_*``. The database keeps them ``dont_touch``, but a netlist does not, so a chip flow that
+reads the netlists must keep every ``spare_*`` cell and net, or it sweeps them as cells without
+loads.
 
 Clocks and ``axi_phase``
 ========================
@@ -1039,4 +1045,6 @@ Several figures rest on estimates or carry known misses.
   sensor was run, nor any check of coupling or of the sensor's supply drop. The window's place
   rests on a rule of the router's stacking grid, which holds only while the chip places the block
   on its tracks. Up to release 1.1 the sensor's wires cannot leave the keep-out.
-* The block has no spare cells, so a logic fix needs new base layers (section Spare cells).
+* The spare cells have not yet been used for a fix, so no metal-only ECO on them has been routed
+  or signed off. A partition's spares serve its own logic only, and a fix across levels needs
+  spares at each level that it touches (section Spare cells).

@@ -747,8 +747,9 @@ made by timing repair. Port buffers are ``input`` and ``output``, setup repair i
 the clock tree is ``clkbuf``. The synthesized logic keeps its names through the layout. Each of its
 cells is given to a unit by the registers, ports and macro pins that its logic cone reaches. A
 decoder cell drives only a column's data and is driven only by a bank's slot register and the slice
-number. A cell that fits no rule, a name that the flow does not use or a DEF mark that disagrees
-with the name stops the count.
+number. The spare cells and their ties (section Spare cells) are a kind of their own, known by their
+``spare_`` names, and the table above predates them. A cell that fits no rule, a name that the flow
+does not use or a DEF mark that disagrees with the name stops the count.
 
 Each unit was also synthesized alone with the project's synthesis script and libraries, with a port
 budget of a quarter of the period. The next table sets those counts beside the unit's share of its
@@ -1071,7 +1072,196 @@ Chains         Level                Length (flops), as placed
 =============  ===================  ====================================
 
 Within a slice the chains are ``scan_in[1:0]`` to ``scan_out[1:0]`` of the instance, so the four
-instances have the same chains. A shift simulation flushes a pattern through every chain.
+instances have the same chains. A shift simulation flushes a pattern through every chain. The spare
+flops stay out of the chains (section Spare cells), so these are the lengths with spares too.
+
+Spare cells
+===========
+
+From release 2.0 every level holds its own pool of spare cells, so that a logic fix after tape-out
+can be made in metal and vias alone. A spare is an ordinary LVT cell that is placed, fixed and tied
+off during layout. Its inputs are held low by a tie cell of its group and its output is left open,
+so it switches nothing and draws only leakage. An ECO that needs a gate of a kind picks the nearest
+spare of that kind, cuts its inputs off the tie net, wires them and its output to the changed nets,
+and reroutes those nets, as the window ECO of release 1.2 rerouted its nets. The tie stays for the
+other spares of the group. Spares are named ``spare_<group>_<kind>_<n>``, for example
+``spare_axi_1_2_AO32x1_4``, and each group's tie is ``spare_<group>_tie_low`` on the net
+``spare_<group>_low``.
+
+Kinds
+-----
+
+Each pool takes its kinds from two sources. The first is the change of release 1.1, the one logic
+fix that the block has needed so far. It added 63 gates and 2 flops in the AXI block's fence:
+AND2x2 1, AND3x1 2, AO221x1 1, AO32x1 31, INVx1 20, NAND2x1 1, NOR2x1 1, OA211x2 2, OA21x2 1,
+OA332x1 2, OAI21x1 1 and SDFHx1 2. The second is the kinds that each level's own logic uses most,
+counted in its synthesized netlist, since a fix is most likely to be written in the same cells as
+the logic around it. The kinds below come after the flops (DFFHQNx1) in each count. FAx1 is left
+out, because a full adder is rarely what a fix needs and XOR2x2 and AO21x1 cover the same work.
+
+============  ===================================================================  ==================
+Level         Most used logic kinds, synthesized                                   Added to the pool
+============  ===================================================================  ==================
+slice         INVx1 913, OA332x1 647, AO32x1 543, OA22x2 184, OA21x2 182,          OA22x2
+              AND2x2 133, OA211x2 121
+dispatch      AO332x1 2,238, INVx1 1,449, AO32x1 1,163, OR3x1 1,154,               AO332x1, OR3x1,
+              OAI22x1 895, OR2x2 163, AND2x2 127                                   OAI22x1
+top           INVx1 1,600, AO32x1 742, AO21x1 394, XOR2x2 271, FAx1 230,           AO21x1, XOR2x2,
+              AND2x2 188, OR2x2 183                                                OR2x2
+============  ===================================================================  ==================
+
+Every pool is LVT (the ``_ASAP7_75t_L`` cells), like the logic it would join. The spares add no
+SLVT cell, so the SLVT share can only fall.
+
+Counts and margins
+------------------
+
+A partition's pool is about 1% of its logic cells, counted as the synthesized logic of section Cell
+counts without flops, clock gates, ties and repair: 3,613 in a slice and 7,694 in the dispatch
+partition. The dispatch partition gets 88 spares (1.1%). The slice gets 50 (1.4%) in spite of its
+smaller logic, because most of its kinds need two or three cells to reach its whole core, and no
+more, because its locked outline leaves little room. The routed slice may read at most 55% and reads
+53.6% with its spares, of which they take 6.0 um2, or 0.17 points. The dispatch partition reads
+50.8%, 0.23 points of it spares.
+
+The top's pool must be able to make the change of release 1.1 again from spares alone, inside the
+AXI block's fence where that change was made. Each of its kinds gets a quarter more than the change
+used, rounded up, and at least two cells, so ``n`` cells of a kind in the change give
+``max(2, ceil(1.25 n))`` spares. The two flops of the change were clocked one by ``axi_clk`` and
+one by ``clk``, so the fence holds two spare flops on each clock.
+
+==========  ======  =====
+Kind        Change  Fence
+==========  ======  =====
+AO32x1      31      39
+INVx1       20      25
+AND3x1      2       3
+OA211x2     2       3
+OA332x1     2       3
+AND2x2      1       2
+AO221x1     1       2
+NAND2x1     1       2
+NOR2x1      1       2
+OA21x2      1       2
+OAI21x1     1       2
+SDFHx1      2       4
+Total       65      89
+==========  ======  =====
+
+The rest of the top gets 92 spares of the common kinds and its own: 30 over the spine and the
+channels, 22 in each band outside the fences and 18 in the fetch fence. These are 1.9% of the top's
+4,810 logic cells, more than a partition's share, since the top's rows are mostly empty.
+
+=========  ======  =====  ====  ==========================================
+Level      Area    Tiles  Ties  Spares
+=========  ======  =====  ====  ==========================================
+slice      core    4 x 3  12    50
+dispatch   core    4 x 3  12    88
+top        core    4 x 3  6     30, outside the bands and the fences
+top        west    4 x 1  4     22, in the west band outside the fetch fence
+top        east    4 x 1  4     22, in the east band outside the AXI fence
+top        fetch   1 x 2  2     18
+top        axi     2 x 3  6     89
+=========  ======  =====  ====  ==========================================
+
+The pools are set per level in ``flow/plan.toml``. The spares count neither in the cell counts
+above nor in the outline, which ``flow/floorplan.py`` derives from the synthesized netlists before
+any spare exists.
+
+Places
+------
+
+The spares are made after the timing-driven global placement, ahead of port buffering and repair,
+so every later stage places and repairs around them. Each area (a level's core, a band of the top
+or a fence) is cut into a regular grid of tiles, and each tile that has a free row site gets one
+group, at the free site nearest its middle and inside the tile. Macros, partitions, taps and hard
+placement blockages take their sites for good, so no group stands on a macro or in the sensor
+keep-out, whose blockage with its halo also covers the exit window. A group of a fence stands
+inside it and joins the fence's group, since the fences are exclusive. Every other group stays out
+of the fences, and the top's core groups also stay out of the bands, which have areas of their own.
+
+Within an area each kind is dealt over the groups. A kind with at least as many cells as groups
+puts one in each group first. The rest go to the groups that bring the largest distance from any
+point of the area to the nearest cell of that kind lowest, and among choices within 5 um of the
+best, to the groups with the fewest spares, so that the ties share the load. Each cell is set at
+the free site nearest its group's tie, on the row's site grid and orientation and clear of every
+fixed cell, and is then fixed (``FIRM``). The detailed placement that follows legalizes the other
+cells around them.
+
+The spare gates, the ties and the tie nets are ``dont_touch`` in the database, which keeps it
+across the stages, so repair neither resizes nor buffers them. The layout writes every spare and
+revision tie, with its master, group, kind, place and orientation, to ``build/LEVEL/spares.tsv``.
+
+Spare flops
+-----------
+
+A ``dont_touch`` flop stops the tree builder, which must connect its clock, so the spare flops are
+left free and only their tie net is ``dont_touch``. Their D, SI and SE are tied low and their
+clock pins are on a clock of the level, so the tree builder balances them as sinks like any
+register. Outside the fences they take ``clk``. In a fence they take turns over the clocks of the
+fence's own registers, most registers first, which in the AXI fence are ``clk`` and ``axi_clk``. A
+tied clock pin would leave a spare flop unclocked, and a fix that used it would have to hang it on
+the tree afterwards, unbalanced. The spare flops are 2 of a slice's 3,266 flops and 4 of the
+dispatch partition's 3,019, but where one stands far from the other sinks of ``clk`` it lengthens
+the whole tree. In the slice, with one spare flop in the pin channel between ``u_bank1``'s way
+macros, the registers' clock arrives at 203.6 to 218.8 ps at the slow corner, against 183.5 to
+199.8 ps for the same pool without its two flops and 184.6 to 200.8 ps without spares. The spread
+stays about the same (15.2 against 16.3 ps). A fix that uses a spare flop keeps its clock pin where the tree
+put it, so the skew does not move. A fix that needs a gated clock moves the pin to a leaf of
+that gate, as the ECO of release 1.1 did with its two flops, which adds one sink to that leaf and
+leaves the flop a few picoseconds off the leaf's balance.
+
+The spare flops stay out of the scan chains. In a chain a spare would take its SI and SE from the
+chain, so not every input would sit on its tie, and it would lengthen the chain by a stage that
+always captures 0. An ECO that uses a spare flop links it into the nearest chain of its clock by
+metal, as release 1.1 did for its new flops. The 12 chains keep their lengths (section Test).
+
+Revision tie pairs
+------------------
+
+The ID register's revision bits each come from a wrapper ``ifu_revision_bit`` inside
+``u_axi_regs``, which holds a tie-high ``u_high`` (TIEHIx1, pin H) and a tie-low ``u_low``
+(TIELOx1, pin L). One drives the bit and the other's output is open. The layout finds every pair by
+name and cell, places its two cells side by side in one row of the AXI block's fence, near the
+logic that reads the bit, joins both to the fence's group, and fixes them with ``dont_touch`` on
+both cells and their nets. A bit is then changed by moving its net from one cell's output to the
+other's, in metal and vias alone. Synthesis removes a tie cell whose output has no load, so the
+wrapper must keep both cells (``(* keep *)``), or the open one is lost.
+
+Checks
+------
+
+``scripts/check_spares.py`` reads a level's DEF, its spare record, the LEFs and the floorplan, and
+fails unless every rule below holds. It runs with the floorplan checks on every placed, final and
+CI layout, alone on each level's final DEF in ``make spare-check``, and in the own checks of ``make
+signoff``.
+
+* Each area holds exactly its pool, kind for kind, and each group its own tie.
+* Every spare input except a flop's clock is on the net of its group's tie and on no other driver.
+* No spare output is on a net.
+* No spare or revision tie has moved, turned, changed master or lost its fixed status since the
+  record was written, and no spare is missing from the record.
+* Every spare of a fence and both cells of every revision pair are in the fence's group, and each
+  pair abuts.
+
+The check also gives, for each kind, the largest Manhattan distance from any point of a partition's
+core or of each fence of the top (on a 1 um grid) to the nearest spare of that kind, and the
+utilization with and without the spares. On the final layouts of release 2.0 these distances are as
+follows, in um, with the kind that reaches least.
+
+=============  =====  ======  ======  ===================
+Area           INVx1  AO32x1  SDFHx1  Farthest kind
+=============  =====  ======  ======  ===================
+slice core     29.7   40.6    80.7    OAI21x1, 80.9
+dispatch core  20.3   20.3    40.1    AO221x1, 51.5
+AXI fence      9.8    9.2     13.2    OR2x2, 34.5
+fetch fence    15.0   15.5    15.8    OR2x2, 30.3
+=============  =====  ======  ======  ===================
+
+In the fetch fence the kinds that only the AXI fence holds (AND3x1, AO221x1, OA21x2, OA332x1 and
+OAI21x1) are about 224 um away. ``make spare-check-bad`` writes a copy of the slice's
+final DEF with one spare input left open and one spare output joined to a signal net, and passes
+only if the check fails on exactly those two faults.
 
 Verification plan
 =================
