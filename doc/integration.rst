@@ -75,18 +75,21 @@ Sensor exit window
 Up to release 1.1 the sensor's wires could not leave the keep-out. Outside it M1 to M3 are blocked
 over the whole die, and over it M4 to M8 were blocked, so the chip's router found no way to the
 block's edge or up to M9. Release 1.2 reserves an exit window inside the keep-out, in which the
-block has no metal on M1 to M8. From release 1.2.1 its box is (125.040, 89.220) to (126.600,
-90.780) um, 1.56 x 1.56 um, one step of 0.048 um east of the box of release 1.2, for the reason
-given in section Sensor trial. The final DEF blocks it for routing on M4 to M8 and on V4 to V7, and the hand-off LEF
-opens it on M4 to M8 and on V3 to V8, beside the keep-out's opening on M1 to M3.
+block has no metal on M1 to M8. In release 2.0 its box is (123.744, 90.660) to (125.304, 92.220)
+um, 1.56 x 1.56 um, the place that the window plan picks on the globally routed top
+(specification, section Sensor exit window). In releases 1.2.1 and 1.2 it stood at (125.040,
+89.220) and (124.992, 89.220) um. The final DEF blocks it for routing on M4 to M8 and on V4 to V7,
+and the hand-off LEF opens it on M4 to M8 and on V3 to V8, beside the keep-out's opening on M1 to
+M3.
 
 The sensor's wires climb through the window from M3 to M9, each in a via stack of its own, and
 leave on M9, north or south, between the block's M9 straps. M9 holds nothing but the straps over
-the block, so the wires can run on M9 over the block to its north or south edge. Over the window
-the nearest straps are VDD at x 119.80 um and VSS at x 140.24 um on M9, VDD at y 85.24 um and VSS
-at y 94.16 um on M8. Below them the nearest straps are an M5 pair 0.41 um east of the box, an M7
-pair 0.90 um east of it and M6 pairs 1.74 um north and 1.79 um south of it. The chip joins the
-sensor's supply from these straps or brings it with the signals.
+the block, so the wires can run on M9 over the block to its north or south edge. Around the
+window of release 2.0 the nearest M9 straps stand 3.14 um west of the box (x 119.00 to 120.60 um)
+and 14.14 um east of it (x 139.44 to 141.04 um), and the nearest M8 straps 1.14 um north (y 93.36
+to 94.96 um) and 4.62 um south (y 84.44 to 86.04 um). Below them the nearest straps are an M6
+strap 0.30 um north of the box, an M7 strap 0.84 um west, and M5 straps 1.66 um east and 2.23 um
+west of it. The chip joins the sensor's supply from these straps or brings it with the signals.
 
 The window holds 16 signal wires at the kit's least M9 width (0.040 um) and one supply pair at
 twice that width (0.080 um). The stacks stand side by side across the window's width, each wire
@@ -98,10 +101,10 @@ um across and 5.09 um up over the keep-out, so up to 47 signal wires with the su
 between them. More than that would need the top's supply grid changed, which is more than a
 metal-only change of the routed top.
 
-The window was made as a metal-only ECO on the routed top of release 1.1 (``runs/17_sensor_window.rst``,
-and at its new place ``runs/19_sensor_trial.rst``). Five of the block's nets crossed the box there,
-and they and a few neighbours were routed again around it. No cell moved, and the M8 and M9 straps
-are those of release 1.1.
+In releases 1.2 and 1.2.1 the window was a metal-only ECO on the routed top of release 1.1
+(``runs/17_sensor_window.rst`` and ``runs/19_sensor_trial.rst``). From release 2.0 it is part of
+the top's floorplan: the detailed route stage blocks it before any net is routed in detail, so no
+net of the block has to move for it later.
 
 Sensor trial
 ------------
@@ -688,17 +691,28 @@ From release 1.2 the delivered top is the top of release 1.1 with the sensor's e
 those of release 1.1. Only the wires of seven nets differ, and the LEF opens the window (section
 Sensor exit window).
 
+From release 2.0 the delivered top is again the one that ``make signoff`` lays out from the
+source, ``build/ifu_top``. The source holds the first-error ``PARITY_LOG`` of release 1.1 and the
+metal revision of ``ID`` (interface specification, section Registers), and every level is laid
+out anew, with its spare cells (section Spare cells) and with the sensor's exit window in the
+top's floorplan (section Sensor exit window). The outlines, the pin edges and regions, the supply
+grid and the keep-out are those of release 1.2.1, and the partitions' pins are unchanged. The
+top's pins keep their edges and regions but stand at new places within them (``clk``, for
+example, is on M5 at x 199.55 um, in place of x 202.52 um), and the window has moved, so the chip
+must take every view of release 2.0 anew and route to the new pin places.
+
 =================  ==========================================  ======================================  ===============
 Release            Top delivered                               ``PARITY_LOG``                          Exit window
 =================  ==========================================  ======================================  ===============
 1.0, 1.0.1         ``build/ifu_top`` (run 11's layout)         last error, read-only                   none
 1.1                ``build/eco/ifu_top`` (the ECO'd top)       first error, overflow, write clears     none
-1.2                ``build/window/ifu_top`` (1.1 and window)   first error, overflow, write clears     M4 to M8
+1.2, 1.2.1         ``build/window/ifu_top`` (1.1 and window)   first error, overflow, write clears     M4 to M8
+2.0                ``build/ifu_top`` (laid out anew)           first error, overflow, write clears     M4 to M8
 =================  ==========================================  ======================================  ===============
 
-``make handoff`` takes the top of release 1.2 and holds its views to that top's whole sign-off run
-(``build/signoff_full/ifu_top_window``). The earlier tops and their own sign-off stay available
-as ``make signoff-release-1.1`` and ``make signoff-released``.
+``make handoff`` takes the top of release 2.0 and holds its views to that top's whole sign-off run
+(``build/signoff_full/ifu_top``). The tops of releases 1.0 to 1.2.1 are built by ``make signoff``
+at their own commits (README, section Building and testing).
 
 =========  ===========================  =================  ===================================================
 View       File                         Corner or mode     Made from, and how
