@@ -606,10 +606,12 @@ routes globally again around it and then routes in detail, so that no net of the
 move later. The guides are coarser than wires (a guide is a whole routing cell of 0.57 um), so
 the counts are higher than those of a routed top.
 
-On the top of release 2.0 the plan counts 7,992 candidates that fit the landing rule, with 8 to
-27 nets each. The window stands at (129.504, 75.924) to (131.064, 77.484) um, where the guides
-of 8 nets cross it (6 on M4 and 2 on M6), with at least 121.5 ps of setup and 24.5 ps of hold
-slack through them. The place of release 1.2.1 would have been crossed by 22 and ranks 7,128th.
+On the top of release 2.0 the plan counts 7,992 candidates that fit the landing rule, with 7 to
+25 nets each. The window stands at (123.744, 90.660) to (125.304, 92.220) um, where the guides
+of 7 nets cross it (3 each on M4, M5 and M6, some on two layers), with at least 168.8 ps of setup
+and 28.0 ps of hold slack through them. The place of release 1.2.1 would have been crossed by 18
+and ranks 6,301st. Each change of the top's placement or routing moves the first candidate: in
+the runs that led to release 2.0 it moved three times.
 The box is set once, in the window's
 settings (``flow/sensor_window.toml``), from which the detailed route stage, the floorplan and
 bus plan checks, the hand-off LEF and the sensor trial read it. The plan fails when the box
