@@ -184,14 +184,19 @@ def trace(modules, module_name, bit):
 
 
 def scan_flops(modules, name):
+    """Scan flops under a module, and the spare flops apart, which stay off the chains."""
     module = modules[name]
-    count = 0
-    for cell, _, _ in module.cells:
+    count = spares = 0
+    for cell, instance, _ in module.cells:
         if cell in modules:
-            count += scan_flops(modules, cell)
+            below = scan_flops(modules, cell)
+            count += below[0]
+            spares += below[1]
+        elif kind(cell) == "flop" and instance.lstrip("\\").startswith("spare_"):
+            spares += 1
         elif kind(cell) == "flop":
             count += 1
-    return count
+    return count, spares
 
 
 def main():
@@ -225,12 +230,12 @@ def main():
         lengths.append(flops)
         inverts.append(inversions % 2)
 
-    total = scan_flops(modules, args.top)
+    total, spares = scan_flops(modules, args.top)
     if not failures and sum(lengths) != total:
         print(f"{total - sum(lengths)} of {total} scan flops are on no chain")
         failures += 1
     elif not failures:
-        print(f"all {total} scan flops are on the chains")
+        print(f"all {total} scan flops are on the chains, and {spares} spare flops off them")
 
     args.include.write_text(
         f"localparam int CHAINS = {args.chains};\n"
