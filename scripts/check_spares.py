@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -103,6 +104,9 @@ def main():
     parser.add_argument("--step", type=float, default=1.0, help="grid of the reach figures, in um")
     args = parser.parse_args()
 
+    for path in [args.def_file, args.record, args.plan, args.floorplan, *args.lef]:
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
     try:
         plan = tomllib.load(open(args.plan, "rb"))
         outline = json.load(open(args.floorplan))[args.level]
