@@ -130,7 +130,7 @@ def main():
 
     # places, turns and sizes against the record
     components = {plain(name): component for name, component in layout.components.items()}
-    recorded = {row["name"]: row for row in map(lambda r: {**r, "name": plain(r["name"])}, record)}
+    recorded = {plain(row["name"]): {**row, "name": plain(row["name"])} for row in record}
     for name, row in recorded.items():
         component = components.get(name)
         if component is None:

@@ -202,7 +202,9 @@ class Design:
             self.driver[port] = ("port", port)
         for name, (master, pins) in netlist.cells.items():
             cell = library.cells.get(master)
-            if cell and cell["sequential"] and not master.startswith("ICG"):
+            # Spare flops serve no function, so they are no register to compare. They stay
+            # in the netlist, so that the clock buffers and ties that feed them stay live.
+            if cell and cell["sequential"] and not master.startswith("ICG") and not name.startswith("spare_"):
                 base = REGISTER_SUFFIX.sub("", name)
                 if base in self.registers:
                     raise SystemExit(f"{netlist.path}: two registers named {base}")
