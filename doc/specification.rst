@@ -1206,7 +1206,9 @@ dispatch partition's 3,019, but where one stands far from the other sinks of ``c
 the whole tree. In the slice, with one spare flop in the pin channel between ``u_bank1``'s way
 macros, the registers' clock arrives at 203.6 to 218.8 ps at the slow corner, against 183.5 to
 199.8 ps for the same pool without its two flops and 184.6 to 200.8 ps without spares. The spread
-stays about the same (15.2 against 16.3 ps). A fix that uses a spare flop keeps its clock pin where the tree
+stays about the same (15.2 against 16.3 ps). At the top the tree gives the two spare flops of the
+west band and one in the north of the spine two leaf buffers of their own, since no register stands
+near them. A fix that uses a spare flop keeps its clock pin where the tree
 put it, so the skew does not move. A fix that needs a gated clock moves the pin to a leaf of
 that gate, as the ECO of release 1.1 did with its two flops, which adds one sink to that leaf and
 leaves the flop a few picoseconds off the leaf's balance.

@@ -435,3 +435,30 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 0
      - 1,802.8
+   * - 21
+     - ``ifu_slice``
+     - release 2.0 layout with spares, sign-off FAIL on the record of cell area alone (28 checks pass)
+     - +35.2
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 1,853.5
+   * - 21
+     - ``ifu_dispatch``
+     - release 2.0 layout with spares, final stage
+     - +64.2
+     - 0
+     - +4.3
+     - -
+     - 0
+     - 2,376.2
+   * - 21
+     - ``ifu_top``
+     - release 2.0 layout with spares, ten sign-off checks PASS (no DRC, function or mutant checks)
+     - +137.3
+     - 0
+     - +7.7
+     - -
+     - -
+     - 1,846.6
