@@ -64,8 +64,8 @@ proc block_sites {used boxes} {
   return $used
 }
 
-# The free site nearest a point for a cell of the given width, inside a box;
-# returns row index, x and cost, or an empty list.
+# The free site nearest a point for a cell of the given width, inside a box,
+# as row index, x and cost, or an empty list
 proc nearest_site {used width tx ty box} {
   lassign $box bx1 by1 bx2 by2
   set best {}
@@ -148,7 +148,7 @@ proc record {inst group kind} {
 }
 
 # Clocks of the spare flops
-# Registers are counted by clock before any spare exists; a fence's flops take
+# Registers are counted by clock before any spare exists. A fence's flops take
 # turns on the clocks of its own registers, most registers first, and every
 # other flop takes the clock with the most registers in the level.
 proc clock_net {clock} {
@@ -329,9 +329,7 @@ foreach area $plan(spares) {
     dict set groups $group [list $tile $tx $ty $low]
   }
 
-  # A kind with fewer cells than groups goes to the groups that leave the
-  # farthest group closest to one of them, the least loaded first among equals;
-  # the ties then share the load.
+  # kinds dealt over the groups
   set clocks [lmap clock [area_clocks $fence] {clock_net [get_clocks $clock]}]
   set load [dict map {group values} $groups {list 0}]
   set numbers {}
