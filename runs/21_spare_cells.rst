@@ -122,6 +122,9 @@ ties of the AXI fence's groups on up to 60 inputs.
 Flat timing of the three final layouts on the layout's own extraction reads setup +72.7 ps and hold +4.2 ps at the
 fast corner, every slack positive. It was not run on sign-off's extraction.
 
+``make ci THREADS=4`` passed at commit ``6a40040`` in 31 minutes, the slice's flow through global placement with
+its spare check among its steps.
+
 Revision tie pairs
 ------------------
 
