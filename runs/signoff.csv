@@ -4,52 +4,52 @@ ifu_dispatch,bench_fetch_per_kcycle,8000
 ifu_dispatch,bench_fill_write_cycles,14
 ifu_dispatch,bench_redirect_cycles,7
 ifu_dispatch,bench_refill_after_redirect,2
-ifu_dispatch,cell_area_um2,2347.79
+ifu_dispatch,cell_area_um2,2356.68
 ifu_dispatch,core_area_um2,4676.1
 ifu_dispatch,die_area_um2,4988.46
 ifu_dispatch,excepted_endpoints,0
 ifu_dispatch,exceptions,4
-ifu_dispatch,hold_slack_ns,0.004722
+ifu_dispatch,hold_slack_ns,0.004852
 ifu_dispatch,period_ns,1.176
-ifu_dispatch,power_mw,2.92935
-ifu_dispatch,setup_slack_ns,0.08819
+ifu_dispatch,power_mw,2.87403
+ifu_dispatch,setup_slack_ns,0.084716
 ifu_dispatch,synth_cells,10726
 ifu_dispatch,timed_endpoints,14338
-ifu_dispatch,wire_length_um,137526
+ifu_dispatch,wire_length_um,138113
 ifu_slice,bench_dispatch_per_kcycle,6000
 ifu_slice,bench_fetch_per_kcycle,8000
 ifu_slice,bench_fill_write_cycles,14
 ifu_slice,bench_redirect_cycles,7
 ifu_slice,bench_refill_after_redirect,2
-ifu_slice,cell_area_um2,1892.88
+ifu_slice,cell_area_um2,1853.5
 ifu_slice,core_area_um2,7043.66
 ifu_slice,die_area_um2,7230.75
 ifu_slice,excepted_endpoints,0
 ifu_slice,exceptions,4
-ifu_slice,hold_slack_ns,0.007423
+ifu_slice,hold_slack_ns,0.004206
 ifu_slice,period_ns,1.176
-ifu_slice,power_mw,26.2485
-ifu_slice,setup_slack_ns,0.04204
+ifu_slice,power_mw,26.2821
+ifu_slice,setup_slack_ns,0.035199
 ifu_slice,synth_cells,6908
 ifu_slice,timed_endpoints,14306
-ifu_slice,wire_length_um,80515.8
+ifu_slice,wire_length_um,80961
 ifu_top,bench_dispatch_per_kcycle,6000
 ifu_top,bench_fetch_per_kcycle,8000
 ifu_top,bench_fill_write_cycles,14
 ifu_top,bench_redirect_cycles,7
 ifu_top,bench_refill_after_redirect,2
-ifu_top,cell_area_um2,1799.67
+ifu_top,cell_area_um2,1811.27
 ifu_top,core_area_um2,53190.2
 ifu_top,die_area_um2,53190.2
 ifu_top,excepted_endpoints,0
 ifu_top,exceptions,4
-ifu_top,hold_slack_ns,0.007974
+ifu_top,hold_slack_ns,0.00393
 ifu_top,period_ns,1.176
-ifu_top,power_mw,124.467
-ifu_top,setup_slack_ns,0.117188
-ifu_top,synth_cells,6493
-ifu_top,timed_endpoints,12526
-ifu_top,wire_length_um,203985
+ifu_top,power_mw,124.588
+ifu_top,setup_slack_ns,0.105641
+ifu_top,synth_cells,6556
+ifu_top,timed_endpoints,12534
+ifu_top,wire_length_um,203113
 ifu_top_eco,bench_dispatch_per_kcycle,6000
 ifu_top_eco,bench_fetch_per_kcycle,8000
 ifu_top_eco,bench_fill_write_cycles,14
