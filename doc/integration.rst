@@ -97,9 +97,10 @@ on its own M9 track, and take the M8 tracks across its height in the order 0, 2,
 1, 3, 5, so that no two V8 cuts come closer than the kit's spacing. The specification derives the
 size (section Sensor exit window). A sensor with more wires needs a larger window, 0.08 um more in
 width and height for each signal wire. The straps on M5 to M8 leave a clear span of at most 4.06
-um across and 5.09 um up over the keep-out, so up to 47 signal wires with the supply pair fit
-between them. More than that would need the top's supply grid changed, which is more than a
-metal-only change of the routed top.
+um across and 5.09 um up over the keep-out. A window for 47 signal wires (4.04 um) would fit that
+span only with its west edge between x 122.90 and 122.92 um, off the plan's 0.048 um grid, so the
+plan finds a place for at most 46 signal wires with the supply pair (288 candidates on the top of
+release 2.0). More than that would need the top's supply grid changed.
 
 In releases 1.2 and 1.2.1 the window was a metal-only ECO on the routed top of release 1.1
 (``runs/17_sensor_window.rst`` and ``runs/19_sensor_trial.rst``). From release 2.0 it is part of

@@ -651,11 +651,13 @@ Access rules:
    metal revision is driven by its own pair of a tie-high and a tie-low cell, of which only one is
    connected. A later release that changes metal only raises the field by one, by moving the
    connection of each bit that changes from one cell of its pair to the other, and adds, removes
-   or moves no cell for it. The first such release after 2.0 reads 0x49465521. A release with new
-   base layers raises bits 7:4 and sets bits 3:0 back to 0.
+   or moves no cell for it. The first such release after 2.0 reads 0x49465521. The field counts
+   up to 15, so a sixteenth change after one set of base layers needs new base layers. A release
+   with new base layers raises bits 7:4 and sets bits 3:0 back to 0.
 
-   Releases 1.0 to 1.2.1 have no revision field and read 0x49465530. Note that a base-layer
-   release 3 with metal revision 0 would read the same value.
+   Releases 1.0 to 1.2.1 have no revision field and read 0x49465530. A base-layer release 3 with
+   metal revision 0 would read the same value, so bits 7:4 never take the value 3: the base-layer
+   release after 2 is 4.
 
 ``CTRL``
    A disabled way never hits and is never a victim. A write of 1111 is answered SLVERR, leaves the

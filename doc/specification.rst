@@ -1097,7 +1097,8 @@ Spare cells
 From release 2.0 every level holds its own pool of spare cells, so that a logic fix after tape-out
 can be made in metal and vias alone. A spare is an ordinary LVT cell that is placed, fixed and tied
 off during layout. Its inputs are held low by a tie cell of its group and its output is left open,
-so it switches nothing and draws only leakage. An ECO that needs a gate of a kind picks the nearest
+so a spare gate switches nothing and draws only leakage. A spare flop is clocked every cycle (see
+Spare flops below), so it and any leaf buffer that serves it alone draw clock power too. An ECO that needs a gate of a kind picks the nearest
 spare of that kind, cuts its inputs off the tie net, wires them and its output to the changed nets,
 and reroutes those nets, as the window ECO of release 1.2 rerouted its nets. The tie stays for the
 other spares of the group. Spares are named ``spare_<group>_<kind>_<n>``, for example
@@ -1222,9 +1223,10 @@ dispatch partition's 3,019, but where one stands far from the other sinks of ``c
 the whole tree. In the slice, with one spare flop in the pin channel between ``u_bank1``'s way
 macros, the registers' clock arrives at 203.6 to 218.8 ps at the slow corner, against 183.5 to
 199.8 ps for the same pool without its two flops and 184.6 to 200.8 ps without spares. The spread
-stays about the same (15.2 against 16.3 ps). At the top the tree gives the two spare flops of the
-west band and one in the north of the spine two leaf buffers of their own, since no register stands
-near them. A fix that uses a spare flop keeps its clock pin where the tree
+stays about the same (15.2 against 16.3 ps). At the top of release 2.0 four leaf buffers of the tree drive a spare flop alone
+(``clknet_leaf_12_clk``, ``_17``, ``_23`` and ``_27``, for ``spare_west_0_0``, ``spare_core_1_0``,
+``spare_core_1_2`` and ``spare_core_2_1``), since no register stands near those flops. An ECO
+that drops spare flops from its netlist would sweep these buffers. A fix that uses a spare flop keeps its clock pin where the tree
 put it, so the skew does not move. A fix that needs a gated clock moves the pin to a leaf of
 that gate, as the ECO of release 1.1 did with its two flops, which adds one sink to that leaf and
 leaves the flop a few picoseconds off the leaf's balance.
@@ -1244,7 +1246,9 @@ name and cell, places its two cells side by side in one row of the AXI block's f
 logic that reads the bit, joins both to the fence's group, and fixes them with ``dont_touch`` on
 both cells and their nets. A bit is then changed by moving its net from one cell's output to the
 other's, in metal and vias alone. Synthesis removes a tie cell whose output has no load, so the
-wrapper must keep both cells (``(* keep *)``), or the open one is lost.
+synthesis script keeps both cells of every pair by name (``tools/synth.tcl``), or the open one is
+lost. The wrapper itself carries no keep attribute, so another synthesis tool needs the same
+setting.
 
 Checks
 ------

@@ -350,8 +350,21 @@ doc_image = $(call flow_env,$1) IMAGE_DEF=$2 IMAGE_PNG=$3 IMAGE_WIDTH=900 QT_QPA
   openroad -no_init -no_splash -exit flow/image.tcl > $(PHYS)/$(notdir $3).log 2>&1 || \
   { tail -20 $(PHYS)/$(notdir $3).log; exit 1; }
 
+# the top around the sensor window, with the nets whose route guides crossed it before it was blocked
+.PHONY: window-image
+window-image: $(BUILD)/ifu_top/final.def $(TOP_WINDOW)/window.tcl
+	@mkdir -p $(PHYS)
+	@$(call flow_env,ifu_top) IMAGE_DEF=$(BUILD)/ifu_top/final.def IMAGE_PNG=doc/images/ifu_top_window.png IMAGE_WIDTH=600 \
+	  WINDOW_TCL=$(TOP_WINDOW)/window.tcl WINDOW_NETS=$(TOP_WINDOW)/window_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/window_image.tcl < /dev/null \
+	  > $(PHYS)/window_image.log 2>&1 || { tail -20 $(PHYS)/window_image.log; exit 1; }
+	test -s doc/images/ifu_top_window.png
+
 .PHONY: doc-images
 doc-images: final-ifu_top final-ifu_slice
 	@$(call doc_image,ifu_top,$(BUILD)/ifu_top/final.def,doc/images/ifu_top_routed.png)
 	@$(call doc_image,ifu_top,$(BUILD)/ifu_top/$(PLACED_STAGE).def,doc/images/ifu_top_placed.png)
 	@$(call doc_image,ifu_slice,$(BUILD)/ifu_slice/final.def,doc/images/ifu_slice_routed.png)
+	@$(call flow_env,ifu_top) IMAGE_DEF=$(BUILD)/ifu_top/$(PLACED_STAGE).def IMAGE_PNG=doc/images/ifu_top_spares.png \
+	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/spares_image.tcl < /dev/null \
+	  > $(PHYS)/ifu_top_spares.png.log 2>&1 || { tail -20 $(PHYS)/ifu_top_spares.png.log; exit 1; }

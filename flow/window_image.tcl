@@ -1,5 +1,5 @@
-# Picture of the top of release 1.2 around the sensor's exit window, with the nets that
-# crossed it in release 1.1 highlighted
+# Picture of the top around the sensor's exit window, with the nets whose route guides
+# crossed it before it was blocked highlighted
 
 foreach lef [concat $::env(LEFS) [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]] {
   read_lef $lef
