@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the outline that the flow derived")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--step", type=float, default=1.0, help="grid of the reach figures, in um")
+    parser.add_argument("--used", help="spares that a metal-only change put to use, one name a line")
     args = parser.parse_args()
 
     try:
@@ -116,6 +117,12 @@ def main():
     if "NETS" not in open(args.def_file).read():
         fail(f"{args.def_file} has no NETS section")
     record = read_record(args.record)
+    used = set()
+    if args.used:
+        try:
+            used = {plain(line.strip()) for line in open(args.used) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            fail(f"{args.used}: {error}")
     fences, members = read_fences(args.def_file, layout.units)
     faults = Faults()
     print(f"{args.level}: {args.def_file} against {args.record}")
@@ -202,12 +209,20 @@ def main():
             elif direction == "INPUT":
                 loads.setdefault(net, []).append((owner, pin))
 
+    # A used spare is off its tie and drives a net; its place and size are held as before.
+    for name in sorted(used - {row["name"] for row in spares}):
+        faults.add(f"{name} is listed as used but is no spare of the record")
     tied = 0
     for row in spares:
         name = row["name"]
         master = masters.get(row["master"])
         if master is None:
             fail(f"no LEF for {row['master']}")
+        if name in used:
+            outputs = [pin for pin, direction in master.pins.items() if direction == "OUTPUT"]
+            if not any(net_of.get((name, pin)) in loads for pin in outputs):
+                faults.add(f"{name} is listed as used, but its output drives nothing")
+            continue
         for pin, direction in master.pins.items():
             use = master.uses.get(pin, "SIGNAL")
             if use in ("POWER", "GROUND"):
@@ -237,7 +252,8 @@ def main():
             faults.add(f"{tie} drives no net")
         elif strangers:
             faults.add(f"{tie} drives {len(strangers)} inputs that are no spare's, first {strangers[:3]}")
-    print(f"connections: {tied} spare inputs on their group's tie, {len(ties)} ties")
+    print(f"connections: {tied} spare inputs on their group's tie, {len(ties)} ties"
+          + (f", {len(used)} spares used" if used else ""))
 
     # revision tie pairs
     revision = [row for row in recorded.values() if row["group"] == "revision"]
@@ -287,7 +303,8 @@ def main():
     if faults.lines:
         print(f"FAIL {args.level} spares: {len(faults.lines)} faults")
         return 1
-    print(f"PASS {args.level} spares: {len(spares)} spares and {len(ties)} ties as planned and recorded")
+    print(f"PASS {args.level} spares: {len(spares)} spares and {len(ties)} ties as planned and recorded"
+          + (f", {len(used)} of the spares used" if used else ""))
     return 0
 
 
