@@ -80,6 +80,7 @@ include tools/tools.mk
 -include scripts/cell_kinds.mk
 -include scripts/handoff.mk
 -include tests/sensor_trial.mk
+-include eco/trial.mk
 
 # synthesis
 $(BUILD)/%/synth.key: FORCE
@@ -171,6 +172,9 @@ help:
 	@echo "make window-check-bad              the floorplan check on the top before its window is blocked"
 	@echo "make revision-check-bad            the bench's AXI run on a copy whose metal revision is wrong"
 	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
+	@echo "make trial-final-LEVEL             the metal-only trial on the routed level (ifu_top, ifu_slice), in $(BUILD)/trial"
+	@echo "make signoff-LEVEL_trial           whole sign-off of a trial's level"
+	@echo "make trial-spare-check             the spare check on each trial, told and not told which spares it used"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make budget-registers              pick the registers that the budgets count from again, into $(BUDGET_REGISTERS)"

@@ -1279,6 +1279,84 @@ OAI21x1) are about 224 um away. ``make spare-check-bad`` writes a copy of the sl
 final DEF with one spare input left open and one spare output joined to a signal net, and passes
 only if the check fails on exactly those two faults.
 
+Metal-only trials
+=================
+
+Release 2.0 places spare cells at every level and gives ``ID`` a metal revision, so that a later
+fix can be made in the metal layers alone. Two trials try that on the routed layouts of release
+2.0. Neither is delivered. Each is a patch to a copy of the source (``eco/top_trial.patch`` and
+``eco/slice_trial.patch``), a resynthesis of that copy for the equivalence checks, and a script
+that makes the same change in the routed database by query (``flow/trial_ifu_top.tcl`` and
+``flow/trial_ifu_slice.tcl``, run by ``make trial-final-LEVEL``).
+
+The script finds the cells and nets that the change touches by name: registers by their RTL name,
+ports by theirs, and a few nets by their place in the logic, such as the decode of a register's
+address beside a named register's output. For each gate of the change it takes the free spare of
+the right kind nearest to the mean of the cells on the gate's nets, inside the unit's own spare
+groups, lifts its inputs off the group's tie and connects it. A spare flop must also sit on the
+clock tree of the registers it joins. The changed nets are then routed again by an incremental
+global route and a detailed route, and the script stops if any cell was added, removed, moved or
+resized.
+
+Top: a record of refused accesses
+---------------------------------
+
+A master that checks only some of its responses cannot tell that an access in between was
+answered SLVERR. In the trial, ``STATUS`` bit 4 records it. The bit is set at every ``axi_clk``
+edge at which a write or read response with SLVERR is presented, is cleared by a read of
+``STATUS``, and is cleared by the AXI reset. A read of ``STATUS`` returns the bit as it was before
+the edge that takes its address, like every register, and a response that still waits at that
+edge sets the bit again. For example, a read of offset 0x01C is answered SLVERR, the next read
+of ``STATUS`` returns bit 4 set, and the one after it returns it clear.
+
+The record is one flop and six gates, all from the spares of the AXI block's fence. The flop keeps
+the record and gives it inverted on its ``QN``.
+
+===========  ========  ==========================================================================
+Gate         Kind      Function
+===========  ========  ==========================================================================
+``set``      AO32      (``s_axi_bvalid`` and ``s_axi_bresp[1]``) or (``s_axi_rvalid`` and
+                       ``s_axi_rresp[1]``)
+``clear``    AND3      ``s_axi_arvalid``, ``s_axi_arready`` and the read decode of ``STATUS``
+``keep``     NOR2      the record and no clear, from the flop's ``QN``
+``next``     OA21      (``set`` or ``keep``) and ``s_axi_aresetn``, into the flop's D
+``seen``     SDFH      the record, on ``axi_clk``
+``record``   INV       the record again, from ``QN``
+``read``     AO32      (``clear`` and ``record``) or the old D of ``r_data_q[4]``, into its D
+===========  ========  ==========================================================================
+
+The decode of ``STATUS`` is not built anew. The script takes it from the read logic of bit 0,
+where it meets the output of ``walk_busy_q``. Bit 4 of ``STATUS`` reads 0 in release 2.0, so
+the old D of ``r_data_q[4]`` holds no term for it, and the new term is ORed in.
+
+The same trial raises the metal revision from 0 to 1, so ``ID`` reads 0x49465521. The load of
+bit 0's tie net moves from ``u_low`` (pin L) to ``u_high`` (pin H) of its pair. Synthesis keeps
+the open tie's net without loads, so no net is made and no cell is touched.
+
+The spare flops of the AXI fence were put on the fence's clocks in turn, and their clock pins were
+sinks of the tree from the start. Using one therefore changes no clock net. Its clock pin keeps
+its leaf, and the tree's skew and insertion delay do not change. Only the flop's data side is new.
+The flop joins the top's scan chain by metal, ahead of the nearest chain flop on ``axi_clk``: its
+scan input takes the link into that flop, that flop's scan input takes the new flop's ``QN``, and
+its scan enable takes the neighbour's. Full scan is kept that way, and the chain grows by one
+flop, which the tester's patterns must follow. They must be made again for the changed logic in
+any case.
+
+Slice: the read registers in a flush cycle
+------------------------------------------
+
+In a flush cycle the group in the slice's read stage is dropped at the flush edge, yet the banks'
+read registers still take its words at that edge. In the trial they are not loaded then: the
+enable of both banks' read clock gates becomes ``read_valid`` and not ``flush``. No port of the
+slice shows the change, so the partition testbench cannot see it, and the equivalence checks
+against the patched RTL prove it.
+
+The enable reaches both clock gates through an inverter of ``read_valid``'s ``QN`` and one strong
+buffer. One NOR2 of the slice's pool takes the buffer's input, with ``QN`` and ``flush`` as its
+inputs, so the buffer still drives both gates and the select stage's AND. The AND already computes
+``read_valid`` and not ``flush`` for the select stage, so the same change could be made without a
+gate, by moving the two enable pins to its output. The trial uses the gate to try the pool.
+
 Verification plan
 =================
 
