@@ -1282,21 +1282,20 @@ only if the check fails on exactly those two faults.
 Metal-only trials
 =================
 
-Release 2.0 places spare cells at every level and gives ``ID`` a metal revision, so that a later
-fix can be made in the metal layers alone. Two trials try that on the routed layouts of release
-2.0. Neither is delivered. Each is a patch to a copy of the source (``eco/top_trial.patch`` and
-``eco/slice_trial.patch``), a resynthesis of that copy for the equivalence checks, and a script
-that makes the same change in the routed database by query (``flow/trial_ifu_top.tcl`` and
+Two trials show how a metal-only release after 2.0 would use the spares (section Spare cells) on
+the routed layouts of release 2.0. Neither is delivered. Each is a patch to a copy of the source
+(``eco/top_trial.patch``, ``eco/slice_trial.patch``) with its resynthesis for the equivalence
+checks, and a script that makes the same change in the routed database (``flow/trial_ifu_top.tcl``,
 ``flow/trial_ifu_slice.tcl``, run by ``make trial-final-LEVEL``).
 
-The script finds the cells and nets that the change touches by name: registers by their RTL name,
-ports by theirs, and a few nets by their place in the logic, such as the decode of a register's
-address beside a named register's output. For each gate of the change it takes the free spare of
-the right kind nearest to the mean of the cells on the gate's nets, inside the unit's own spare
-groups, lifts its inputs off the group's tie and connects it. A spare flop must also sit on the
-clock tree of the registers it joins. The changed nets are then routed again by an incremental
-global route and a detailed route, and the script stops if any cell was added, removed, moved or
-resized.
+The script finds the cells and nets of the change by name: registers by their RTL name, ports by
+theirs, and a net that has no name of its own by its place beside a named one. Each gate then
+takes the free spare of its kind nearest to the mean of the cells on its nets, within the unit's
+own spare groups, and a flop only a spare on the clock tree of the registers it joins. The gate's
+inputs leave the group's tie, the changed nets are routed again by an incremental global route and
+a detailed route, and the script stops if any cell was added, removed, moved or resized. The plan
+that picks the spares also counts the nets whose pins change, which sets the goal for rerouted
+nets before the run.
 
 Top: a record of refused accesses
 ---------------------------------
@@ -1310,7 +1309,7 @@ edge sets the bit again. For example, a read of offset 0x01C is answered SLVERR,
 of ``STATUS`` returns bit 4 set, and the one after it returns it clear.
 
 The record is one flop and six gates, all from the spares of the AXI block's fence. The flop keeps
-the record and gives it inverted on its ``QN``.
+the record and gives it inverted on its ``QN``, since SDFH has no true output.
 
 ===========  ========  ==========================================================================
 Gate         Kind      Function
@@ -1333,14 +1332,12 @@ The same trial raises the metal revision from 0 to 1, so ``ID`` reads 0x49465521
 bit 0's tie net moves from ``u_low`` (pin L) to ``u_high`` (pin H) of its pair. Synthesis keeps
 the open tie's net without loads, so no net is made and no cell is touched.
 
-The spare flops of the AXI fence were put on the fence's clocks in turn, and their clock pins were
-sinks of the tree from the start. Using one therefore changes no clock net. Its clock pin keeps
-its leaf, and the tree's skew and insertion delay do not change. Only the flop's data side is new.
-The flop joins the top's scan chain by metal, ahead of the nearest chain flop on ``axi_clk``: its
-scan input takes the link into that flop, that flop's scan input takes the new flop's ``QN``, and
-its scan enable takes the neighbour's. Full scan is kept that way, and the chain grows by one
-flop, which the tester's patterns must follow. They must be made again for the changed logic in
-any case.
+The flop is one of the AXI fence's two spares on ``axi_clk``, whose clock pins were sinks of the
+tree from the start, so the trial changes no clock net, and the tree's skew and insertion delay
+stay as they were. The flop joins the top's scan chain by metal, ahead of the nearest chain flop on
+``axi_clk``: its scan input takes the link into that flop, that flop's scan input takes the new
+``QN``, and its scan enable takes the neighbour's. Full scan is kept that way, and chain 1
+grows by one flop. The tester's patterns must follow, as they must for the changed logic anyway.
 
 Slice: the read registers in a flush cycle
 ------------------------------------------
