@@ -33,6 +33,23 @@ ifu_slice,setup_slack_ns,0.035199
 ifu_slice,synth_cells,6908
 ifu_slice,timed_endpoints,14306
 ifu_slice,wire_length_um,80961
+ifu_slice_trial,bench_dispatch_per_kcycle,6000
+ifu_slice_trial,bench_fetch_per_kcycle,8000
+ifu_slice_trial,bench_fill_write_cycles,14
+ifu_slice_trial,bench_redirect_cycles,7
+ifu_slice_trial,bench_refill_after_redirect,2
+ifu_slice_trial,cell_area_um2,1853.5
+ifu_slice_trial,core_area_um2,7043.66
+ifu_slice_trial,die_area_um2,7230.75
+ifu_slice_trial,excepted_endpoints,0
+ifu_slice_trial,exceptions,4
+ifu_slice_trial,hold_slack_ns,0.004213
+ifu_slice_trial,period_ns,1.176
+ifu_slice_trial,power_mw,26.2828
+ifu_slice_trial,setup_slack_ns,0.03381
+ifu_slice_trial,synth_cells,6918
+ifu_slice_trial,timed_endpoints,14306
+ifu_slice_trial,wire_length_um,81030.8
 ifu_top,bench_dispatch_per_kcycle,6000
 ifu_top,bench_fetch_per_kcycle,8000
 ifu_top,bench_fill_write_cycles,14
@@ -67,6 +84,23 @@ ifu_top_eco,setup_slack_ns,0.115892
 ifu_top_eco,synth_cells,6583
 ifu_top_eco,timed_endpoints,12534
 ifu_top_eco,wire_length_um,204303
+ifu_top_trial,bench_dispatch_per_kcycle,6000
+ifu_top_trial,bench_fetch_per_kcycle,8000
+ifu_top_trial,bench_fill_write_cycles,14
+ifu_top_trial,bench_redirect_cycles,7
+ifu_top_trial,bench_refill_after_redirect,2
+ifu_top_trial,cell_area_um2,1811.27
+ifu_top_trial,core_area_um2,53190.2
+ifu_top_trial,die_area_um2,53190.2
+ifu_top_trial,excepted_endpoints,0
+ifu_top_trial,exceptions,4
+ifu_top_trial,hold_slack_ns,0.004057
+ifu_top_trial,period_ns,1.176
+ifu_top_trial,power_mw,124.588
+ifu_top_trial,setup_slack_ns,0.105641
+ifu_top_trial,synth_cells,6569
+ifu_top_trial,timed_endpoints,12538
+ifu_top_trial,wire_length_um,203213
 ifu_top_window,bench_dispatch_per_kcycle,6000
 ifu_top_window,bench_fetch_per_kcycle,8000
 ifu_top_window,bench_fill_write_cycles,14
