@@ -135,7 +135,7 @@ define handoff_mode_rules
 $(HANDOFF_WORK)/$1/$2.references.key: FORCE | $(HANDOFF)/$1/$1.slow.spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$1,$(corner)))
 	@$$(STAMP) $$@ $$(addprefix --file ,$(call handoff_session_files,$1,$2) flow/handoff_reference.tcl \
-	  $(BUDGET_REGISTERS) constraints/budget_registers.tcl) --text '$$(ROUTER_VERSION)'
+	  $(BUDGET_REGISTERS) scripts/budget_registers.tcl) --text '$$(ROUTER_VERSION)'
 
 $(HANDOFF_WORK)/$1/$2.references: $(HANDOFF_WORK)/$1/$2.references.key
 	@echo "hand-off $1 $2 budget registers: $(HANDOFF_WORK)/$1/$2.references.log"
