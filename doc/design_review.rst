@@ -7,7 +7,8 @@ units, limits, errors and mode changes, and the area, pin, timing and power budg
 came with a concrete failing case, and the specification carries every fix below. A second review
 of the changed miss and refill rules found S1 to S3. A third review, of the floorplan in which the
 slice height is set by its cells and the top gains a band of rows between the slices, found T1 to
-T7.
+T7. A fourth review, of the first-error parity log of release 1.1, found P1 to P9, and a fifth,
+of the documents of release 2.0, found R1 to R8.
 
 The review also worked these cases through and found them sound: group formation at every offset
 with the wrap from set 255 to set 0, the even and odd tag rows, the two-entry window with
@@ -297,4 +298,74 @@ rules), section Where requests meet, or section Resets.
      - ``axi_clk`` rises at every second rising edge of ``clk``, and both phases of the pair are
        spelled out.
      - model test of both phases
+
+Fifth review: the documents of release 2.0
+==========================================
+
+Before the release build of 2.0, a review read the README, the integration notes, the
+specification (sections Spare cells and Metal-only trials) and the interface specification
+(section Registers) against the RTL, the synthesis script and the layouts of the development build
+(run 23). It found R1 to R8. Each fix is in the document named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The integration notes' section Budget registers named the registers of release 1.2 and
+       their offsets, which the list of 2.0 had replaced.
+     - moderate
+     - The section names the 2.0 list, its distance from the mean at each corner, the registers
+       up to release 1.2.1, and why the top's ``clk`` register is one of its own.
+     - ``make budget-registers-bad``; flat timing's offsets in run 24
+   * - R2
+     - The integration notes' table of mean clock arrivals gave run 11's trees, which release 2.0
+       replaced (366.4 ps at the top then, 333.0 ps now, at the slow corner).
+     - moderate
+     - The table gives the flat timing means of run 24, with run 11's beside them.
+     - flat timing, run 24
+   * - R3
+     - A base-layer release 3 with metal revision 0 would read 0x49465530, the value of releases
+       1.0 to 1.2.1, so software could not tell them apart.
+     - serious
+     - Bits 7:4 skip the value 3 (interface specification, section Registers).
+     - none: a documentation fix
+   * - R4
+     - The revision field's bound was not given, so a sixteenth metal change after one set of base
+       layers would wrap to 0.
+     - moderate
+     - The field counts to 15, and a sixteenth change needs new base layers.
+     - none: a documentation fix
+   * - R5
+     - The specification said that the wrapper of a revision bit carries a keep attribute, but it
+       carries none: the synthesis script keeps the pairs by name. One of the script's net
+       patterns, ``*u_revision.high``, matches no net and keeps nothing.
+     - moderate
+     - The specification says what keeps the pairs and that another synthesis tool needs the
+       same setting. The unmatched pattern is left in the script, since the cell patterns keep
+       both cells; it is listed here.
+     - the revision tie pairs found and fixed in every top layout (spare check)
+   * - R6
+     - The specification did not say that four of the top's clock leaf buffers serve a spare flop
+       alone.
+     - minor
+     - The specification, section Spare cells, says so and what they cost.
+     - none: a documentation fix
+   * - R7
+     - The specification implied that spare flops draw no power, but their clock pins are on the
+       tree.
+     - minor
+     - The specification, section Spare cells, gives their clock power.
+     - none: a documentation fix
+   * - R8
+     - The README and the integration notes said that the window holds up to 47 signal wires,
+       but the plan finds no place on its grid for more than 46.
+     - minor
+     - Both say 46.
+     - none: a documentation fix
 

@@ -34,8 +34,8 @@ south    ``disp_*``, ``credit_*``                          1,118  x 116.35 to 20
 
 The regions are those given to pin placement. In the final DEF the pins lie within y 68.05 to
 94.93 um on both side edges, x 116.30 to 209.87 um on the north edge and x 119.89 to 207.85 um on
-the south edge. ``clk`` is on M5 at x 202.52 um of the north edge, next to ``rst_n`` on M7 at
-x 202.58 um. The supply pins are the M9 straps (section Power).
+the south edge. In release 2.0 ``clk`` is on M5 at x 199.548 um of the north edge and ``rst_n`` on M5
+at x 202.140 um (up to release 1.2.1, x 202.52 um on M5 and x 202.58 um on M7). The supply pins are the M9 straps (section Power).
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract blocks
 M1 to M8 over the whole die but for the sensor keep-out, which is open on M1 to M3, and, from
@@ -114,12 +114,13 @@ Sensor trial
 layout of its own. The die is 5.76 um wider than the block on the east and west and 8.64 um
 taller on the north and south, so that the block's tracks lie on the die's (these are multiples of
 every layer's pitch and of the M2 pattern of 0.27 um). The block is placed there from its hand-off
-LEF, and a stand-in sensor (``tests/cases/sensor_standin.lef``) is placed in the keep-out. The
-stand-in fills the keep-out south of the window, 23.964 x 19.162 um, at the kit's M3 spacing of
-0.018 um from the keep-out's west, south and east edges and 0.5 um south of the window. Its 16
-signal pins and its supply pair stand on M3 at its north edge, on every second M3 track under the
-window, because the sensor's wires can reach the window only on M1 to M3 and the shortest way
-keeps them off the block's wires. Each of its 18 pins has a net to a pin of its own on M9 at the
+LEF, and a stand-in sensor (``tests/cases/sensor_standin.lef``, written by
+``scripts/sensor_trial.py`` from the delivered LEF and compared with it in every run) is placed in
+the keep-out. From release 2.0 the stand-in fills the whole keep-out, 23.964 x 23.964 um at the
+kit's M3 spacing of 0.018 um from its edges, and blocks M1 to M3 but for its 16 signal pins and its
+supply pair, which stand on M3 under the window on every second M3 track. The sensor's wires can
+reach the window only on M1 to M3, and with M3 open elsewhere in the keep-out the global router
+climbed through the block's obstructions, since it does not weigh blocked cuts. Each of its 18 pins has a net to a pin of its own on M9 at the
 die's north edge, the nearer one, and those pins are spread over the span between the two M9
 straps around the window (every twelfth M9 track), as the chip fans the wires out there. The
 router routes the nets on M1 to M9, global and then detailed, with the flow's own commands, and
@@ -132,23 +133,32 @@ supply pair are signal pins and the trial routes them as signal nets. The router
 rule (twice the least width on M8 and M9) for them, but where such a wire enters the die's pin
 it narrows the last stretch to the least width, which breaks M9's least step of 0.04 um on both
 sides. The trial therefore routes the pair at the least width. With
-``SENSOR_TRIAL_SUPPLY_FACTOR=2`` it routes the pair at twice the width, with the results in the
-table below.
+``SENSOR_TRIAL_SUPPLY_FACTOR=2`` it routes the pair at twice the width and draws the die's M9 pins
+of the pair at that width too, so that the router has no narrowing to make before them. The table
+gives the release 2.0 build (run 24) on the LEF of 2.0 and on that of release 1.1.
 
 ========================================  ================  ================  ================
-Result                                    Delivered LEF     Delivered LEF,    LEF of
+Result                                    LEF of 2.0        LEF of 2.0,       LEF of
                                                             supply at 2 w     release 1.1
 ========================================  ================  ================  ================
 nets joined by metal                      18 of 18          18 of 18          18 of 18
-router violations                         0                 6 least-step, at  118 (shorts on M1
-                                                            the die's supply  to M5 through the
-                                                            pins              block, and others)
+router violations                         0                 4 least-step on   224 (cut shorts
+                                                            M8, where the     and cut spacing,
+                                                            pair meets the    and others)
+                                                            die's pins
 wires on M4 to M8 outside the window      none              none              none
-wire on M1 to M3, M4 to M8, M9 (um)       24.5, 93.7,       14.8, 104.1,      1,389.3, 187.1,
-                                          1,465.3           1,466.1           5.5
-detailed routing                          9 s               150 s             5 s
+wire on M1 to M3, M4 to M8, M9 (um)       1.6, 113.3,       2.4, 114.7,       1,412.3, 308.9,
+                                          1,437.7           1,442.3           1,230.4
+detailed routing                          2.4 s             13.1 s            2.7 s
 verdict                                   PASS              FAIL              FAIL
 ========================================  ================  ================  ================
+
+With the pins drawn at twice the width the faults moved from M9 to M8, two on each supply net
+beside the die's pin of that net, so the wider rule still does not route
+clean, and the trial keeps the pair at the least width for its verdict. In release 1.2.1 on its
+own stand-in, which filled the keep-out south of the window only, the figures were 0 violations on
+the delivered LEF, 6 least-step faults at twice the width with pins of the least width, and 118 on
+the LEF of release 1.1.
 
 The LEF of release 1.1 is written again from the top of release 1.1 by the hand-off's abstracts and
 the LEF writer without the window's settings, and it equals byte for byte the LEF that release 1.1
@@ -191,10 +201,49 @@ tree and out of the scan chains, so the ECO links it into the nearest chain of i
 revision bits of the ID register are changed the same way, by moving a bit's net between the two
 tie cells of its pair.
 
+Release 2.0 tried this on its own routed top and slice, in changes that are not delivered
+(specification, section Metal-only trials; ``runs/22_spare_trials.rst`` and run 24). On the top,
+``STATUS`` bit 4 records every SLVERR response until ``STATUS`` is read, from one spare flop on
+``axi_clk`` and six spare gates of the AXI fence, each the nearest free one of its kind, 3.6 to 14.8
+um from the mean of the cells on its nets, and the metal revision of ``ID`` goes to 1 by moving bit
+0's load to its tie-high. On the slice, one spare NOR2, 16.2 um from its logic, keeps the banks'
+read registers from loading in a flush cycle. Both changed no cell and reached SIGNOFF PASS against
+a copy of the RTL with the same change.
+
+=============================================  ========================  ========================
+Figure                                         Top trial                 Slice trial
+=============================================  ========================  ========================
+spares used                                    7 and a revision tie      1
+nets rerouted (plan, goal)                     25 (23, at most 35)       10 (5, at most 10)
+wire length against the 2.0 level              +99.7 um                  +69.8 um
+setup WNS, slow (2.0 level)                    +105.6 ps (+105.6)        +33.8 ps (+35.2)
+hold WNS, fast (2.0 level)                     +4.1 ps (+3.9)            +4.2 ps (+4.2)
+scan chains                                    chain 1 840 flops, 0 839  unchanged
+=============================================  ========================  ========================
+
+A used spare flop keeps the leaf of the tree that it had, so the tree and its skew stay as
+signed off, and it joins the nearest chain of its clock, which grows by one flop. A fix that needs
+a spare flop on another clock, or more spares of a kind than a fence holds near the logic, needs
+new base layers.
+
 The hand-off netlists and GDS hold the spares, their tie cells and tie nets under the names
 ``spare_*``. The database keeps them ``dont_touch``, but a netlist does not, so a chip flow that
 reads the netlists must keep every ``spare_*`` cell and net, or it sweeps them as cells without
 loads.
+
+Revision field
+--------------
+
+From release 2.0, ``ID`` reads 0x49465520: bits 7:4 give the base-layer release (2) and bits 3:0
+the metal revision (0), and releases 1.0 to 1.2.1 read 0x49465530 (interface specification,
+section Registers). Each revision bit is driven by its own pair of a tie-high and a tie-low cell in
+the AXI block's fence (``u_axi_regs.g_revision[N].u_revision``), of which only the tie-low drives
+the bit's net at 2.0. Synthesis and the layout keep both cells of each pair, so the register read
+does not fold the constant into its logic, and a later metal-only release raises the field by
+moving each changed bit's net from one cell of its pair to the other, with no cell added, removed,
+moved or resized. The chip's software can tell the parity log rule of release 1.1 and later from
+that of release 1.0 by ``ID`` only from release 2.0 on. A chip flow that reads the netlists must
+keep the pairs, which have an unloaded output each.
 
 Clocks and ``axi_phase``
 ========================
@@ -217,17 +266,23 @@ low. A ready rises one ``axi_clk`` edge after the slave sees the valid, so a han
 
 Timing closes at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at the fast corner
 (FF, 0.77 V, 0 C) for hold, with 35 ps of setup and 8 ps of hold uncertainty and an on-chip
-variation of 0.95 (early) and 1.05 (late) on cells and wires. Port budgets count from the mean
-clock arrival at the block's registers. In flat timing of run 11 these arrivals, counted from the
-``clk`` port, are as follows.
+variation of 0.95 (early) and 1.05 (late) on cells and wires. Port budgets count from the clock
+arrival at a named register near the mean (section Budget registers). In flat timing of the
+release 2.0 build (run 24) the mean arrivals, counted from the ``clk`` port, are as follows. The
+registers include the spare flops on the tree (13 at the top, 2 in each slice, 4 in the dispatch
+partition).
 
 ==============================  ==========  ==================  ==================
 Level                           Registers   Slow corner         Fast corner
 ==============================  ==========  ==================  ==================
-top, its own registers          1,676       366.4 ps            233.5 ps
-``u_dispatch``                  3,015       366.9 ps            235.0 ps
-``u_slice0`` to ``u_slice3``    3,264 each  359.8 to 366.0 ps   232.1 to 238.0 ps
+top, its own registers          1,691       333.0 ps            198.6 ps
+``u_dispatch``                  3,019       331.1 ps            201.0 ps
+``u_slice0`` to ``u_slice3``    3,266 each  333.7 to 343.8 ps   207.4 to 219.6 ps
 ==============================  ==========  ==================  ==================
+
+In run 11 (releases 1.0 to 1.2.1) they were 366.4, 366.9 and 359.8 to 366.0 ps at the slow corner
+and 233.5, 235.0 and 232.1 to 238.0 ps at the fast corner. The trees of release 2.0 are new, and
+the chip must balance its clock to the arrivals of the release that it takes.
 
 The ``axi_clk`` registers hang on the same tree behind the gate. The chip should balance its own
 clock to these arrivals, so that its registers and the block's see the same edge. The hand-off
@@ -265,8 +320,9 @@ redirect. A redirect in that time is taken, and its first op follows the end of 
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the block's registers (section Clocks and
-``axi_phase``). An input budget is the time that the chip takes before the port, and an output
+Budgets count from the clock arrival at the block's registers: the hand-off SDC and flat timing
+from the named register near the mean (section Budget registers), sign-off's own constraints from
+the mean itself (section Clocks and ``axi_phase``). An input budget is the time that the chip takes before the port, and an output
 budget the time that it takes after it. The block was timed with a ``BUFx4_ASAP7_75t_L`` driving
 every input and 4 fF on every output.
 
@@ -344,16 +400,29 @@ Budget registers
 
 A budget counts from the clock arrival at one register that stands for the mean. The register of
 each level, mode and clock is named once in ``constraints/budget_registers.txt``, which ``make
-budget-registers`` writes, and flat timing and the hand-off SDC both read it from there. In the top
-it is ``u_tag_array.tag_l_q[13]$_DFF_P_/CLK`` for ``clk`` and
-``u_axi_regs.aw_addr_q[6]$_DFFE_PP_/CLK`` for ``axi_clk``, in both modes. These are the registers
-nearest the mean arrival at every corner on the top of release 1.2 with its hand-off SPEF, the
-registers that its hand-off SDC named, and the same that the hand-off picks on the top of release
-1.1, so the chip's budgets keep their origin. The slice counts from
+budget-registers`` writes, and flat timing and the hand-off SDC both read it from there. Release
+2.0 picked the list again on its own layouts with their hand-off parasitics. In the top it is
+``u_refill.input_data_q[204]$_DFF_P_/CLK`` for ``clk`` and ``u_axi_regs.log_q[1]$_SDFF_PP0_/CLK``
+for ``axi_clk``, in both modes. The slice counts from ``u_column1.g_row[6].row_op[89]$_DFF_P_/CLK``
+and the dispatch partition from ``u_window.g_column[6].g_entry[1].op[38]$_DFF_P_/CLK``. Each lies
+within 0.5 ps of its level's mean midway arrival at every corner: the top's ``clk`` register
+0.0, 0.4 and 0.5 ps before the mean of the top's 1,604 registers on ``clk`` at the slow, typical
+and fast corners. Up to release 1.2.1 the top counted from ``u_tag_array.tag_l_q[13]$_DFF_P_/CLK``
+and ``u_axi_regs.aw_addr_q[6]$_DFFE_PP_/CLK``, the slice from
 ``u_column1.g_row[0].row_op[12]$_DFF_P_/CLK`` and the dispatch partition from
 ``u_window.g_column[7].g_entry[0].op[51]$_DFF_P_/CLK``. Flat timing and the hand-off stop when a
 named pin is missing from the netlist or is not the clock pin of a register on its clock, and
 ``make budget-registers-bad`` sees both stop on such a list.
+
+The top's ``clk`` register is one of the top's own registers, and not one picked from all the
+registers that the top's tree drives, the partitions' included. The top's hand-off SDC and its
+sign-off constraints see the partitions as blocks with timing views, so a register inside a
+partition has no clock pin in the top's netlist for them to name. Flat timing sees every register,
+and its mean at the slow and fast corners lies later than the top's own, because the slices'
+registers see the edge later (table above). Against that flat mean the named ``clk`` register's
+midway arrival lies 1.3 ps before it at the slow corner and 9.6 ps before it at the fast corner,
+and flat timing reports that offset in every run. The ``axi_clk`` register lies 0.2 ps before the
+mean of its clock at both corners.
 
 The register is named because a register picked again on every extraction moves the budgets when
 nothing near them has changed. Up to release 1.2 flat timing took, in each session, the register
@@ -1013,7 +1082,10 @@ window's floorplan and LEF checks among them. Flat timing met there with setup +
 the tops of releases 1.1 and 1.2 alike. The release 1.2.1 build (run 20) ran every check of the
 table again on the partitions of run 11 and on the top with the window at its new place, the
 release runs of all three levels and the sensor trial among them, with the same states, and flat
-timing read +71.3 ps and +6.5 ps there.
+timing read +71.3 ps and +6.5 ps there. The release 2.0 build (run 24) ran every check of the table
+on the new layouts of all three levels, with the spare check of every level and its bad case, the
+sensor trial on the LEF of 2.0 and on that of release 1.1, and the metal-only trials on the top and
+the slice, with the same states. Flat timing read setup +83.3 ps and hold +3.4 ps there.
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1
@@ -1052,14 +1124,15 @@ Several figures rest on estimates or carry known misses.
   AXI ports itself (section Liberty).
 * The budget registers were picked in the hand-off's session, which sees the top's own registers
   only. Flat timing's mean takes in the partitions' registers too, so there the named ``clk``
-  register lies 6.0 ps after the mean at the slow corner. Sign-off's constraints still pick their
-  register on each extraction, so its port figures can move by a few picoseconds between layouts
-  that differ by nothing near the ports.
+  register of release 2.0 lies 1.3 ps before the mean at the slow corner and 9.6 ps before it at
+  the fast corner. Sign-off's constraints still count from the mean arrival of each extraction,
+  since sign-off's sdc check holds every port to its budget against that mean, so its port figures
+  can move by a few picoseconds between layouts that differ by nothing near the ports.
 * The sensor's exit window was tried by routing a stand-in sensor's wires out through it (section
   Sensor trial), with the supply pair at the least width. No DRC of a merged layout with a real
   sensor was run, nor any check of coupling or of the sensor's supply drop. The window's place
   rests on a rule of the router's stacking grid, which holds only while the chip places the block
   on its tracks. Up to release 1.1 the sensor's wires cannot leave the keep-out.
-* The spare cells have not yet been used for a fix, so no metal-only ECO on them has been routed
-  or signed off. A partition's spares serve its own logic only, and a fix across levels needs
-  spares at each level that it touches (section Spare cells).
+* The spare cells have served only the metal-only trials of release 2.0 (section Spare cells),
+  which are not delivered. A partition's spares serve its own logic only, and a fix across levels
+  needs spares at each level that it touches.
