@@ -462,3 +462,59 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - -
      - -
      - 1,846.6
+   * - 22
+     - ``ifu_top`` (trial)
+     - metal-only trial by 7 spares and a revision tie on the 2.0 top, sign-off PASS in the release build (run 24)
+     - +105.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 1,811.3
+   * - 22
+     - ``ifu_slice`` (trial)
+     - metal-only trial by one spare NOR2 on the 2.0 slice, sign-off PASS (development build)
+     - +33.8
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 1,853.5
+   * - 23
+     - ``ifu_slice``
+     - release 2.0 development build, sign-off PASS (--record)
+     - +35.2
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 1,853.5
+   * - 23
+     - ``ifu_dispatch``
+     - release 2.0 development build, sign-off PASS (--record)
+     - +84.7
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 2,356.7
+   * - 23
+     - ``ifu_top``
+     - release 2.0 development build, sign-off PASS (--record), window in the floorplan
+     - +105.6
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 1,811.3
+   * - 24
+     - every level
+     - release 2.0 build from empty, second attempt: sign-off and --release PASS at every level, both
+       metal-only trials PASS, sensor trial PASS on the 2.0 LEF and FAIL on 1.1's
+     - +35.2, +84.7, +105.6
+     - 0
+     - +4.2, +4.9, +3.9
+     - -
+     - 0
+     - 1,853.5, 2,356.7, 1,811.3
+
