@@ -256,7 +256,8 @@ module ifu_axi_regs
   end
 
   // control registers
-  // A write to PARITY_INJECT wins over the clear by a use in the same edge.
+  // A write to PARITY_INJECT wins over the clear by a use in the same edge. The slot is
+  // cleared with the last armed fault, so a spent register reads 0.
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
       way_disable_q <= 4'd0;
@@ -277,9 +278,13 @@ module ifu_axi_regs
       end else begin
         if (inject_instr_used) begin
           inject_instr_q <= 1'b0;
+          inject_slot_q <= 3'd0;
         end
         if (inject_tag_used) begin
           inject_tag_q <= 1'b0;
+        end
+        if (inject_tag_used && !inject_instr_q) begin
+          inject_slot_q <= 3'd0;
         end
       end
       log_q <= log_next;

@@ -1,11 +1,11 @@
 // Miss table of two entries, victim choice, the miss request port and refill matching.
 //
 // A missing line from the compare stage, or the line of a dropped group, takes a free entry
-// unless it is already outstanding. Its victim is fixed when the entry is taken, from the
-// tag valid bits read with the group and the ways that other entries have promised in the
-// same set. The fetch control waits on the entries named in the wait mask, and an entry
-// stays busy until its tag is written, so a miss decided in the write cycle finds it and
-// sends nothing. An invalidation walk marks every entry stale: its refill is then dropped.
+// unless it is already outstanding or was written in the last two cycles. Its victim is fixed
+// when the entry is taken, from the tag valid bits read with the group and the ways that
+// other entries have promised in the same set. The fetch control waits until every entry
+// that the group needs is written, and until an entry frees for a line that found none. An
+// invalidation walk marks every entry stale: its refill is then dropped.
 module ifu_miss_ctrl
   import ifu_pkg::*;
 (
@@ -43,6 +43,7 @@ module ifu_miss_ctrl
   input  logic         write_done,
   input  logic         write_index,
   output logic [29:0]  write_tag,
+  output logic         write_live,
 
   // miss request port
   output logic         miss_valid,
@@ -67,6 +68,7 @@ module ifu_miss_ctrl
   logic [1:0]   way_q [2];
   logic [1:0]   rr_q;
   logic [1:0]   wait_q;
+  logic [1:0]   vacancy_q [2];
   logic         request_q;
   logic         request_index_q;
 
@@ -103,7 +105,34 @@ module ifu_miss_ctrl
     request_forced_way[1] = lowest(bad_n);
   end
 
+  // lines written in the last two cycles
+  // The line of a dropped group is handled two edges after its compare, so its entry may
+  // have been freed by the tag write in between. Its group read the old line and must be
+  // replayed, not request the line again.
+  logic [42:5]  written_line_q;
+  logic [1:0]   written_age_q;
+  logic         walk_active;
+
+  assign walk_active = walk_busy | walk_start;
+  assign write_live = write_done & ~stale_q[write_index] & ~walk_start;
+
+  always_ff @(posedge clk) begin
+    if (write_live) begin
+      written_line_q <= line_q[write_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_age_q <= 2'b00;
+    end else begin
+      written_age_q <= {written_age_q[0], write_live};
+    end
+  end
+
   // duplicate check and victim choice
+  logic         written [2];
+  logic [1:0]   same_set [2];
   logic         duplicate [2];
   logic         duplicate_index [2];
   logic         found [2];
@@ -120,9 +149,12 @@ module ifu_miss_ctrl
       duplicate[r] = 1'b0;
       duplicate_index[r] = 1'b0;
       promised = 4'd0;
+      same_set[r] = 2'b00;
+      written[r] = (|written_age_q) && written_line_q == request_line[r];
       for (int i = 0; i < 2; i++) begin
         if (busy_q[i] && line_q[i][12:5] == request_line[r][12:5]) begin
           promised[way_q[i]] = 1'b1;
+          same_set[r][i] = 1'b1;
         end
         if (busy_q[i] && !stale_q[i] && line_q[i] == request_line[r]) begin
           duplicate[r] = 1'b1;
@@ -154,29 +186,34 @@ module ifu_miss_ctrl
   end
 
   // allocation
+  // A line that finds no free entry, or no way in its set, waits until one of the entries
+  // in its vacancy mask frees. During a walk nothing is taken and the group waits for the
+  // walk alone.
   logic         take [2];
   logic         take_index [2];
   logic [1:0]   free_after;
   logic [1:0]   wait_next;
+  logic [1:0]   vacancy_next [2];
 
   always_comb begin
-    take[0] = request_valid[0] & ~duplicate[0] & found[0] & ~walk_busy & ~(&busy_q);
+    take[0] = request_valid[0] & ~duplicate[0] & ~written[0] & found[0] & ~walk_active & ~(&busy_q);
     take_index[0] = busy_q[0];
     free_after = ~busy_q;
     if (take[0]) begin
       free_after[take_index[0]] = 1'b0;
     end
-    take[1] = request_valid[1] & ~duplicate[1] & found[1] & ~walk_busy & (|free_after);
+    take[1] = request_valid[1] & ~duplicate[1] & ~written[1] & found[1] & ~walk_active & (|free_after);
     take_index[1] = ~free_after[0];
     wait_next = 2'b00;
     for (int r = 0; r < 2; r++) begin
-      if (request_valid[r]) begin
+      vacancy_next[r] = 2'b00;
+      if (request_valid[r] && !walk_active) begin
         if (duplicate[r]) begin
           wait_next[duplicate_index[r]] = 1'b1;
         end else if (take[r]) begin
           wait_next[take_index[r]] = 1'b1;
-        end else begin
-          wait_next = 2'b11;
+        end else if (!written[r]) begin
+          vacancy_next[r] = found[r] ? 2'b11 : same_set[r];
         end
       end
     end
@@ -230,6 +267,7 @@ module ifu_miss_ctrl
       filling_q <= 2'b00;
       rr_q <= 2'd3;
       wait_q <= 2'b00;
+      vacancy_q <= '{2'b00, 2'b00};
       request_q <= 1'b0;
       request_index_q <= 1'b0;
     end else begin
@@ -254,7 +292,7 @@ module ifu_miss_ctrl
         if (take[r]) begin
           busy_q[take_index[r]] <= 1'b1;
           sent_q[take_index[r]] <= 1'b0;
-          stale_q[take_index[r]] <= walk_start;
+          stale_q[take_index[r]] <= 1'b0;
           filling_q[take_index[r]] <= 1'b0;
         end
       end
@@ -266,6 +304,7 @@ module ifu_miss_ctrl
       end
       if (request_valid[0] || request_valid[1]) begin
         wait_q <= wait_next;
+        vacancy_q <= vacancy_next;
       end
       if (!request_q || miss_ready) begin
         request_q <= |pending;
@@ -274,7 +313,16 @@ module ifu_miss_ctrl
     end
   end
 
-  assign fetch_wake = ~|(wait_q & busy_q & ~stale_q);
+  // wake
+  logic [1:0]   vacancy_met;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      vacancy_met[r] = (vacancy_q[r] == 2'b00) | (|(vacancy_q[r] & ~busy_q));
+    end
+  end
+
+  assign fetch_wake = ~|(wait_q & busy_q & ~stale_q) & (&vacancy_met);
   assign outstanding = 2'(busy_q[0]) + 2'(busy_q[1]);
   assign miss_sent = handshake;
 

@@ -109,7 +109,7 @@ package ifu_pkg;
   // Each bit of the metal revision is a tie pair in ifu_axi_regs. A metal-only release
   // reconnects the pairs and raises this constant to match.
   parameter logic [23:0] IFU_ID_NAME        = 24'h49_4655;
-  parameter logic [3:0]  IFU_BASE_RELEASE   = 4'd2;
+  parameter logic [3:0]  IFU_BASE_RELEASE   = 4'd4;
   parameter logic [3:0]  IFU_METAL_REVISION = 4'd0;
 
 endpackage

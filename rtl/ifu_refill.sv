@@ -43,6 +43,7 @@ module ifu_refill
   output logic         write_valid,
   output logic         write_index,
   output logic         write_inject,
+  input  logic         write_live,
 
   // parity injection
   input  logic         axi_phase,
@@ -100,16 +101,20 @@ module ifu_refill
   assign lookup_way = input_way_q;
 
   // predecode
-  // An armed injection is held off once used, until the register that armed it has seen
-  // the use at its next clock edge.
+  // A fault is spent only when the line that carries it is written live, since a line that
+  // a walk makes stale or a core reset catches is lost. From its write cycle on, the next
+  // line no longer takes the fault, until the register that armed it has seen the use at its
+  // next clock edge.
   logic         instr_used_q;
   logic         tag_used_q;
+  logic         rf_instr_q;
+  logic         rf_inject_q;
   logic         instr_armed;
   logic         tag_armed;
   logic [319:0] words;
 
-  assign instr_armed = inject_instr & ~instr_used_q;
-  assign tag_armed = inject_tag & ~tag_used_q;
+  assign instr_armed = inject_instr & ~instr_used_q & ~(write_valid_q & rf_instr_q);
+  assign tag_armed = inject_tag & ~tag_used_q & ~(write_valid_q & rf_inject_q);
 
   function automatic pd_class_e predecode_class(input logic [6:0] opcode);
     case (opcode)
@@ -155,7 +160,6 @@ module ifu_refill
   logic [7:0]   rf_set_q;
   logic [1:0]   rf_way_q;
   logic         rf_index_q;
-  logic         rf_inject_q;
   logic         bus_clk;
 
   ifu_clock_gate u_bus_gate (
@@ -170,6 +174,7 @@ module ifu_refill
     rf_set_q <= input_set_q;
     rf_way_q <= input_way_q;
     rf_index_q <= lookup_index;
+    rf_instr_q <= instr_armed;
     rf_inject_q <= tag_armed;
   end
 
@@ -182,8 +187,8 @@ module ifu_refill
     end else begin
       rf_valid_q <= launch;
       write_valid_q <= rf_valid_q;
-      instr_used_q <= (launch & instr_armed) | (instr_used_q & ~axi_phase);
-      tag_used_q <= (launch & tag_armed) | (tag_used_q & ~axi_phase);
+      instr_used_q <= (write_valid_q & rf_instr_q & write_live) | (instr_used_q & ~axi_phase);
+      tag_used_q <= (write_valid_q & rf_inject_q & write_live) | (tag_used_q & ~axi_phase);
     end
   end
 

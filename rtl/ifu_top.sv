@@ -238,7 +238,11 @@ module ifu_top
   assign scan_out[1:0] = 2'b00;
 
   // fetch control
+  // Everything that waits for a walk sees it from the cycle in which it is requested,
+  // one core cycle before walk_busy rises.
   logic         walk_busy;
+  logic         walk_request;
+  logic         walk_active;
   logic         launch;
   logic         read_valid;
   logic         read_odd;
@@ -259,6 +263,8 @@ module ifu_top
   logic [3:0]   written_count;
   logic         fetch_idle;
 
+  assign walk_active = walk_busy | walk_request;
+
   ifu_fetch_ctrl u_fetch_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -273,7 +279,7 @@ module ifu_top
     .buf_free           (buf_free),
     .perr               (perr),
     .grp_drop           (grp_drop),
-    .walk_busy          (walk_busy),
+    .walk_busy          (walk_active),
     .refill_launch      (launch),
     .refill_read        (rf_valid),
     .read_valid         (read_valid),
@@ -304,7 +310,7 @@ module ifu_top
   logic         write_index;
   logic         write_inject;
   logic [29:0]  write_tag;
-  logic         walk_request;
+  logic         write_live;
   logic [123:0] tag_l;
   logic [123:0] tag_n;
   logic [3:0]   tag_error_l;
@@ -400,6 +406,7 @@ module ifu_top
     .write_done   (write_valid),
     .write_index  (write_index),
     .write_tag    (write_tag),
+    .write_live   (write_live),
     .miss_valid   (miss_valid),
     .miss_addr    (miss_addr),
     .miss_way     (miss_way),
@@ -431,7 +438,7 @@ module ifu_top
     .refill_ready      (refill_ready),
     .redirect          (redir_valid),
     .flush             (flush),
-    .walk_busy         (walk_busy),
+    .walk_busy         (walk_active),
     .lookup_valid      (lookup_valid),
     .lookup_set        (lookup_set),
     .lookup_way        (lookup_way),
@@ -445,6 +452,7 @@ module ifu_top
     .write_valid       (write_valid),
     .write_index       (write_index),
     .write_inject      (write_inject),
+    .write_live        (write_live),
     .axi_phase         (axi_phase_q),
     .inject_instr      (inject_instr),
     .inject_slot       (inject_slot),

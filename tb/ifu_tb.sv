@@ -10,7 +10,7 @@ module ifu_tb;
   localparam int          WATCHDOG_CYCLES = 60000;
   localparam logic [31:0] LOG_OVERFLOW = 32'h0000_8000;
   // ID of release 2.0 (interface, section Registers), kept apart from the RTL's constants
-  localparam logic [31:0] ID_VALUE = 32'h4946_5520;
+  localparam logic [31:0] ID_VALUE = 32'h4946_5540;
 
   // A line that misses at its group's compare takes its miss entry in the way-select cycle, which ends at
   // edge 3 of a redirect's own group (specification, section Pipeline), and that is the cycle in which a
