@@ -11,6 +11,7 @@ module ifu_refill
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         s_axi_aresetn,
   input  logic         scan_en,
 
   // refill port
@@ -182,11 +183,20 @@ module ifu_refill
     if (!rst_n) begin
       rf_valid_q <= 1'b0;
       write_valid_q <= 1'b0;
-      instr_used_q <= 1'b0;
-      tag_used_q <= 1'b0;
     end else begin
       rf_valid_q <= launch;
       write_valid_q <= rf_valid_q;
+    end
+  end
+
+  // The use is held for the AXI registers, which a core reset leaves alone, so only the AXI
+  // reset clears it. A line written just before a core reset then spends its fault whatever
+  // the phase of axi_clk, and axi_phase stays low through the reset.
+  always_ff @(posedge clk) begin
+    if (!s_axi_aresetn) begin
+      instr_used_q <= 1'b0;
+      tag_used_q <= 1'b0;
+    end else begin
       instr_used_q <= (write_valid_q & rf_instr_q & write_live) | (instr_used_q & ~axi_phase);
       tag_used_q <= (write_valid_q & rf_inject_q & write_live) | (tag_used_q & ~axi_phase);
     end
