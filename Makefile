@@ -132,7 +132,8 @@ model-tests:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # checks of every landing; flow/flow.mk adds the flow through global placement
-ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad revision-check-bad
+ci: model-tests partition-benches parity-mutants signoff-quick equiv early reset-xcheck lag-check-bad revision-check-bad \
+  entry-wait-check-bad inject-slot-check-bad walk-start-check-bad inject-spent-check-bad written-line-check-bad
 
 define level_rules
 .PHONY: synth-$1 early-$1 signoff-quick-$1 signoff-$1
@@ -171,10 +172,12 @@ help:
 	@echo "make window-plan                   the sensor window's plan on the globally routed top"
 	@echo "make window-check-bad              the floorplan check on the top before its window is blocked"
 	@echo "make revision-check-bad            the bench's AXI run on a copy whose metal revision is wrong"
+	@echo "make entry-wait-check-bad, inject-slot-check-bad, walk-start-check-bad, inject-spent-check-bad,"
+	@echo "  written-line-check-bad           the bench's +test=meet on copies that each take back one mend of 2.1"
 	@echo "make sensor-trial                  the sensor's wires routed out through the window on the delivered and the 1.1 LEF"
-	@echo "make trial-final-LEVEL             the metal-only trial on the routed level (ifu_top, ifu_slice), in $(BUILD)/trial"
-	@echo "make signoff-LEVEL_trial           whole sign-off of a trial's level"
-	@echo "make trial-spare-check             the spare check on each trial, told and not told which spares it used"
+	@echo "make trial-final-LEVEL             the metal-only trial on the routed slice (ifu_slice), in $(BUILD)/trial"
+	@echo "make signoff-ifu_slice_trial       whole sign-off of the trial's slice"
+	@echo "make trial-spare-check             the spare check on the trial, told and not told which spares it used"
 	@echo "make ci                            the checks of every landing"
 	@echo "make flat-timing                   flat timing of the assembled block and its budgets, in $(BUILD)/flat"
 	@echo "make budget-registers              pick the registers that the budgets count from again, into $(BUDGET_REGISTERS)"

@@ -74,6 +74,7 @@
       "+test=reset",
       "+test=credit",
       "+test=decode",
+      "+test=meet",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

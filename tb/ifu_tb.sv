@@ -2364,6 +2364,496 @@ module ifu_tb;
   endtask
 
   //------------------------------------------------------------------
+  // where requests meet
+
+  // The scoreboard knows the program image only, so it is set aside while a line with changed
+  // code may reach the port, and the bench records the ops there itself.
+  bit              port_watch;
+  longint unsigned port_ops;
+  longint          port_first_edge;
+  op_t             port_first [3];
+  bit              port_first_valid [3];
+
+  always @(posedge clk) begin
+    int n;
+    if (port_watch && rst_n === 1'b1) begin
+      n = $countones(disp_int_valid) + $countones(disp_fp_valid) + $countones(disp_br_valid);
+      if (n > 0 && port_ops == 0) begin
+        port_first_edge = longint'(edge_count);
+        port_first = '{op_t'(disp_int_op[OP_BITS-1:0]), op_t'(disp_fp_op[OP_BITS-1:0]),
+                       op_t'(disp_br_op[OP_BITS-1:0])};
+        port_first_valid = '{disp_int_valid[0] === 1'b1, disp_fp_valid[0] === 1'b1, disp_br_valid[0] === 1'b1};
+      end
+      port_ops += longint'(n);
+    end
+  end
+
+  task automatic watch_port();
+    port_ops = 0;
+    port_first_edge = -1;
+    port_first_valid = '{0, 0, 0};
+    port_watch = 1;
+    u_score.ready = 0;
+  endtask
+
+  task automatic unwatch_port();
+    port_watch = 0;
+    u_score.ready = 1;
+  endtask
+
+  // the first op of a stream as the port showed it, in slot 0 of its class
+  function automatic bit port_first_is(input op_t op);
+    return op.op_class != CLASS_EMPTY && port_first_valid[op.op_class] && port_first[op.op_class] === op;
+  endfunction
+
+  // The code of a line replaced by that of another in the L2 and in the scoreboard's picture. Each op
+  // keeps the pc of its new place. Returned is the code as it was, for restore_code.
+  typedef struct {
+    logic [255:0] words;
+    logic [111:0] ops [8];
+    logic [3:0]   classes [8];
+  } code_t;
+
+  function automatic code_t copy_code(input logic [63:0] line, input logic [63:0] source);
+    code_t old;
+    old.words = u_l2.line_data(line[42:5]);
+    u_l2.set_line_data(line[42:5], u_l2.line_data(source[42:5]));
+    for (int k = 0; k < 8; k++) begin
+      int at;
+      int from;
+      op_t op;
+      at = int'({line[15:5], 3'(k)});
+      from = int'({source[15:5], 3'(k)});
+      old.ops[k] = u_score.ops_file[at];
+      old.classes[k] = u_score.classes_file[at];
+      op = op_t'(u_score.ops_file[from][OP_BITS-1:0]);
+      op.pc = 11'(at);
+      u_score.ops_file[at] = 112'(op);
+      u_score.classes_file[at] = u_score.classes_file[from];
+    end
+    return old;
+  endfunction
+
+  function automatic void restore_code(input logic [63:0] line, input code_t old);
+    u_l2.set_line_data(line[42:5], old.words);
+    for (int k = 0; k < 8; k++) begin
+      u_score.ops_file[int'({line[15:5], 3'(k)})] = old.ops[k];
+      u_score.classes_file[int'({line[15:5], 3'(k)})] = old.classes[k];
+    end
+  endfunction
+
+  // a core reset of four cycles and the walk after it, with the L2 and the queues back to their defaults
+  task automatic core_reset();
+    #(skew_ns);
+    rst_n = 1'b0;
+    cycles(4);
+    #(skew_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    expect_walk();
+    u_l2.hold_new = 0;
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    u_l2.check_name = "";
+    u_credit.set_all(CREDIT_FREE);
+    wait_walk();
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string check,
+                                 input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("edge %0d: %s: %s reads %08x, expected %08x", edge_count, check, what, value, expected));
+  endtask
+
+  // Once freed's refill is returned, with held's refill held for up to 1,500 cycles, line must be
+  // requested after freed's tag write and before held's refill is released.
+  task automatic expect_request_on_free(input logic [63:0] line, input logic [63:0] freed, input logic [63:0] held,
+                                        input longint unsigned since, input string what);
+    longint written;
+    longint seen;
+    int n;
+    u_l2.release_line(freed[42:5]);
+    wait_refilled(freed);
+    written = u_l2.taken_edge(freed[42:5], since) + 3;
+    n = 0;
+    while (u_l2.shown_edge(line[42:5], since) < 0 && n < 1500) begin
+      @(posedge clk);
+      n++;
+    end
+    seen = u_l2.shown_edge(line[42:5], since);
+    if (seen < 0)
+      fail($sformatf("edge %0d: entry wait: %s: no request for line %011x in %0d cycles after the refill of %011x was written at edge %0d, with the refill of %011x held; a miss waits for one entry to free, not for every refill",
+                     edge_count, what, line, n, freed, written, held));
+    else if (seen <= written)
+      fail($sformatf("edge %0d: entry wait: %s: line %011x was first seen on miss_valid at edge %0d, before the refill of %011x freed its entry at edge %0d",
+                     edge_count, what, line, seen, freed, written));
+    else
+      $display("meet: %s: line %011x first requested at edge %0d, %0d edges after the tag write of %011x, with %011x held",
+               what, line, seen, seen - written, freed, held);
+    u_l2.release_line(held[42:5]);
+  endtask
+
+  // A miss that finds both entries in use sends its request once one entry frees. P and Q share a set
+  // and hold both entries, and the group at C waits until P's refill is written. Then L+1 of a group
+  // whose L took the last free entry, beside P, waits for L's refill alone.
+  task automatic check_entry_wait(input logic [63:0] p, input logic [63:0] q, input logic [63:0] c,
+                                  input logic [63:0] pair);
+    longint unsigned since;
+    u_l2.check_name = "entry wait";
+    if (u_l2.busy() || p[12:5] != q[12:5] || c[12:5] == p[12:5])
+      fail("setup: entry wait: nothing may be outstanding, P and Q must share a set and C must lie in another");
+    since = edge_count;
+
+    // both entries taken and held
+    u_l2.hold_new = 1;
+    redirect(p);
+    wait_request(p);
+    park();
+    redirect(q);
+    wait_request(q);
+    park();
+    u_l2.hold_new = 0;
+    if (u_l2.requested_way(p[42:5], since) == u_l2.requested_way(q[42:5], since))
+      fail($sformatf("edge %0d: entry wait: lines %011x and %011x of one set both went to way %0d", edge_count, p, q,
+                     u_l2.requested_way(p[42:5], since)));
+
+    // C waits with no entry free
+    redirect(c);
+    cycles(30);
+    if (u_l2.requests_for(c[42:5], since) != 0)
+      fail($sformatf("edge %0d: entry wait: line %011x was requested with both miss entries in use", edge_count, c));
+    expect_request_on_free(c, p, q, since, "no entry free");
+    run_to(c + 64'h40, 2000);
+    park();
+    settle();
+
+    // L takes the last free entry beside a held line, and L+1 finds none
+    since = edge_count;
+    u_l2.hold_new = 1;
+    redirect(p + 64'h8000);
+    wait_request(p + 64'h8000);
+    park();
+    redirect(pair + 64'h10);
+    wait_request(pair);
+    u_l2.hold_new = 0;
+    cycles(30);
+    if (u_l2.requests_for(pair[42:5] + 38'd1, since) != 0)
+      fail($sformatf("edge %0d: entry wait: line %011x was requested with both miss entries in use", edge_count,
+                     pair + 64'h20));
+    expect_request_on_free(pair + 64'h20, pair, p + 64'h8000, since, "L+1 behind L");
+    run_to(pair + 64'h60, 2000);
+    park();
+    settle();
+    u_l2.check_name = "";
+  endtask
+
+  // A spent fault leaves PARITY_INJECT at 0, slot field included: an instruction fault, both faults,
+  // and a tag fault written with a slot.
+  task automatic check_inject_slot(input logic [63:0] from);
+    logic [31:0] values [3];
+    values = '{32'h07, 32'h17, 32'h16};
+    u_l2.check_name = "inject slot";
+    foreach (values[i]) begin
+      logic [63:0] line;
+      line = from + 64'(i * 'h400);
+      u_l2.hold_new = 1;
+      redirect(line);
+      wait_request(line);
+      park();
+      reg_write(REG_PARITY_INJECT, values[i]);
+      u_l2.release_line(line[42:5]);
+      u_l2.hold_new = 0;
+      wait_refilled(line);
+      cycles(40);
+      if (u_l2.poisoned_line != line[42:5])
+        fail($sformatf("setup: inject slot: the injected refill was not line %011x", line));
+      expect_register(REG_PARITY_INJECT, 0, "inject slot",
+                      $sformatf("PARITY_INJECT, 40 cycles after line %011x was written with %02x armed,", line,
+                                values[i]));
+    end
+    settle();
+    u_l2.check_name = "";
+  endtask
+
+  // A walk is seen by fetch from the cycle after the write's effect edge w. Lines X and X+1 are cached,
+  // the code of X changes in the L2, and a redirect to X is sampled at w+1: its group waits for the walk,
+  // misses, and delivers the new code. Nothing may reach the port before the walk ends.
+  task automatic check_walk_start(input logic [63:0] line, input logic [63:0] source, input bit by_ctrl);
+    string write_text;
+    code_t old;
+    op_t old_op;
+    op_t new_op;
+    longint effect;
+    write_text = by_ctrl ? "a CTRL write" : "a write of 1 to INVALIDATE";
+    u_l2.check_name = "walk start";
+    warm(line, line + 64'h40);
+    if (!u_l2.line_resident(line[42:5]) || !u_l2.line_resident(line[42:5] + 38'd1))
+      fail($sformatf("setup: walk start: lines %011x and %011x must be cached", line, line + 64'h20));
+    old_op = u_score.op_at(line);
+    old = copy_code(line, source);
+    new_op = u_score.op_at(line);
+    if (old_op.op_class == new_op.op_class)
+      fail($sformatf("setup: walk start: the first ops of lines %011x and %011x must differ in class", line, source));
+
+    // the write's response at w, the redirect at w+1, both counted from an axi_clk edge
+    watch_port();
+    u_axi.axi_edge();
+    fork
+      reg_write(by_ctrl ? REG_CTRL : REG_INVALIDATE, by_ctrl ? 32'h0 : 32'h1);
+      begin
+        cycles(8);
+        redirect(line);
+      end
+    join
+    effect = longint'(u_axi.last_write_edge) + 2;
+    if (longint'(redirect_edge) != effect + 1)
+      fail($sformatf("setup: walk start: the redirect was sampled at edge %0d, aimed at %0d, one after the effect of %s",
+                     redirect_edge, effect + 1, write_text));
+    wait_walk();
+
+    if (port_ops != 0) begin
+      fail($sformatf("edge %0d: walk start: the redirect to %011x sampled at edge %0d, one edge after %s took effect, dispatched its first op at edge %0d, before the walk ended; it is %s",
+                     edge_count, line, redirect_edge, write_text, port_first_edge,
+                     port_first_is(old_op) ? "the old code of the line" :
+                     port_first_is(new_op) ? "the new code of the line" : "neither the old nor the new code"));
+      redirect(FAULT_ADDRESS);
+      cycles(40);
+      unwatch_port();
+    end
+    else begin
+      unwatch_port();
+      run_to(line + 64'h40, 2000);
+      park();
+      if (u_l2.requests_for(line[42:5], longint'(effect)) != 1)
+        fail($sformatf("edge %0d: walk start: %0d requests for line %011x after the walk, expected one, since the walk leaves its tag invalid",
+                       edge_count, u_l2.requests_for(line[42:5], longint'(effect)), line));
+    end
+    settle();
+
+    // The cache keeps the new code until the next walk, and nothing fetches the line before it.
+    restore_code(line, old);
+    u_l2.check_name = "";
+  endtask
+
+  // An armed tag fault on a refill that is taken and then made stale by a walk, or lost to a core reset,
+  // is not spent. PARITY_INJECT reads 0x10 after the walk, and the next refill written takes the fault,
+  // which the next fetch of the line then counts and logs.
+  task automatic check_fault_kept(input logic [63:0] line, input string how);
+    logic [31:0] count;
+    longint unsigned since;
+    expect_register(REG_PARITY_INJECT, 32'h10, "inject spent", $sformatf("PARITY_INJECT after %s", how));
+
+    // The L2 model applies a fault when the line is taken, so it is armed again for the next refill.
+    u_l2.poison_armed = 1;
+    clear_log();
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+    redirect(line);
+    run_to(line + 64'h40, 2000);
+    park();
+    settle();
+    if (u_l2.requests_for(line[42:5], since) != 2)
+      fail($sformatf("edge %0d: inject spent: %0d requests for line %011x after %s, expected two: its first refill takes the kept tag fault, and the fetch after it asks again",
+                     edge_count, u_l2.requests_for(line[42:5], since), line, how));
+    expect_register(REG_PARITY_COUNT, count + 1, "inject spent",
+                    $sformatf("PARITY_COUNT after the fetch of line %011x that follows %s", line, how));
+    expect_register(REG_PARITY_LOG, log_entry(line, 1'b1, 3'd0, int'(u_l2.poisoned_way)), "inject spent",
+                    $sformatf("PARITY_LOG after the fetch of line %011x that follows %s", line, how));
+    expect_register(REG_PARITY_INJECT, 0, "inject spent",
+                    $sformatf("PARITY_INJECT once the kept fault is applied after %s", how));
+  endtask
+
+  // A refill written before a core reset has spent its fault, although the walk after the reset
+  // empties the line: PARITY_INJECT reads 0, and the next fetch of the line finds no error.
+  task automatic check_fault_spent(input logic [63:0] line, input string how);
+    logic [31:0] count;
+    longint unsigned since;
+    expect_register(REG_PARITY_INJECT, 32'h0, "inject spent", $sformatf("PARITY_INJECT after %s", how));
+    clear_log();
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+    redirect(line);
+    run_to(line + 64'h40, 2000);
+    park();
+    settle();
+    if (u_l2.requests_for(line[42:5], since) != 1)
+      fail($sformatf("edge %0d: inject spent: %0d requests for line %011x after %s, expected one, since the fault was spent",
+                     edge_count, u_l2.requests_for(line[42:5], since), line, how));
+    expect_register(REG_PARITY_COUNT, count, "inject spent",
+                    $sformatf("PARITY_COUNT after the fetch of line %011x that follows %s", line, how));
+  endtask
+
+  task automatic check_inject_spent(input logic [63:0] first, input logic [63:0] second,
+                                    input logic [63:0] third);
+    longint start;
+    longint taken;
+    longint effect;
+    u_l2.check_name = "inject spent";
+
+    // refill taken at T and made stale by a walk from T+1 on
+    u_l2.hold_new = 1;
+    redirect(first);
+    wait_request(first);
+    park();
+    reg_write(REG_PARITY_INJECT, 32'h10);
+    u_axi.axi_edge();
+    start = longint'(edge_count);
+    fork
+      reg_write(REG_INVALIDATE, 32'h1);
+      begin
+        cycles(5);
+        #(skew_ns);
+        u_l2.release_line(first[42:5]);
+      end
+    join
+    u_l2.hold_new = 0;
+    effect = longint'(u_axi.last_write_edge) + 2;
+    taken = u_l2.taken_edge(first[42:5], start);
+    if (taken != effect - 1)
+      fail($sformatf("setup: inject spent: the refill of %011x was taken at edge %0d, aimed at %0d, one before the walk's effect",
+                     first, taken, effect - 1));
+    wait_walk();
+    check_fault_kept(first, "a refill made stale by a walk");
+
+    // refill taken at T, with T+2 an axi_clk edge and the first edge of a core reset
+    core_reset();
+    u_l2.check_name = "inject spent";
+    reg_write(REG_PARITY_INJECT, 32'h10);
+    u_l2.hold_new = 1;
+    redirect(second);
+    wait_request(second);
+    park();
+    u_l2.hold_new = 0;
+    u_axi.axi_edge();
+    start = longint'(edge_count);
+    #(skew_ns);
+    u_l2.release_line(second[42:5]);
+    cycles(3);
+    #(skew_ns);
+    rst_n = 1'b0;
+    cycles(3);
+    #(skew_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    expect_walk();
+    taken = u_l2.taken_edge(second[42:5], start);
+    if (taken != start + 2 || !axi_edge_at.exists(taken + 2))
+      fail($sformatf("setup: inject spent: the refill of %011x was taken at edge %0d, aimed at %0d, two edges before an axi_clk edge",
+                     second, taken, start + 2));
+    wait_walk();
+    check_fault_kept(second, "a refill lost to a core reset");
+
+    // refill taken at T and written at T+3, with T+4 the first edge of a core reset and no
+    // axi_clk edge, so the use reaches the register only after the reset
+    core_reset();
+    u_l2.check_name = "inject spent";
+    reg_write(REG_PARITY_INJECT, 32'h10);
+    u_l2.hold_new = 1;
+    redirect(third);
+    wait_request(third);
+    park();
+    u_l2.hold_new = 0;
+    u_axi.axi_edge();
+    @(posedge clk);
+    start = longint'(edge_count);
+    #(skew_ns);
+    u_l2.release_line(third[42:5]);
+    cycles(5);
+    #(skew_ns);
+    rst_n = 1'b0;
+    cycles(3);
+    #(skew_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    expect_walk();
+    taken = u_l2.taken_edge(third[42:5], start);
+    if (taken != start + 2 || axi_edge_at.exists(taken + 4))
+      fail($sformatf("setup: inject spent: the refill of %011x was taken at edge %0d, aimed at %0d, four edges before a clk edge that is no axi_clk edge",
+                     third, taken, start + 2));
+    wait_walk();
+    check_fault_spent(third, "a refill written one edge before a core reset");
+    u_l2.check_name = "";
+  endtask
+
+  // A group that read a line with a bad slot before the line's refetch was written is dropped after the
+  // write. It must not request the line again: it is replayed and hits the new line, so the error is
+  // counted and logged once. The refetch is taken at T and written at T+3, and the redirect is sampled
+  // at T-1, T or T+1 (lead 0 to 2), so the group's drop is handled in one of the two cycles after the
+  // write. A redirect at T+1 holds the write-back off by one cycle.
+  task automatic check_written_line(input logic [63:0] line, input int lead);
+    logic [31:0] count;
+    longint unsigned since;
+    longint aimed;
+    longint taken;
+    int way;
+    u_l2.check_name = "written line";
+    plant_error(line, 1'b0, 3'd2);
+    clear_log();
+    reg_read(REG_PARITY_COUNT, count);
+    since = edge_count;
+
+    u_l2.hold_new = 1;
+    redirect(line);
+    wait_request(line);
+    way = u_l2.requested_way(line[42:5], since);
+    park();
+    u_l2.hold_new = 0;
+
+    // the younger groups' misses are returned first
+    foreach (u_l2.requests[i])
+      if (u_l2.requests[i].line != line[42:5])
+        u_l2.release_line(u_l2.requests[i].line);
+    settle();
+    @(posedge clk);
+    #(skew_ns);
+    u_l2.release_line(line[42:5]);
+    cycles(lead);
+    redirect(line);
+    aimed = longint'(redirect_edge);
+    cycles(2);
+    taken = u_l2.taken_edge(line[42:5], since);
+    if (taken != aimed + 1 - lead)
+      fail($sformatf("setup: written line: the refetch of %011x was taken at edge %0d, aimed at %0d", line, taken,
+                     aimed + 1 - lead));
+    run_to(line + 64'h40, 2000);
+    park();
+    settle();
+    if (u_l2.requests_for(line[42:5], since) != 1)
+      fail($sformatf("edge %0d: written line: %0d requests for line %011x, expected one; the group sampled at edge %0d read it before its refetch, taken at edge %0d, was written, so it is replayed and the line is not requested again",
+                     edge_count, u_l2.requests_for(line[42:5], since), line, aimed, taken));
+    expect_register(REG_PARITY_COUNT, count + 1, "written line",
+                    $sformatf("PARITY_COUNT after one slot error of line %011x", line));
+    expect_register(REG_PARITY_LOG, log_entry(line, 1'b0, 3'd2, way), "written line",
+                    $sformatf("PARITY_LOG after one slot error of line %011x", line));
+    u_l2.check_name = "";
+  endtask
+
+  task automatic test_meet();
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 6;
+    wait_walk();
+    check_entry_wait(64'h1_2400, 64'h1_4400, 64'h1_6800, 64'h1_7200);
+    core_reset();
+    check_inject_slot(64'h2_0400);
+    core_reset();
+    check_walk_start(64'h3_9000, 64'h3_A000, 0);
+    check_walk_start(64'h3_B000, 64'h3_9000, 1);
+    core_reset();
+    check_inject_spent(64'h4_1200, 64'h4_5600, 64'h4_9A00);
+    core_reset();
+    for (int lead = 0; lead < 3; lead++)
+      check_written_line(64'h5_0C40 + 64'(lead * 'h400), lead);
+
+    // a countable hit at the end
+    warm(64'h9100, 64'h9180);
+    redirect(64'h9124);
+    run_to(64'h9160, 100);
+    park();
+  endtask
+
+  //------------------------------------------------------------------
 
   task automatic finish_run();
     if (u_score.redirects_sampled > 0) begin
@@ -2402,6 +2892,7 @@ module ifu_tb;
       "credit":   test_credit();
       "decode":   test_decode();
       "random":   test_random(400);
+      "meet":     test_meet();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     cycles(20);

@@ -42,7 +42,11 @@ module ifu_tb_l2
   request_t requests [$];
   logged_t  request_log [$];
   logged_t  shown_log [$];
+  logged_t  taken_log [$];
   int       presented;
+
+  // name of the running check, put in front of the request rule failures
+  string    check_name;
 
   // settings
   int       latency_min;
@@ -76,6 +80,7 @@ module ifu_tb_l2
 
   initial begin
     presented = -1;
+    check_name = "";
     latency_min = 4;
     latency_max = 4;
     hold_new = 0;
@@ -205,6 +210,20 @@ module ifu_tb_l2
     return -1;
   endfunction
 
+  // edge at which the first refill of the line since an edge was taken, or -1
+  function automatic longint taken_edge(input logic [42:5] line, input longint unsigned since);
+    foreach (taken_log[i])
+      if (taken_log[i].line == line && taken_log[i].at >= since)
+        return longint'(taken_log[i].at);
+    return -1;
+  endfunction
+
+  // new code for a line, as software writes it before an invalidation
+  function automatic void set_line_data(input logic [42:5] line, input logic [255:0] data);
+    for (int k = 0; k < 8; k++)
+      program_words[{line[15:5], 3'(k)}] = data[32*k +: 32];
+  endfunction
+
   function automatic void release_line(input logic [42:5] line);
     foreach (requests[i])
       if (requests[i].line == line && requests[i].held) begin
@@ -253,6 +272,10 @@ module ifu_tb_l2
     way_disable_changed = edge_count;
   endfunction
 
+  function automatic void request_fail(input string message);
+    fail($sformatf("edge %0d: %s%s", edge_count, (check_name == "") ? "" : {check_name, ": "}, message));
+  endfunction
+
   function automatic void accept_request();
     logic [42:5] line;
     logic [7:0] set;
@@ -268,26 +291,25 @@ module ifu_tb_l2
         continue;
       live++;
       if (requests[i].line == line)
-        fail($sformatf("edge %0d: miss request for line %011x while the request at edge %0d for it is outstanding; a miss on an outstanding line sends no request",
-                       edge_count, {line, 5'b0}, requests[i].asked));
+        request_fail($sformatf("miss request for line %011x while the request at edge %0d for it is outstanding; a miss on an outstanding line sends no request",
+                               {line, 5'b0}, requests[i].asked));
       else if (requests[i].line[12:5] == set && requests[i].way == miss_way)
-        fail($sformatf("edge %0d: miss request for line %011x names set %02x way %0d, already promised to line %011x (edge %0d); each (set, way) names at most one request",
-                       edge_count, {line, 5'b0}, set, miss_way, {requests[i].line, 5'b0}, requests[i].asked));
+        request_fail($sformatf("miss request for line %011x names set %02x way %0d, already promised to line %011x (edge %0d); each (set, way) names at most one request",
+                               {line, 5'b0}, set, miss_way, {requests[i].line, 5'b0}, requests[i].asked));
     end
     if (live >= 2)
-      fail($sformatf("edge %0d: miss request for line %011x makes %0d outstanding; at most two", edge_count,
-                     {line, 5'b0}, live + 1));
+      request_fail($sformatf("miss request for line %011x makes %0d outstanding; at most two", {line, 5'b0}, live + 1));
     if (way_disable[miss_way] && (way_disable_before[miss_way] || edge_count > way_disable_changed + 16))
-      fail($sformatf("edge %0d: miss request for line %011x chose way %0d, which CTRL disables (%b)", edge_count,
-                     {line, 5'b0}, miss_way, way_disable));
+      request_fail($sformatf("miss request for line %011x chose way %0d, which CTRL disables (%b)", {line, 5'b0}, miss_way,
+                             way_disable));
     held_way = find_way(line);
     if (held_way >= 0) begin
       if (!way_poisoned[set][held_way])
-        fail($sformatf("edge %0d: miss request for line %011x, which was refilled into way %0d and is still valid",
-                       edge_count, {line, 5'b0}, held_way));
+        request_fail($sformatf("miss request for line %011x, which was refilled into way %0d and is still valid",
+                               {line, 5'b0}, held_way));
       else if (held_way != int'(miss_way))
-        fail($sformatf("edge %0d: the parity miss of line %011x chose way %0d; the failing way %0d must be the victim",
-                       edge_count, {line, 5'b0}, miss_way, held_way));
+        request_fail($sformatf("the parity miss of line %011x chose way %0d; the failing way %0d must be the victim",
+                               {line, 5'b0}, miss_way, held_way));
     end
     r.line = line;
     r.way = miss_way;
@@ -320,6 +342,7 @@ module ifu_tb_l2
       strays_accepted++;
       return;
     end
+    taken_log.push_back('{at: edge_count, line: r.line, way: r.way});
     if (r.stale) begin
       refills_dropped++;
       return;

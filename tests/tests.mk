@@ -126,3 +126,23 @@ lag-check-bad:
 .PHONY: revision-check-bad
 revision-check-bad:
 	$(call bad_bench_run,revision_bad,tests/cases/revision_wrong.patch,+test=axi +seed=$(TEST_SEED),^BENCH FAIL edge [0-9]+: register 000 reads)
+
+# Each check of +test=meet (interface specification, sections Registers and Where requests
+# meet) must fail, and nothing else, on a copy that takes back its one mend of release 2.1.
+# The walk's copy and the fault spending's copy both keep the miss table's write_live, which
+# the two mends share.
+.PHONY: entry-wait-check-bad inject-slot-check-bad walk-start-check-bad inject-spent-check-bad written-line-check-bad
+entry-wait-check-bad:
+	$(call bad_bench_run,entry_wait_bad,tests/cases/fault_entry_wait.patch,+test=meet +seed=$(TEST_SEED),entry wait:)
+
+inject-slot-check-bad:
+	$(call bad_bench_run,inject_slot_bad,tests/cases/fault_inject_slot.patch,+test=meet +seed=$(TEST_SEED),inject slot:)
+
+walk-start-check-bad:
+	$(call bad_bench_run,walk_start_bad,tests/cases/fault_walk_start.patch,+test=meet +seed=$(TEST_SEED),walk start:)
+
+inject-spent-check-bad:
+	$(call bad_bench_run,inject_spent_bad,tests/cases/fault_inject_spent.patch,+test=meet +seed=$(TEST_SEED),inject spent:)
+
+written-line-check-bad:
+	$(call bad_bench_run,written_line_bad,tests/cases/fault_written_line.patch,+test=meet +seed=$(TEST_SEED),written line:)
