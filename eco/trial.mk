@@ -1,12 +1,14 @@
-# Metal-only trials on the routed levels of release 2.0: a patched copy of the
+# Metal-only trials on the routed levels: a patched copy of the
 # sources and its resynthesis, the spares picked against the routed level, the
 # change made by those spares and metal alone, and the changed level's GDS
 
 TRIAL := $(BUILD)/trial
-TRIAL_LEVELS := ifu_top ifu_slice
+# The top's trial (eco/top_trial.patch, flow/trial_ifu_top.tcl, signoff/ifu_top_trial.toml)
+# changes the routed top of release 2.0 and runs at that release's commit, 65c3250. The slice
+# of release 2.1 is the slice of 2.0, so its trial still runs here.
+TRIAL_LEVELS := ifu_slice
 # what the patches may change: sources, benches, the model and its tests
 TRIAL_COPIED := rtl tb model tests/test_model.py tests/cases
-trial_patch_ifu_top := eco/top_trial.patch
 trial_patch_ifu_slice := eco/slice_trial.patch
 
 trial_rtl_files = $(shell python3 scripts/rtl_files.py $1 --dir $(TRIAL)/$1/src/rtl \
@@ -87,11 +89,7 @@ $(foreach level,$(TRIAL_LEVELS),$(eval $(call trial_rules,$(level))))
 include tools/trial.mk
 
 # whole sign-off of the changed levels
-.PHONY: signoff-ifu_top_trial signoff-ifu_slice_trial
-signoff-ifu_top_trial: $(TRIAL)/ifu_top/final.def $(TRIAL)/ifu_top/final.gds $(TRIAL)/ifu_top/synth.v \
-  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).typical.lib)
-	$(SIGNOFF) run signoff/ifu_top_trial.toml -j $(THREADS) --out $(BUILD)/signoff_full/ifu_top_trial
-
+.PHONY: signoff-ifu_slice_trial
 signoff-ifu_slice_trial: $(TRIAL)/ifu_slice/final.def $(TRIAL)/ifu_slice/final.gds $(TRIAL)/ifu_slice/synth.v
 	$(SIGNOFF) run signoff/ifu_slice_trial.toml -j $(THREADS) --out $(BUILD)/signoff_full/ifu_slice_trial
 
