@@ -11,7 +11,6 @@ module ifu_refill
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         s_axi_aresetn,
   input  logic         scan_en,
 
   // refill port
@@ -189,17 +188,14 @@ module ifu_refill
     end
   end
 
-  // The use is held for the AXI registers, which a core reset leaves alone, so only the AXI
-  // reset clears it. A line written just before a core reset then spends its fault whatever
-  // the phase of axi_clk, and axi_phase stays low through the reset.
+  // The use is held until an axi_clk edge has seen it, and no reset clears it. The AXI
+  // registers keep their values through a core reset, in which axi_phase stays low, so a line
+  // written just before the reset spends its fault whatever the phase of axi_clk. The AXI
+  // inputs may not reach this clock's registers, so the AXI reset cannot clear it either: the
+  // first cycle with axi_phase high after power-on empties it, before the AXI reset ends.
   always_ff @(posedge clk) begin
-    if (!s_axi_aresetn) begin
-      instr_used_q <= 1'b0;
-      tag_used_q <= 1'b0;
-    end else begin
-      instr_used_q <= (write_valid_q & rf_instr_q & write_live) | (instr_used_q & ~axi_phase);
-      tag_used_q <= (write_valid_q & rf_inject_q & write_live) | (tag_used_q & ~axi_phase);
-    end
+    instr_used_q <= (write_valid_q & rf_instr_q & write_live) | (instr_used_q & ~axi_phase);
+    tag_used_q <= (write_valid_q & rf_inject_q & write_live) | (tag_used_q & ~axi_phase);
   end
 
   assign rf_valid = rf_valid_q;

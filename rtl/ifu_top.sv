@@ -430,7 +430,6 @@ module ifu_top
   ifu_refill u_refill (
     .clk               (clk),
     .rst_n             (rst_n),
-    .s_axi_aresetn     (s_axi_aresetn),
     .scan_en           (scan_en),
     .refill_valid      (refill_valid),
     .refill_data       (refill_data),
