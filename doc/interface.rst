@@ -81,14 +81,13 @@ L+1, when L misses at the same compare      edge 3                the edge after
 line of a slot with a parity error          edge 5                edge 7
 ==========================================  ====================  ================================
 
-The rule and these figures hold for every release from 1.0.1 on, whose miss and fetch control are
-those of release 1.0. Releases 1.1 and 2.0 change only the parity log and its hand-over and the
-``ID`` register, and releases 1.2 and 1.2.1 change metal only.
+The rule and these figures hold for every release from 1.0.1 on.
 
-A group whose line misses waits for the refills it needs, and no group is issued while it waits,
-so ``GROUPS`` does not change. Once those refills are written the group is issued again as a
-replay. A redirect ends the wait at once, and a wait on a miss that an invalidation walk made stale
-ends with the walk.
+A group whose line misses waits for the refills it needs, and no group is issued while it waits, so
+``GROUPS`` does not change. A line that finds both entries in use waits until one of them frees, and
+a line that finds every enabled way of its set promised waits until an entry of that set frees. Once
+its waits end the group is issued again as a replay. A redirect ends the wait at once, and a wait on
+a miss that an invalidation walk made stale ends with the walk.
 
 ``refill_ready`` is low only while a line waits in the refill input register. A line leaves the
 register in the cycle in which its write-back starts, which is the cycle before its ``rf_valid``
@@ -577,8 +576,8 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - [31:8] 0x494655 (ASCII "IFU"), [7:4] base-layer release, [3:0] metal revision; 0x49465520
-       in release 2.0
+     - [31:8] 0x494655 (ASCII "IFU"), [7:4] base-layer release, [3:0] metal revision; 0x49465540
+       in release 2.1
    * - 0x004
      - ``CTRL``
      - RW
@@ -646,12 +645,13 @@ Access rules:
   takes its address.
 
 ``ID``
-   Bits 7:4 give the base-layer release, which is 2 for release 2.0 and is a constant of the RTL.
+   Bits 7:4 give the base-layer release, which is 4 for release 2.1 (2 for release 2.0) and is a
+   constant of the RTL.
    Bits 3:0 give the metal revision, which is 0 at every base-layer release. Each bit of the
    metal revision is driven by its own pair of a tie-high and a tie-low cell, of which only one is
    connected. A later release that changes metal only raises the field by one, by moving the
    connection of each bit that changes from one cell of its pair to the other, and adds, removes
-   or moves no cell for it. The first such release after 2.0 reads 0x49465521. The field counts
+   or moves no cell for it. The first such release after 2.1 reads 0x49465541. The field counts
    up to 15, so a sixteenth change after one set of base layers needs new base layers. A release
    with new base layers raises bits 7:4 and sets bits 3:0 back to 0.
 

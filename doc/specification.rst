@@ -305,7 +305,8 @@ The miss table has two entries, each holding a line address and a victim way. A 
 ``miss_addr`` and ``miss_way``, and the L2 returns the line with the set and way it was sent. The
 victim is an invalid enabled way, else the next enabled way after a round-robin pointer. A way that
 is promised to an outstanding miss in the same set is never chosen, and a miss that finds no way
-waits for an outstanding refill. Refills may come back in either order.
+waits until a refill of its set frees an entry. A miss that finds both entries in use waits until
+one of them frees. Refills may come back in either order.
 
 Two rules keep a line from being installed twice. A miss is compared with the outstanding requests,
 and a match sends no request. A miss is also compared with the lines written since the group's tags
@@ -1288,11 +1289,13 @@ only if the check fails on exactly those two faults.
 Metal-only trials
 =================
 
-Two trials show how a metal-only release after 2.0 would use the spares (section Spare cells) on
-the routed layouts of release 2.0. Neither is delivered. Each is a patch to a copy of the source
-(``eco/top_trial.patch``, ``eco/slice_trial.patch``) with its resynthesis for the equivalence
-checks, and a script that makes the same change in the routed database (``flow/trial_ifu_top.tcl``,
-``flow/trial_ifu_slice.tcl``, run by ``make trial-final-LEVEL``).
+Two trials show how a metal-only release would use the spares (section Spare cells) on the routed
+layouts of release 2.0. Neither is delivered. The top's trial runs at the commit of release 2.0,
+since release 2.1 has a new top. The slice of release 2.1 is that of 2.0, and its trial runs on it.
+Each is a patch to a copy of the source (``eco/top_trial.patch``, ``eco/slice_trial.patch``) with
+its resynthesis for the equivalence checks, and a script that makes the same change in the routed
+database (``flow/trial_ifu_top.tcl``, ``flow/trial_ifu_slice.tcl``, run by
+``make trial-final-LEVEL``).
 
 The script finds the cells and nets of the change by name: registers by their RTL name, ports by
 theirs, and a net that has no name of its own by its place beside a named one. Each gate then
@@ -1422,6 +1425,13 @@ Run                    What it covers
                        during a walk
 ``+test=credit``       each queue starved in turn, every queue exhausted and returned while
                        exhausted, and random returns with redirects
+``+test=meet``         a line that finds both entries in use, and L+1 behind L's last free entry,
+                       requested once one entry frees; ``PARITY_INJECT`` read back once its faults
+                       are applied; a redirect sampled one edge after a write to ``INVALIDATE`` or
+                       ``CTRL`` takes effect; an armed fault kept by a refill that a walk makes
+                       stale or a core reset catches, and spent by one written one edge before a
+                       core reset; a group that read a line before its refetch was written,
+                       replayed with no second request
 ``+test=random``       random redirects, credit and L2 behaviour, walks and way-disable writes,
                        run with ``+seed=1`` and ``+seed=2``
 =====================  ==========================================================================
