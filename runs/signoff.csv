@@ -55,18 +55,18 @@ ifu_top,bench_fetch_per_kcycle,8000
 ifu_top,bench_fill_write_cycles,14
 ifu_top,bench_redirect_cycles,7
 ifu_top,bench_refill_after_redirect,2
-ifu_top,cell_area_um2,1811.27
+ifu_top,cell_area_um2,1883.4
 ifu_top,core_area_um2,53190.2
 ifu_top,die_area_um2,53190.2
 ifu_top,excepted_endpoints,0
 ifu_top,exceptions,4
-ifu_top,hold_slack_ns,0.00393
+ifu_top,hold_slack_ns,0.006194
 ifu_top,period_ns,1.176
-ifu_top,power_mw,124.588
-ifu_top,setup_slack_ns,0.105641
-ifu_top,synth_cells,6556
-ifu_top,timed_endpoints,12534
-ifu_top,wire_length_um,203113
+ifu_top,power_mw,124.767
+ifu_top,setup_slack_ns,0.087474
+ifu_top,synth_cells,6779
+ifu_top,timed_endpoints,12714
+ifu_top,wire_length_um,205238
 ifu_top_eco,bench_dispatch_per_kcycle,6000
 ifu_top_eco,bench_fetch_per_kcycle,8000
 ifu_top_eco,bench_fill_write_cycles,14
