@@ -34,8 +34,9 @@ south    ``disp_*``, ``credit_*``                          1,118  x 116.35 to 20
 
 The regions are those given to pin placement. In the final DEF the pins lie within y 68.05 to
 94.93 um on both side edges, x 116.30 to 209.87 um on the north edge and x 119.89 to 207.85 um on
-the south edge. In release 2.0 ``clk`` is on M5 at x 199.548 um of the north edge and ``rst_n`` on M5
-at x 202.140 um (up to release 1.2.1, x 202.52 um on M5 and x 202.58 um on M7). The supply pins are the M9 straps (section Power).
+the south edge. In release 2.1 ``clk`` is on M5 at x 199.740 um of the north edge and ``rst_n`` on M5
+at x 198.588 um (in release 2.0 at x 199.548 and 202.140 um, and up to release 1.2.1 at x 202.52 um
+on M5 and x 202.58 um on M7). The supply pins are the M9 straps (section Power).
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for power only. Its abstract blocks
 M1 to M8 over the whole die but for the sensor keep-out, which is open on M1 to M3, and, from
@@ -75,20 +76,20 @@ Sensor exit window
 Up to release 1.1 the sensor's wires could not leave the keep-out. Outside it M1 to M3 are blocked
 over the whole die, and over it M4 to M8 were blocked, so the chip's router found no way to the
 block's edge or up to M9. Release 1.2 reserves an exit window inside the keep-out, in which the
-block has no metal on M1 to M8. In release 2.0 its box is (123.744, 90.660) to (125.304, 92.220)
+block has no metal on M1 to M8. In release 2.1 its box is (123.744, 75.924) to (125.304, 77.484)
 um, 1.56 x 1.56 um, the place that the window plan picks on the globally routed top
-(specification, section Sensor exit window). In releases 1.2.1 and 1.2 it stood at (125.040,
-89.220) and (124.992, 89.220) um. The final DEF blocks it for routing on M4 to M8 and on V4 to V7,
+(specification, section Sensor exit window). In release 2.0 it stood at (123.744, 90.660) um, and
+in releases 1.2.1 and 1.2 at (125.040, 89.220) and (124.992, 89.220) um. The final DEF blocks it for routing on M4 to M8 and on V4 to V7,
 and the hand-off LEF opens it on M4 to M8 and on V3 to V8, beside the keep-out's opening on M1 to
 M3.
 
 The sensor's wires climb through the window from M3 to M9, each in a via stack of its own, and
 leave on M9, north or south, between the block's M9 straps. M9 holds nothing but the straps over
 the block, so the wires can run on M9 over the block to its north or south edge. Around the
-window of release 2.0 the nearest M9 straps stand 3.14 um west of the box (x 119.00 to 120.60 um)
-and 14.14 um east of it (x 139.44 to 141.04 um), and the nearest M8 straps 1.14 um north (y 93.36
-to 94.96 um) and 4.62 um south (y 84.44 to 86.04 um). Below them the nearest straps are an M6
-strap 0.30 um north of the box, an M7 strap 0.84 um west, and M5 straps 1.66 um east and 2.23 um
+window of release 2.1 the nearest M9 straps stand 3.14 um west of the box (x 119.00 to 120.60 um)
+and 14.14 um east of it (x 139.44 to 141.04 um), and the nearest M8 straps 4.36 um north (y 81.84
+to 83.44 um) and 1.40 um south (y 72.92 to 74.52 um). Below them the nearest straps are an M6
+strap 0.02 um south of the box, an M7 strap 0.84 um west, and M5 straps 1.66 um east and 2.23 um
 west of it. The chip joins the sensor's supply from these straps or brings it with the signals.
 
 The window holds 16 signal wires at the kit's least M9 width (0.040 um) and one supply pair at
@@ -100,7 +101,7 @@ width and height for each signal wire. The straps on M5 to M8 leave a clear span
 um across and 5.09 um up over the keep-out. A window for 47 signal wires (4.04 um) would fit that
 span only with its west edge between x 122.90 and 122.92 um, off the plan's 0.048 um grid, so the
 plan finds a place for at most 46 signal wires with the supply pair (288 candidates on the top of
-release 2.0). More than that would need the top's supply grid changed.
+release 2.0, whose straps release 2.1 keeps). More than that would need the top's supply grid changed.
 
 In releases 1.2 and 1.2.1 the window was a metal-only ECO on the routed top of release 1.1
 (``runs/17_sensor_window.rst`` and ``runs/19_sensor_trial.rst``). From release 2.0 it is part of
@@ -135,30 +136,32 @@ it narrows the last stretch to the least width, which breaks M9's least step of 
 sides. The trial therefore routes the pair at the least width. With
 ``SENSOR_TRIAL_SUPPLY_FACTOR=2`` it routes the pair at twice the width and draws the die's M9 pins
 of the pair at that width too, so that the router has no narrowing to make before them. The table
-gives the release 2.0 build (run 24) on the LEF of 2.0 and on that of release 1.1.
+gives the release 2.1 build (run 26) on the LEF of 2.1 and on that of release 1.1.
 
 ========================================  ================  ================  ================
-Result                                    LEF of 2.0        LEF of 2.0,       LEF of
+Result                                    LEF of 2.1        LEF of 2.1,       LEF of
                                                             supply at 2 w     release 1.1
 ========================================  ================  ================  ================
 nets joined by metal                      18 of 18          18 of 18          18 of 18
-router violations                         0                 4 least-step on   224 (cut shorts
-                                                            M8, where the     and cut spacing,
-                                                            pair meets the    and others)
+router violations                         0                 6 least-step, 2   205 (162 shorts,
+                                                            on M8 and 4 on    cut spacing and
+                                                            M9, where the     others)
+                                                            pair meets the
                                                             die's pins
 wires on M4 to M8 outside the window      none              none              none
-wire on M1 to M3, M4 to M8, M9 (um)       1.6, 113.3,       2.4, 114.7,       1,412.3, 308.9,
-                                          1,437.7           1,442.3           1,230.4
-detailed routing                          2.4 s             13.1 s            2.7 s
+wire on M1 to M3, M4 to M8, M9 (um)       2.1, 110.1,       1.4, 218.9,       1,462.1, 349.0,
+                                          1,704.0           2,324.2           1,394.6
+detailed routing                          2.1 s             16.4 s            48.6 s
 verdict                                   PASS              FAIL              FAIL
 ========================================  ================  ================  ================
 
-With the pins drawn at twice the width the faults moved from M9 to M8, two on each supply net
-beside the die's pin of that net, so the wider rule still does not route
-clean, and the trial keeps the pair at the least width for its verdict. In release 1.2.1 on its
-own stand-in, which filled the keep-out south of the window only, the figures were 0 violations on
-the delivered LEF, 6 least-step faults at twice the width with pins of the least width, and 118 on
-the LEF of release 1.1.
+With the pins drawn at twice the width the faults stand beside the die's pins of the pair, two on
+M8 on ``sensor_vdd`` and four on M9 on ``sensor_vss``, so the wider rule still does not route
+clean, and the trial keeps the pair at the least width for its verdict. On the top of release 2.0
+the figures were 0 violations on its LEF, 4 least-step faults on M8 at twice the width, and 224
+on the LEF of release 1.1. In release 1.2.1 on its own stand-in, which filled the keep-out south
+of the window only, they were 0 violations on the delivered LEF, 6 least-step faults at twice the
+width with pins of the least width, and 118 on the LEF of release 1.1.
 
 The LEF of release 1.1 is written again from the top of release 1.1 by the hand-off's abstracts and
 the LEF writer without the window's settings, and it equals byte for byte the LEF that release 1.1
@@ -208,7 +211,9 @@ Release 2.0 tried this on its own routed top and slice, in changes that are not 
 um from the mean of the cells on its nets, and the metal revision of ``ID`` goes to 1 by moving bit
 0's load to its tie-high. On the slice, one spare NOR2, 16.2 um from its logic, keeps the banks'
 read registers from loading in a flush cycle. Both changed no cell and reached SIGNOFF PASS against
-a copy of the RTL with the same change.
+a copy of the RTL with the same change. Release 2.1 has a new top, so the top's trial runs at the
+commit of release 2.0 only. The slice of release 2.1 is that of 2.0, and its trial runs on it with
+the figures below.
 
 =============================================  ========================  ========================
 Figure                                         Top trial                 Slice trial
@@ -234,11 +239,12 @@ loads.
 Revision field
 --------------
 
-From release 2.0, ``ID`` reads 0x49465520: bits 7:4 give the base-layer release (2) and bits 3:0
-the metal revision (0), and releases 1.0 to 1.2.1 read 0x49465530 (interface specification,
-section Registers). Each revision bit is driven by its own pair of a tie-high and a tie-low cell in
-the AXI block's fence (``u_axi_regs.g_revision[N].u_revision``), of which only the tie-low drives
-the bit's net at 2.0. Synthesis and the layout keep both cells of each pair, so the register read
+Release 2.1 reads 0x49465540 in ``ID``: bits 7:4 give the base-layer release (4) and bits 3:0 the
+metal revision (0). Release 2.0 read 0x49465520 (base-layer release 2), and releases 1.0 to 1.2.1
+read 0x49465530, which is why the base-layer release skips 3 (interface specification, section
+Registers). Each revision bit is driven by its own pair of a tie-high and a tie-low cell in the
+AXI block's fence (``u_axi_regs.g_revision[N].u_revision``), of which only the tie-low drives the
+bit's net at 2.0 and 2.1. Synthesis and the layout keep both cells of each pair, so the register read
 does not fold the constant into its logic, and a later metal-only release raises the field by
 moving each changed bit's net from one cell of its pair to the other, with no cell added, removed,
 moved or resized. The chip's software can tell the parity log rule of release 1.1 and later from
@@ -268,20 +274,22 @@ Timing closes at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at t
 (FF, 0.77 V, 0 C) for hold, with 35 ps of setup and 8 ps of hold uncertainty and an on-chip
 variation of 0.95 (early) and 1.05 (late) on cells and wires. Port budgets count from the clock
 arrival at a named register near the mean (section Budget registers). In flat timing of the
-release 2.0 build (run 24) the mean arrivals, counted from the ``clk`` port, are as follows. The
+release 2.1 build (run 26) the mean arrivals, counted from the ``clk`` port, are as follows. The
 registers include the spare flops on the tree (13 at the top, 2 in each slice, 4 in the dispatch
 partition).
 
 ==============================  ==========  ==================  ==================
 Level                           Registers   Slow corner         Fast corner
 ==============================  ==========  ==================  ==================
-top, its own registers          1,691       333.0 ps            198.6 ps
-``u_dispatch``                  3,019       331.1 ps            201.0 ps
-``u_slice0`` to ``u_slice3``    3,266 each  333.7 to 343.8 ps   207.4 to 219.6 ps
+top, its own registers          1,736       374.9 ps            236.3 ps
+``u_dispatch``                  3,019       372.2 ps            232.3 ps
+``u_slice0`` to ``u_slice3``    3,266 each  363.6 to 372.0 ps   232.2 to 239.4 ps
 ==============================  ==========  ==================  ==================
 
-In run 11 (releases 1.0 to 1.2.1) they were 366.4, 366.9 and 359.8 to 366.0 ps at the slow corner
-and 233.5, 235.0 and 232.1 to 238.0 ps at the fast corner. The trees of release 2.0 are new, and
+In release 2.0 (run 24) they were 333.0, 331.1 and 333.7 to 343.8 ps at the slow corner and 198.6,
+201.0 and 207.4 to 219.6 ps at the fast corner, and in run 11 (releases 1.0 to 1.2.1) 366.4, 366.9
+and 359.8 to 366.0 ps and 233.5, 235.0 and 232.1 to 238.0 ps. The partitions of release 2.1 are
+those of 2.0, but the top's tree is new and reaches them about 40 ps later at the slow corner, so
 the chip must balance its clock to the arrivals of the release that it takes.
 
 The ``axi_clk`` registers hang on the same tree behind the gate. The chip should balance its own
@@ -401,13 +409,15 @@ Budget registers
 A budget counts from the clock arrival at one register that stands for the mean. The register of
 each level, mode and clock is named once in ``constraints/budget_registers.txt``, which ``make
 budget-registers`` writes, and flat timing and the hand-off SDC both read it from there. Release
-2.0 picked the list again on its own layouts with their hand-off parasitics. In the top it is
-``u_refill.input_data_q[204]$_DFF_P_/CLK`` for ``clk`` and ``u_axi_regs.log_q[1]$_SDFF_PP0_/CLK``
-for ``axi_clk``, in both modes. The slice counts from ``u_column1.g_row[6].row_op[89]$_DFF_P_/CLK``
-and the dispatch partition from ``u_window.g_column[6].g_entry[1].op[38]$_DFF_P_/CLK``. Each lies
-within 0.5 ps of its level's mean midway arrival at every corner: the top's ``clk`` register
-0.0, 0.4 and 0.5 ps before the mean of the top's 1,604 registers on ``clk`` at the slow, typical
-and fast corners. Up to release 1.2.1 the top counted from ``u_tag_array.tag_l_q[13]$_DFF_P_/CLK``
+2.1 picked the list again on its own layouts with their hand-off parasitics. In the top it is
+``u_fetch_ctrl.flush_q$_SDFF_PP0_/CLK`` for ``clk`` and ``u_axi_regs.log_q[5]$_SDFF_PP0_/CLK`` for
+``axi_clk``, in both modes. The slice counts from ``u_column1.g_row[6].row_op[89]$_DFF_P_/CLK`` and
+the dispatch partition from ``u_window.g_column[6].g_entry[1].op[38]$_DFF_P_/CLK``, as in release
+2.0. Each lies within 0.5 ps of its level's mean midway arrival at every corner: the top's ``clk``
+register 0.0, 0.2 and 0.0 ps from the mean of the top's 1,649 registers on ``clk`` at the slow,
+typical and fast corners. In release 2.0 the top counted from
+``u_refill.input_data_q[204]$_DFF_P_/CLK`` and ``u_axi_regs.log_q[1]$_SDFF_PP0_/CLK``. Up to
+release 1.2.1 the top counted from ``u_tag_array.tag_l_q[13]$_DFF_P_/CLK``
 and ``u_axi_regs.aw_addr_q[6]$_DFFE_PP_/CLK``, the slice from
 ``u_column1.g_row[0].row_op[12]$_DFF_P_/CLK`` and the dispatch partition from
 ``u_window.g_column[7].g_entry[0].op[51]$_DFF_P_/CLK``. Flat timing and the hand-off stop when a
@@ -769,7 +779,11 @@ top's floorplan (section Sensor exit window). The outlines, the pin edges and re
 grid and the keep-out are those of release 1.2.1, and the partitions' pins are unchanged. The
 top's pins keep their edges and regions but stand at new places within them (``clk``, for
 example, is on M5 at x 199.55 um, in place of x 202.52 um), and the window has moved, so the chip
-must take every view of release 2.0 anew and route to the new pin places.
+must take every view of release 2.0 anew and route to the new pin places. Release 2.1 lays out the
+top anew again, with the five mends of its source (README, section Release 2.1), and keeps the
+partitions of 2.0 byte for byte. Its top pins stand at new places within the same regions again
+(``clk`` on M5 at x 199.74 um), and the window has moved, so the chip must take the top's views of
+release 2.1 anew, while the partitions' views are those of 2.0.
 
 =================  ==========================================  ======================================  ===============
 Release            Top delivered                               ``PARITY_LOG``                          Exit window
@@ -778,11 +792,12 @@ Release            Top delivered                               ``PARITY_LOG``   
 1.1                ``build/eco/ifu_top`` (the ECO'd top)       first error, overflow, write clears     none
 1.2, 1.2.1         ``build/window/ifu_top`` (1.1 and window)   first error, overflow, write clears     M4 to M8
 2.0                ``build/ifu_top`` (laid out anew)           first error, overflow, write clears     M4 to M8
+2.1                ``build/ifu_top`` (laid out anew)           first error, overflow, write clears     M4 to M8
 =================  ==========================================  ======================================  ===============
 
-``make handoff`` takes the top of release 2.0 and holds its views to that top's whole sign-off run
+``make handoff`` takes the top of release 2.1 and holds its views to that top's whole sign-off run
 (``build/signoff_full/ifu_top``). The tops of releases 1.0 to 1.2.1 are built by ``make signoff``
-at their own commits (README, section Building and testing).
+at their own commits, and that of release 2.0 likewise (README, section Building and testing).
 
 =========  ===========================  =================  ===================================================
 View       File                         Corner or mode     Made from, and how
@@ -1085,7 +1100,11 @@ release runs of all three levels and the sensor trial among them, with the same 
 timing read +71.3 ps and +6.5 ps there. The release 2.0 build (run 24) ran every check of the table
 on the new layouts of all three levels, with the spare check of every level and its bad case, the
 sensor trial on the LEF of 2.0 and on that of release 1.1, and the metal-only trials on the top and
-the slice, with the same states. Flat timing read setup +83.3 ps and hold +3.4 ps there.
+the slice, with the same states. Flat timing read setup +83.3 ps and hold +3.4 ps there. The
+release 2.1 build (run 26) ran every check of the table again on the partitions of 2.0 and the new
+top, with the five bench checks of the mends' patches, the sensor trial on the LEF of 2.1 and on
+that of release 1.1, and the slice's metal-only trial, with the same states. Flat timing read setup
++74.4 ps and hold +4.2 ps there.
 
 ====================================================  ==========================================================
 Check                                                 State in release 1.0.1
@@ -1124,8 +1143,8 @@ Several figures rest on estimates or carry known misses.
   AXI ports itself (section Liberty).
 * The budget registers were picked in the hand-off's session, which sees the top's own registers
   only. Flat timing's mean takes in the partitions' registers too, so there the named ``clk``
-  register of release 2.0 lies 1.3 ps before the mean at the slow corner and 9.6 ps before it at
-  the fast corner. Sign-off's constraints still count from the mean arrival of each extraction,
+  register of release 2.1 lies 10.1 ps after the mean at the slow corner and 4.0 ps after it at
+  the fast corner (release 2.0: 1.3 and 9.6 ps before it). Sign-off's constraints still count from the mean arrival of each extraction,
   since sign-off's sdc check holds every port to its budget against that mean, so its port figures
   can move by a few picoseconds between layouts that differ by nothing near the ports.
 * The sensor's exit window was tried by routing a stand-in sensor's wires out through it (section
@@ -1134,5 +1153,5 @@ Several figures rest on estimates or carry known misses.
   rests on a rule of the router's stacking grid, which holds only while the chip places the block
   on its tracks. Up to release 1.1 the sensor's wires cannot leave the keep-out.
 * The spare cells have served only the metal-only trials of release 2.0 (section Spare cells),
-  which are not delivered. A partition's spares serve its own logic only, and a fix across levels
+  which are not delivered, and the slice's trial again on release 2.1. A partition's spares serve its own logic only, and a fix across levels
   needs spares at each level that it touches.

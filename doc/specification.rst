@@ -607,13 +607,12 @@ routes globally again around it and then routes in detail, so that no net of the
 move later. The guides are coarser than wires (a guide is a whole routing cell of 0.57 um), so
 the counts are higher than those of a routed top.
 
-On the top of release 2.0 the plan counts 7,992 candidates that fit the landing rule, with 7 to
-25 nets each. The window stands at (123.744, 90.660) to (125.304, 92.220) um, where the guides
-of 7 nets cross it (3 each on M4, M5 and M6, some on two layers), with at least 168.8 ps of setup
-and 28.0 ps of hold slack through them. The place of release 1.2.1 would have been crossed by 18
-and ranks 6,301st. Each change of the top's placement or routing moves the first candidate: in
-the runs that led to release 2.0 it moved three times.
-The box is set once, in the window's
+On the top of release 2.1 the plan counts 7,992 candidates that fit the landing rule, with 4 to
+19 nets each. The window stands at (123.744, 75.924) to (125.304, 77.484) um, where the guides
+of 4 nets cross it, all on M4, with at least 140.8 ps of setup and 36.3 ps of hold slack through
+them. The box of release 2.0 would have been crossed by 10 and ranks 1,291st. Each change of the
+top's placement or routing moves the first candidate: in the runs that led to release 2.1 it
+moved twice. The box is set once, in the window's
 settings (``flow/sensor_window.toml``), from which the detailed route stage, the floorplan and
 bus plan checks, the hand-off LEF and the sensor trial read it. The plan fails when the box
 there is not its first candidate, so a change of the top's routing that moves the best place
@@ -1222,15 +1221,14 @@ tied clock pin would leave a spare flop unclocked, and a fix that used it would 
 the tree afterwards, unbalanced. The spare flops are 2 of a slice's 3,266 flops and 4 of the
 dispatch partition's 3,019, but where one stands far from the other sinks of ``clk`` it lengthens
 the whole tree. In the slice, with one spare flop in the pin channel between ``u_bank1``'s way
-macros, the registers' clock arrives at 203.6 to 218.8 ps at the slow corner, against 183.5 to
-199.8 ps for the same pool without its two flops and 184.6 to 200.8 ps without spares. The spread
-stays about the same (15.2 against 16.3 ps). At the top of release 2.0 four leaf buffers of the tree drive a spare flop alone
-(``clknet_leaf_12_clk``, ``_17``, ``_23`` and ``_27``, for ``spare_west_0_0``, ``spare_core_1_0``,
-``spare_core_1_2`` and ``spare_core_2_1``), since no register stands near those flops. An ECO
-that drops spare flops from its netlist would sweep these buffers. A fix that uses a spare flop keeps its clock pin where the tree
-put it, so the skew does not move. A fix that needs a gated clock moves the pin to a leaf of
-that gate, as the ECO of release 1.1 did with its two flops, which adds one sink to that leaf and
-leaves the flop a few picoseconds off the leaf's balance.
+macros, the registers' clock arrives at 203.6 to 218.8 ps at the slow corner, against 183.5 to 199.8
+ps for the same pool without its two flops and 184.6 to 200.8 ps without spares. The spread stays
+about the same (15.2 against 16.3 ps). At the top of release 2.1 one leaf buffer of the tree drives
+a spare flop alone (``clknet_leaf_9_clk``, for ``spare_west_0_0``), since no register stands near
+that flop. An ECO that drops spare flops from its netlist would sweep that buffer. A fix that uses a
+spare flop keeps its clock pin where the tree put it, so the skew does not move. A fix that needs a
+gated clock moves the pin to a leaf of that gate, as the ECO of release 1.1 did with its two flops,
+which adds one sink to that leaf and leaves the flop a few picoseconds off the leaf's balance.
 
 The spare flops stay out of the scan chains. In a chain a spare would take its SI and SE from the
 chain, so not every input would sit on its tie, and it would lengthen the chain by a stage that
@@ -1269,8 +1267,8 @@ signoff``.
 
 The check also gives, for each kind, the largest Manhattan distance from any point of a partition's
 core or of each fence of the top (on a 1 um grid) to the nearest spare of that kind, and the
-utilization with and without the spares. On the final layouts of release 2.0 these distances are as
-follows, in um, with the kind that reaches least.
+utilization with and without the spares. On the final layouts of releases 2.0 and 2.1 these
+distances are as follows, in um, with the kind that reaches least.
 
 =============  =====  ======  ======  ===================
 Area           INVx1  AO32x1  SDFHx1  Farthest kind

@@ -518,3 +518,40 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - 0
      - 1,853.5, 2,356.7, 1,811.3
 
+   * - 25
+     - ``ifu_top``
+     - release 2.1 development build, first RTL: global route, window plan stop
+     - +109.0
+     - 0
+     - +5.7
+     - -
+     - -
+     - -
+   * - 25
+     - ``ifu_top``
+     - release 2.1 development build, AXI reset on the fault use: global route, setup miss on ``s_axi_aresetn``
+     - -158.0
+     - -315.9
+     - -13.9
+     - -
+     - -
+     - -
+   * - 25
+     - ``ifu_top``
+     - release 2.1 development build, final RTL: sign-off PASS (--record), partitions of 2.0 PASS
+     - +87.5
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 1,883.4
+   * - 26
+     - every level
+     - release 2.1 build from empty: sign-off and --release PASS at every level, slice trial PASS, sensor trial
+       PASS on the 2.1 LEF and FAIL on 1.1's, the five checks of the mends pass
+     - +35.2, +84.7, +87.5
+     - 0
+     - +4.2, +4.9, +6.2
+     - -
+     - 0
+     - 1,853.5, 2,356.7, 1,883.4
