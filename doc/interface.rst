@@ -32,7 +32,8 @@ Port               Dir    Bits    Meaning
 
 A redirect has no ready and is never refused. From the redirect on, the unit fetches the
 instructions at ascending addresses without end. Fetch has no branch prediction, so the core sends a
-new redirect whenever the stream must change.
+new redirect whenever the stream must change. After the last line of the 43-bit range, fetch goes on
+at line 0 without an access fault, so the core must redirect, or fault a pc at or above 2^43 itself.
 
 Miss request and refill (north)
 -------------------------------
@@ -56,7 +57,9 @@ it takes, in any order, with the set and way that the request carried. A refill 
 outstanding request is taken and dropped.
 
 A line that is to be requested takes one of the two miss entries in one ``clk`` cycle, which is also
-the cycle in which a parity error of the line is counted (section Registers, ``PARITY_COUNT``). With
+the cycle in which a parity error of the line is counted (section Registers, ``PARITY_COUNT``),
+except that when L and L+1 both have bad tags at one compare, L+1's error is counted one cycle
+later. With
 a group's edges numbered as in the specification (section Pipeline), from the edge that samples the
 redirect for the redirect's own group, that is the way-select cycle, which ends at edge 3, for a
 line that misses at the compare, and the cycle after the decode cycle, which ends at edge 5, for the
@@ -111,8 +114,8 @@ no ``rf_valid``                               edge 1             edge 2         
 
 Each entry names the edge that ends the cycle, so in the first row the L2 can hand over the next
 line at edge 2. A line that matches no live request is dropped in the cycle after it is taken,
-redirect or not. When the redirect's first line hits, its first op is sampled at edge 7 in the
-first row and at edge 8 in the second.
+redirect or not. When the redirect's first line hits, or the redirect gives an access fault, its
+first op is sampled at edge 7 in the first row and at edge 8 in the second.
 
 Dispatch slots and credits (south)
 ----------------------------------
@@ -352,7 +355,8 @@ Legal          ``op_class`` from the predecode class, the raw fields, ``imm`` an
 The raw fields (``rd``, ``rs1``, ``rs2``, ``rs3``, ``opcode``, ``funct3`` and ``funct7``) are always
 taken from their fixed instruction bits, whatever the format. For a legal op, ``op_class`` is 2 for
 BRANCH, JAL and JALR, 1 for MADD, MSUB, NMSUB, NMADD and OP-FP, and 0 for every other major
-opcode. Every flag that the tables do not set for an instruction is 0.
+opcode. Every flag that the tables do not set for an instruction is 0. The register flags (bits
+73:67) do not depend on the register numbers, so x0 gets them too.
 
 Immediate
 ---------
@@ -626,7 +630,8 @@ The AXI4-Lite registers are 32 bits wide. Bits not listed read as 0.
    * - 0x034
      - ``WRITTEN``
      - RO, write clears
-     - non-empty instructions written into the buffer, counted at edge 4 after ``grp_drop``
+     - non-empty ops written into the buffer, the access-fault op included, counted at edge 4
+       after ``grp_drop``
 
 Access rules:
 
@@ -643,6 +648,8 @@ Access rules:
 * A write takes effect at the edge that presents its response, one ``axi_clk`` edge after the later
   of its address and data is taken. A read returns the register as it was before the edge that
   takes its address.
+* A valid that is high at the edge at which its channel's previous response transfers is seen at
+  that edge and taken at the next ``axi_clk`` edge.
 
 ``ID``
    Bits 7:4 give the base-layer release, which is 4 for release 2.1 (2 for release 2.0) and is a
@@ -660,13 +667,24 @@ Access rules:
    release after 2 is 4.
 
 ``CTRL``
-   A disabled way never hits and is never a victim. A write of 1111 is answered SLVERR, leaves the
-   field unchanged and starts no walk. Every other write to ``CTRL`` is accepted and starts an
-   invalidation walk, also when the value does not change.
+   A disabled way never hits and is never a victim. A write whose bits 3:0 are 1111 is answered
+   SLVERR, whatever bits 31:4 hold, leaves the field unchanged and starts no walk. Every other
+   write to ``CTRL`` is accepted and starts an invalidation walk, also when the value does not
+   change.
+
+``INVALIDATE``
+   A write of 1 to bit 0, or an accepted write to ``CTRL``, that takes effect at edge w starts the
+   walk in the ``clk`` cycle after w. A redirect sampled at edge w+1 or later waits for the walk,
+   and one sampled at w itself may be fetched before the walk or wait for it. ``STATUS`` bit 0
+   reads 1 from the read whose address is taken at the first ``axi_clk`` edge after w (edge w+2).
+   The walk writes one row in every cycle from w+1 on, except in a cycle in which a refill's
+   write-back that started before the walk writes the tags, so ``STATUS`` bit 0 is high for 128
+   or 129 ``clk`` cycles. Edges here count ``clk`` edges.
 
 ``STATUS``
-   Bit 3 is high while fetch has no stream to follow, that is after the walk that follows a core
-   reset until the first redirect, and after an access-fault group until the next redirect. Bits
+   Bit 3 is high while fetch has no stream to follow, that is from a core reset until the first
+   redirect, the walk after the reset included, and after an access-fault group until the next
+   redirect. Bits
    2:1 count stale entries too.
 
 ``PARITY_INJECT``
@@ -687,7 +705,8 @@ Access rules:
    misses, with the lowest bad way as the victim. While the line hits in another way, the bad way
    is passed over and nothing is logged.
 
-   An error is counted in the ``clk`` cycle in which its line takes a miss entry. The log runs on
+   An error is counted in the ``clk`` cycle in which its line takes a miss entry, except that when L
+   and L+1 both have bad tags at one compare, L+1 is counted one cycle later. The log runs on
    ``axi_clk``, which rises at every second rising edge of ``clk``, so the error reaches the log at
    the first rising edge of ``axi_clk`` after the ``clk`` edge that ends that cycle. That is one or
    two ``clk`` edges later, and it is called the error's hand-over edge below. Two errors counted in
@@ -741,7 +760,12 @@ Access rules:
 
 Counters
    The counters are 32 bits and wrap. A write of any value clears the counter, and the clear may
-   take two ``clk`` cycles, in which an event may or may not be counted.
+   take two ``clk`` cycles, in which an event may or may not be counted. Each event is registered
+   once before it is added. ``MISSES``, ``REDIRECTS``, ``HOLD_CYCLES``, ``WRITTEN`` and
+   ``PARITY_COUNT`` show an event to a read whose address is taken two ``clk`` edges or more after
+   the edge that ends the event's cycle (a request's transfer, a redirect's sampling edge), and
+   ``GROUPS`` and ``DISPATCHED`` three edges or more after the edge that issues the group or loads
+   the slots.
 
 Where requests meet
 ===================
@@ -807,8 +831,16 @@ accept every outcome listed.
        order wait with it.
    * - AXI read and write of the same register at the same edge
      - The order is free. The read returns the old or the new value.
-   * - Arming ``PARITY_INJECT`` while a refill is being written
+   * - Arming ``PARITY_INJECT`` while a refill is being written, from the edge that takes the
+       refill on ``refill_ready`` to the edge that writes it
      - Whether that refill or the next one takes the fault is free.
+   * - An AXI reset that clears an armed ``PARITY_INJECT`` while a refill is being written, as in
+       the case above
+     - Whether that refill takes the fault is free. No later refill takes it.
+   * - A core reset whose first edge is the edge that writes a refill that takes an armed fault
+     - The refill is written and spends the fault, so ``PARITY_INJECT`` reads 0 after the reset,
+       and the walk after the reset empties the line. A refill whose write comes after that edge
+       is lost and keeps the fault armed.
    * - Two errors counted in consecutive ``clk`` cycles (bad tags on L and L+1 at one compare)
      - Into a cleared log, L is logged in bits 14:0 and L+1 sets overflow, whether the two share a
        hand-over edge or not. If L and L+1 share one, a read whose address is taken at it returns
@@ -854,9 +886,10 @@ AXI registers                          keep their values
 =====================================  ===========================================================
 
 After ``rst_n`` rises an invalidation walk runs for 128 cycles, and fetch then waits for a
-redirect. A redirect taken in the first cycle after the reset, or at any time in the walk, flushes
-as usual and its group is issued when the walk ends. A refill in the first cycle after the reset
-is taken and dropped, because no miss is outstanding. The first edge that samples ``rst_n`` high
+redirect. Let e be the first edge that samples ``rst_n`` high. A redirect taken at e, in the first
+cycle after the reset, or at any later edge of the walk, flushes as usual and its group is issued
+when the walk ends. A refill presented in the cycle that ends at e is taken at e and dropped,
+because no miss is outstanding. The first edge that samples ``rst_n`` high
 sets the phase register, so ``axi_clk`` rises again one cycle later and the AXI port works from
 that edge on. An AXI transaction that was under way when ``rst_n`` fell continues from the state
 it stopped in.
@@ -867,8 +900,7 @@ takes place. ``axi_phase`` is low from the next cycle on. ``PARITY_LOG`` keeps i
 core reset. An error counted in a cycle that ends at or before that first edge, whose hand-over edge
 would come after it, is lost: it is not logged, and the reset clears ``PARITY_COUNT``. A read whose
 address was taken before the reset returns the value captured then. A read whose address is taken
-at the first ``axi_clk`` edge after the reset, edge e+1 where e is the first ``clk`` edge that
-samples ``rst_n`` high, returns ``PARITY_LOG`` as the last edge before the reset left it and
+at the first ``axi_clk`` edge after the reset, edge e+1, returns ``PARITY_LOG`` as the last edge before the reset left it and
 ``PARITY_COUNT`` as 0, since the walk after the reset lets no error be counted that early.
 
 AXI reset alone
@@ -882,10 +914,16 @@ misses, refills and dispatch go on, and the event counters keep counting. An acc
 
 An error whose hand-over edge samples ``s_axi_aresetn`` low is counted in ``PARITY_COUNT`` and not
 logged. An error whose hand-over edge is the first edge that samples ``s_axi_aresetn`` high, edge h,
-is logged into the cleared log. The read ready is low in the cycle that ends at h, so the first
-read after the reset has its address taken at edge h+1 or later. A read at h+1 returns that error
-with overflow 0 if one has hand-over edge h, with overflow 1 if two share it, and 0 if none does.
-``PARITY_COUNT`` can therefore exceed the number of errors that the log has seen since the reset.
+is logged into the cleared log. Here h, h+1 and h+2 count ``axi_clk`` edges. The read ready is low
+in the cycle that ends at h, so the first read after the reset has its address taken at edge h+1
+or later, and at h+1 only if ``s_axi_arvalid`` is high in the cycle that ends at h. A read at h+1
+returns that error with overflow 0 if one has hand-over edge h, with overflow 1 if two share it,
+and 0 if none does. A master that follows the AMBA AXI protocol specification (section Clock and
+reset) raises a valid only at a rising edge after ARESETn is high, so its first address is taken at
+h+2. That read returns the log after the updates at h and h+1: the errors handed over at those
+edges, in their order, logged into the cleared log by the rule of ``PARITY_LOG``, or 0 if there
+are none. ``PARITY_COUNT`` can therefore exceed the number of errors that the log has seen since
+the reset.
 
 Integration rules
 -----------------

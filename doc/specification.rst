@@ -345,9 +345,12 @@ Invalidation walk
 -----------------
 
 The walk writes zeros into all 128 rows of the four tag macros, one row a cycle, so it takes 128
-cycles. It runs after every core reset, after a write to ``INVALIDATE`` with bit 0 set, and after
-every accepted write to ``CTRL``. Fetch waits while it runs. A redirect during a walk flushes as
-usual, and its group is issued when the walk ends.
+cycles, or 129 when a refill's write-back that started before the walk takes the tag macros for a
+cycle. It runs after every core reset, after a write to ``INVALIDATE`` with bit 0 set, and after
+every accepted write to ``CTRL``. A walk that a register write starts runs from the ``clk`` cycle
+after the write's effect edge (interface specification, section Registers), and fetch waits from
+that cycle until the walk ends. A redirect during a walk flushes as usual, and its group is issued
+when the walk ends.
 
 A refill requested before the walk would put a stale line back after it. The walk therefore marks
 every outstanding miss, and any refill that was accepted and not yet written, as stale. Their
