@@ -555,3 +555,12 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - -
      - 0
      - 1,853.5, 2,356.7, 1,883.4
+   * - 27
+     - none
+     - release 2.1.1, documents alone: no layout run; sign-off's design check PASS at every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
