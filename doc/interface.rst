@@ -59,12 +59,12 @@ outstanding request is taken and dropped.
 A line that is to be requested takes one of the two miss entries in one ``clk`` cycle, which is also
 the cycle in which a parity error of the line is counted (section Registers, ``PARITY_COUNT``),
 except that when L and L+1 both have bad tags at one compare, L+1's error is counted one cycle
-later. With
-a group's edges numbered as in the specification (section Pipeline), from the edge that samples the
-redirect for the redirect's own group, that is the way-select cycle, which ends at edge 3, for a
-line that misses at the compare, and the cycle after the decode cycle, which ends at edge 5, for the
-line of a group dropped for an instruction parity error. A line that finds no entry it can take then
-takes one when a replay of its group finds it again, at edges that the top ports do not show.
+later. With a group's edges numbered as in the specification (section Pipeline), from the edge that
+samples the redirect for the redirect's own group, that is the way-select cycle, which ends at edge
+3, for a line that misses at the compare, and the cycle after the decode cycle, which ends at edge
+5, for the line of a group dropped for an instruction parity error. A line that finds no entry it
+can take then takes one when a replay of its group finds it again, at edges that the top ports do
+not show.
 Requests go out one at a time, in the order in which their lines took entries, L before L+1 when
 both take one in the same cycle. Outside a core reset, a line whose entry is taken in the cycle that
 ends at edge t is first seen on ``miss_valid``, with its ``miss_addr`` and ``miss_way``, at edge
@@ -684,8 +684,7 @@ Access rules:
 ``STATUS``
    Bit 3 is high while fetch has no stream to follow, that is from a core reset until the first
    redirect, the walk after the reset included, and after an access-fault group until the next
-   redirect. Bits
-   2:1 count stale entries too.
+   redirect. Bits 2:1 count stale entries too.
 
 ``PARITY_INJECT``
    An armed fault is applied to the next refill that is written into the cache, by inverting the
@@ -885,23 +884,23 @@ AXI outputs                            hold their values, as the AXI block is no
 AXI registers                          keep their values
 =====================================  ===========================================================
 
-After ``rst_n`` rises an invalidation walk runs for 128 cycles, and fetch then waits for a
-redirect. Let e be the first edge that samples ``rst_n`` high. A redirect taken at e, in the first
-cycle after the reset, or at any later edge of the walk, flushes as usual and its group is issued
-when the walk ends. A refill presented in the cycle that ends at e is taken at e and dropped,
-because no miss is outstanding. The first edge that samples ``rst_n`` high
-sets the phase register, so ``axi_clk`` rises again one cycle later and the AXI port works from
-that edge on. An AXI transaction that was under way when ``rst_n`` fell continues from the state
-it stopped in.
+After ``rst_n`` rises an invalidation walk runs for 128 cycles, and fetch then waits for a redirect.
+Let e be the first edge that samples ``rst_n`` high. A redirect taken at e, in the first cycle after
+the reset, or at any later edge of the walk, flushes as usual and its group is issued when the walk
+ends. A refill presented in the cycle that ends at e is taken at e and dropped, because no miss is
+outstanding. The first edge that samples ``rst_n`` high sets the phase register, so ``axi_clk``
+rises again one cycle later and the AXI port works from that edge on. An AXI transaction that was
+under way when ``rst_n`` fell continues from the state it stopped in.
 
 The first ``clk`` edge that samples ``rst_n`` low is still a rising edge of ``axi_clk`` if
 ``axi_phase`` was high in the cycle that it ends, and every AXI transfer and hand-over at that edge
 takes place. ``axi_phase`` is low from the next cycle on. ``PARITY_LOG`` keeps its value through the
 core reset. An error counted in a cycle that ends at or before that first edge, whose hand-over edge
 would come after it, is lost: it is not logged, and the reset clears ``PARITY_COUNT``. A read whose
-address was taken before the reset returns the value captured then. A read whose address is taken
-at the first ``axi_clk`` edge after the reset, edge e+1, returns ``PARITY_LOG`` as the last edge before the reset left it and
-``PARITY_COUNT`` as 0, since the walk after the reset lets no error be counted that early.
+address was taken before the reset returns the value captured then. A read whose address is taken at
+the first ``axi_clk`` edge after the reset, edge e+1, returns ``PARITY_LOG`` as the last edge before
+the reset left it and ``PARITY_COUNT`` as 0, since the walk after the reset lets no error be counted
+that early.
 
 AXI reset alone
 ---------------
