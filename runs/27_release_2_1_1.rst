@@ -1,9 +1,10 @@
 Release 2.1.1, documents
 ========================
 
-Release 2.1.1 changes the interface specification and the specification alone (commit ``2349377``). The RTL,
-the testbench, the constraints and the layouts are those of release 2.1, so ``make signoff`` builds the databases
-of run 26, and no layout or sign-off run was made for it.
+Release 2.1.1 changes the interface specification and the specification alone (commits ``2349377`` and
+``61a35c5``, which wraps the changed paragraphs again). The RTL, the testbench, the constraints and the layouts
+are those of release 2.1, so ``make signoff`` builds the databases of run 26, and no layout or sign-off run was
+made for it.
 
 What was run
 ------------
