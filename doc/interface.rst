@@ -837,9 +837,9 @@ accept every outcome listed.
        the case above
      - Whether that refill takes the fault is free. No later refill takes it.
    * - A core reset whose first edge is the edge that writes a refill that takes an armed fault
-     - The refill is written and spends the fault, so ``PARITY_INJECT`` reads 0 after the reset,
-       and the walk after the reset empties the line. A refill whose write comes after that edge
-       is lost and keeps the fault armed.
+     - The refill is written and spends the fault. A read whose address is taken at e+1 still
+       returns the fault armed, and reads from e+3 on return 0. The walk after the reset empties
+       the line. A refill whose write comes after that edge is lost and keeps the fault armed.
    * - Two errors counted in consecutive ``clk`` cycles (bad tags on L and L+1 at one compare)
      - Into a cleared log, L is logged in bits 14:0 and L+1 sets overflow, whether the two share a
        hand-over edge or not. If L and L+1 share one, a read whose address is taken at it returns
