@@ -564,3 +564,13 @@ routing, or the deck's markers outside the stock classes for a sign-off run. Cel
      - -
      - -
      - -
+   * - 28
+     - none
+     - release 2.1.2, one outcome of the interface specification: no layout run; sign-off's design check PASS at
+       every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
